@@ -1,0 +1,6 @@
+# Lautaret-ZLS build
+
+.PHONY: all
+all:
+
+include $(wildcard mk/*.mk)
