@@ -9,8 +9,8 @@ Every pixel whose stored word changes is reported to hidden-surface removal (HSR
 clears, restores, resolves and discards tiles over the tile port, and the command processor programs eight draw
 contexts over APB.
 
-This document gives what is seen at the ports and registers of both levels, ``zls_top`` and ``zls_part``. The plan
-(doc/plan.rst) gives the structure behind it.
+This document gives what is seen at the ports and registers of both levels, ``zls_top`` and ``zls_part``. The
+Lautaret-ZLS plan gives the structure behind it.
 
 Conventions
 -----------
@@ -155,8 +155,8 @@ buffer, which an allocation taken in this cycle receives, and the shader later r
 Entries are handed out in ring order 0, 1, ... 127, 0. ``alloc_ready`` is low while all 128 entries are allocated
 and not yet retired, and during reset.
 
-Any slot may be named, whatever its state. A quad of a slot that is not active waits at the head of the buffer
-until the slot becomes active (see Tile port).
+Any slot may be named, whatever its state. A quad waits at the head of the buffer while its slot does not let it
+pass (see Retire order and Tile port).
 
 Export
 ------
@@ -280,7 +280,7 @@ position and mask of written pixels. HSR takes every invalidation, so there is n
 and tile operations, give no invalidation.
 
 Invalidations of quads at the same position in the same slot come in retire order. Invalidations of other quads
-come in any order.
+come in any order. Invalidations are not ordered against ``tile_out``, so the invalidations of a slot's last quads can follow its completion beat.
 
 Tile port
 ---------
@@ -360,8 +360,14 @@ stored words of a discarded tile are lost.
 A clear writes its word to all 256 quads of the slot. The quads that wait for a slot in the loading state see the
 whole clear or restore, because tile writes and quads reach a partition in one order.
 
-``tile_in_ready`` is low while the tile port cannot send the next write to its partition (no free queue entry) and
-during reset. A resolve or discard command is taken at once.
+``tile_in_ready`` is low while the tile port cannot send the next write to its partition for lack of a free
+queue entry (a clear needs one in each of the four partitions), and during reset. A resolve or discard command is
+taken at once.
+
+The TME must take ``tile_out`` beats without waiting for progress on ``tile_in``. A partition that sends resolve
+data holds its queue until the data has left, so a TME that held ``tile_out_ready`` low until a restore had gone
+through would never see either finish. The TME is reset together with the core, and the first beat on ``tile_in``
+after ``rst_n`` is a command beat.
 
 Draw contexts
 -------------
@@ -535,6 +541,9 @@ The first transfer after a reset may come in the first cycle after the reset has
 Transfers offered in the first three ``clk`` cycles after ``rst_n`` falls, before the reset has reached the logic,
 may be taken and are then lost with everything else.
 
+The core reset clears the active contexts and any commit that it catches between its mark and its copy. After a
+core reset, software commits again every context that it will use.
+
 Requests that meet
 ------------------
 
@@ -610,7 +619,7 @@ chain carries credits, invalidations and resolve data back. Every port is regist
      - out
      - 1, 261
      - downstream
-     - the same operation, one cycle later, for partitions further on
+     - the same operation, two cycles later, for partitions further on
    * - ``return_in_credit``
      - in
      - 4
@@ -643,7 +652,7 @@ chain carries credits, invalidations and resolve data back. Every port is regist
      - resolve data toward the top
 
 The dispatch chain has no flow control. Every operation that ``dispatch_in_valid`` presents is registered and
-either kept, when its partition field equals ``part_id``, or passed on to ``dispatch_out`` in the next cycle. The top
+either kept, when its partition field equals ``part_id``, or passed on through a second register at the downstream edge, so that it is at ``dispatch_out`` two cycles after it was at ``dispatch_in``. The top
 sends an operation to partition p only while it holds a credit for p. It starts with ``QUEUE_DEPTH`` credits for
 each partition, spends one for each operation, and gets one back for each pulse on bit p of the credit lane. A
 partition returns a credit when an operation leaves its queue. The credit lane is ORed with the partition's own

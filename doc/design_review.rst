@@ -1,0 +1,164 @@
+Lautaret-ZLS design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits
+and mode changes, and budgets. A second reading of the plan and the interface added DR11 to DR19. Every fix below
+is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the table says the case is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - The lookahead read of entry k+1 is issued at the edge at which k+1's export is written, so it returns the
+       previous occupant's payload, and k+1 retires with it once its returned bit sets.
+     - high
+     - The read of head+1 is issued only once that entry's returned bit is set.
+     - top bench: test=export_ahead_of_head
+   * - DR2
+     - If only an active slot may retire, the last quads of a draining slot never retire and its resolve never
+       leaves. If a draining slot may retire, the next tile's quads in that slot retire into the old tile.
+     - high
+     - A resolve records the tail as the slot's mark. Quads before it retire while the slot drains, later ones wait
+       for the next clear or restore, and the resolve goes once the head has passed the mark.
+     - Murphi tile-slot model; top bench: test=resolve_in_flight
+   * - DR3
+     - With store reads on a fixed clock parity, a quad that reaches an idle partition on the wrong parity waits a
+       cycle and is written six edges after the port.
+     - high
+     - An operation may issue at t unless another issued at t-1 or t-3, so an idle partition issues at once.
+     - partition bench: test=latency (``FIGURE store_latency_cycles``)
+   * - DR4
+     - A resolve that issues two edges after the last quad to the same word reads before that quad's write lands,
+       and forwarding served only younger quads.
+     - high
+     - Tile operations take part in the hazard compare, and resolve data passes the forwarding mux.
+     - Murphi pipeline model; partition bench: test=latency; partition bench: test=resolve_first_word
+   * - DR5
+     - Two partitions of one chain resolve at once. ``tile_out`` needs the far partition's beat first, and the near
+       partition's beats fill the shared lane in front of it.
+     - high
+     - The tile port unit resolves one partition at a time, in the order that ``tile_out`` carries.
+     - top bench: test=resolve_uneven
+   * - DR6
+     - A quad of draw A waits behind a slow export, the driver commits draw B's state to the same context, and A's
+       quad retires with B's state.
+     - medium
+     - A commit records the tail as its mark and takes effect when the head reaches it. Writes to a context with a
+       commit pending complete with ``pslverr``.
+     - top bench: test=commit_slow_export
+   * - DR7
+     - ``presetn`` changes the context registers while the core copies them, and with ``rst_n`` held, APB writes
+       wait for an acknowledge that never comes.
+     - medium
+     - Context registers have no reset. ``presetn`` resets the APB interface, its side of the handshake and
+       MARK_PENDING, and its minimum length covers a full return of the handshake. APB transfers complete during
+       ``rst_n``, and a commit made then lands when the core leaves reset.
+     - top bench: test=reset_commit, each reset alone in each cycle of a commit
+   * - DR8
+     - Four 110 um partitions, a 60 um center and two 10 um channels make 520 um against a 500 um die, and a 60 um
+       center at 54% leaves 0.064 um2 for each top cell that is not a flop.
+     - medium
+     - Center region 70 um, end strips of 2.5 um, die 535 x 100 um, redone from the first synthesis.
+     - first floorplan and placement run of ``zls_top``, utilization of the center measured
+   * - DR9
+     - Scaled to about 2.5 W/mm2, an earlier IR result gives about 2.0% for the top with pad-sized feeds 50 um
+       apart, and 4.2% with point feeds, which leaves the partition no share of 3%.
+     - medium
+     - 0.5% for the partition and 2.5% for the top, bumps at most 40 um apart on each rail, modelled as pad-sized
+       feed areas on M9.
+     - IR analysis of both levels at the first full run
+   * - DR10
+     - With the forwarding register at one edge only, the hop from ``u_part1`` to ``u_part0`` crosses about 120 um
+       of wire, not a short channel.
+     - low
+     - Partition ports are registered at both edges. The credit round trip is about 11 cycles, within the credits
+       at half rate.
+     - placed timing of the chain hops at both levels; flat timing check
+   * - DR11
+     - A commit is posted, and its handshake takes several ``pclk`` cycles. The first quads of the new draw are
+       allocated before the mark is recorded and retire with the new state.
+     - high
+     - STATUS.MARK_PENDING[n] shows that the mark is not yet recorded, and the command processor waits for it to
+       clear before allocating the draw's quads. Quads allocated in the cycle of the mark keep the old state.
+     - Murphi tile-slot model; top bench: test=commit_race
+   * - DR12
+     - A discard recorded no mark, so the old tile's quads could retire into the next tile in that slot, or block
+       the head.
+     - high
+     - A discard records the tail and drains the slot as a resolve does. The slot is empty only after the
+       discard's completion beat on ``tile_out``.
+     - Murphi tile-slot model; top bench: test=discard_in_flight
+   * - DR13
+     - A clear sent to a draining slot waits on ``tile_in`` for the slot, the drain waits for the head, and the
+       head waits behind a quad of another slot whose clear is behind it on ``tile_in``.
+     - high
+     - The TME sends a clear or restore only to an empty slot, which it sees from the last resolve beat or the
+       discard's completion. A clear or restore to a slot that is not empty is dropped with its data and sets
+       STATUS.TILE_ERROR, so ``tile_in`` never stalls on it.
+     - Murphi tile-slot model; top bench: test=tile_wrong_command
+   * - DR14
+     - ``presetn`` cleared the write lock while a marked commit waited for its copy, so a write to that context
+       landed under the copy.
+     - medium
+     - COPY_PENDING lives in the core domain and reaches APB through synchronizers that ``presetn`` does not reset,
+       so writes to the context are refused until the copy.
+     - top bench: test=apb_reset_copy_pending
+   * - DR15
+     - All 128 entries are allocated, so head and tail hold the same index, and a commit or resolve records that
+       index as its mark. A 7-bit compare says the head has reached the mark, so the copy is made, or the drain
+       ends, before 128 older quads retire.
+     - high
+     - Marks tell a full buffer from an empty one (wrap bit or count), and the head reaches a mark only after every
+       older entry has retired.
+     - Murphi tile-slot model; top bench: test=mark_full_rob
+   * - DR16
+     - The core sets COPY_PENDING and the acknowledge together, and they cross in separate synchronizers. The
+       acknowledge lands a ``pclk`` cycle first, MARK_PENDING falls while COPY_PENDING still reads 0, and a write
+       to the context in that cycle changes it under the copy.
+     - medium
+     - The core holds the acknowledge until the copy is made. APB reads COPY_PENDING as the synchronized
+       acknowledge while the request is low, so the lock comes over one path.
+     - Murphi tile-slot model; top bench: test=commit_lock_window; clock-domain crossing check
+   * - DR17
+     - The last quad before a commit's mark retires, and the quad at the mark retires in the next cycle. A copy
+       triggered from a registered compare of head and mark lands one edge late, and that quad takes the old
+       state.
+     - medium
+     - The active copy is loaded at the edge that moves the head onto the mark.
+     - top bench: test=commit_back_to_back
+   * - DR18
+     - The TME has a resolve of slot 1 accepted, starts a 256-beat restore of slot 2, and holds ``tile_out_ready``
+       low until the restore is sent. Partition 0's resolve waits on its lane and holds its queue, the restore
+       writes to partition 0 stop after 12 credits, ``tile_in_ready`` stays low, and neither link moves.
+     - high
+     - Open. The interface does not yet require the TME to take ``tile_out`` beats without waiting to send on
+       ``tile_in``. The Murphi model assumes it.
+     - Murphi tile-slot model; top bench: test=tile_out_stall
+   * - DR19
+     - The interface's port table puts a forwarded operation on ``dispatch_out`` one cycle after ``dispatch_in``.
+       With registers at both edges (DR10), an operation presented in cycle c is registered at edges c and c+1
+       and is on ``dispatch_out`` in cycle c+2. A bench that follows the table fails the RTL, and a one-register
+       partition brings back DR10.
+     - medium
+     - Open. The interface's wording is to be settled in favour of the two registers of DR10.
+     - partition bench: forwarding monitor, in every test
+   * - DR20
+     - The top's estimate of 4,100 flops leaves out the tile port registers and the return lane inputs, about 770
+       more. With 4,850 flops, a 70 um center at 54% leaves 0.10 um2 for each other cell, not 0.125.
+     - low
+     - The plan budgets 4,850 top flops and places the tile port registers in the spine under the center, which
+       brings the figure to 0.15 um2.
+     - first synthesis count; first floorplan and placement run of ``zls_top``
+   * - DR21
+     - Spread along the 100 um west edge, about 110 of the 123 west pins must turn down to the spine inside the
+       2.5 um end strip, which has about 160 vertical tracks on M3, M5 and M7 shared with the tie-offs and the
+       grid.
+     - low
+     - West pins are placed in the lowest 12 um of the west edge, on M4 and M6, and enter the spine directly.
+     - floorplan check of pin sides; global route of ``zls_top``

@@ -1,0 +1,666 @@
+Lautaret-ZLS plan
+=================
+
+Lautaret-ZLS is the late depth and stencil test slice of one shader core. Quads whose shaders export depth or a
+stencil reference return from the shader out of order. A reorder buffer puts them back in primitive order, and one
+of four identical partitions tests each of them against its quarter of a packed D24S8 tile store. Every pixel that
+a late fragment writes is reported to hidden-surface removal (HSR), and the tile memory engine (TME) clears,
+restores, resolves and discards tiles over the tile port.
+
+The block closes in ASAP7 at 900 MHz with about 100,000 placed cells and 11 SRAM macros. What is seen at the ports
+and registers is specified in the Lautaret-ZLS interface, and this plan gives the structure, floorplan and clocking
+behind it.
+
+Design
+------
+
+The design has two levels. ``zls_part`` is one hardened partition, placed four times as ``u_part0`` to
+``u_part3``, and partition ``p`` takes the quads with ``{qy[0], qx[0]} = p``. ``zls_top`` holds the top units,
+three ``fakeregfile_128x64`` and the four partition instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - level
+     - contents
+   * - ``zls_rob``
+     - top
+     - 128-entry ring with quad positions and returned bits in flops, payload in three 128x64 register files
+   * - ``zls_dispatch``
+     - top
+     - context merge, west and east dispatch chains, one credit counter per partition
+   * - ``zls_state_regs``
+     - top
+     - APB slave on ``pclk``, APB and active copies of the eight contexts, commit handshake, STATUS
+   * - ``zls_tile_port``
+     - top
+     - tile command decode, slot states and marks, completion order, ``tile_out``
+   * - ``zls_invalidate``
+     - top
+     - merge of the two return chains' invalidation lanes onto ``inv_*``
+   * - ``zls_part``
+     - partition
+     - port and downstream registers, input queue, E2 to E5 pipeline, return lanes
+   * - ``zls_store_ram``
+     - partition
+     - wrapper of the two ``fakeram_256x64`` of the tile store
+
+SRAMs, clock gates and synchronizers sit behind their own wrappers (``zls_store_ram``, ``zls_clock_gate``,
+``zls_reset_sync`` and ``zls_sync``), so the rest of the RTL names no library cell.
+
+Data flow
+~~~~~~~~~
+
+The rasterizer allocates a quad at the tail of the reorder buffer, whose position (slot, ``qx``, ``qy``) is kept in
+flip-flops beside the ring. The export later writes its payload into the register files at the entry index it
+carries, and the entry is marked returned once that write has completed. The head retires one quad per cycle when
+its entry has returned, its tile slot lets it pass and its partition has a credit. While the head retires, the
+register files are already read for the next entry, but only once that entry has returned, so a retire never uses
+a word read before its export was written.
+
+The retired quad picks up the active state of its context (front or back stencil state by its face bit) and is
+registered onto one of two dispatch chains. The west chain runs through ``u_part1`` to ``u_part0`` and the east
+chain through ``u_part2`` to ``u_part3``. Clear, restore and resolve operations from the tile port unit are merged
+into the same chains, so quads and tile operations reach a partition in one order.
+
+Each partition registers every operation at its upstream edge, keeps those for itself and registers the others
+again at its downstream edge for the next partition. Its return chain carries credits, invalidations and resolve
+data back toward the top in separate lanes, each flow-controlled hop by hop, so a stalled ``tile_out`` never
+blocks invalidations. In ``u_part0`` and ``u_part3`` the downstream outputs are left open and the downstream
+inputs are tied off at the top.
+
+Marks and commits
+~~~~~~~~~~~~~~~~~
+
+A resolve, a discard and a commit each record the tail of the reorder buffer as a mark, and their effect waits
+until the head reaches it. A mark must tell a full buffer from an empty one. With a bare 7-bit index, a mark
+recorded while all 128 entries are allocated equals the head at once, and the older quads would take the new state
+or end the drain early. So head, tail and marks carry a wrap bit (or the mark counts the entries ahead of it), and
+the head reaches a mark only after every entry allocated before it has retired.
+
+The active copy of a context is loaded at the same edge that moves the head onto the commit's mark, so the first
+quad after the mark, which can retire in the very next cycle, already sees the new state. If the buffer is empty
+when the mark is recorded, the copy is made in that cycle.
+
+Each context has its own commit handshake, so a commit of one context never waits for another's copy. The
+handshake is four-phase, with two-flop synchronizers in both directions. The core raises the
+acknowledge when it records the mark and holds it high until the copy is made. On the APB side, MARK_PENDING is
+the request, which falls when the synchronized acknowledge arrives, and COPY_PENDING is the synchronized
+acknowledge while the request is low. The write lock is then the request or the synchronized acknowledge, which
+come over one path, so it has no gap. A separate synchronizer for COPY_PENDING could land a ``pclk`` cycle after
+the acknowledge and open the lock for that cycle. The acknowledge synchronizer is not reset by ``presetn``, so the
+lock survives an APB reset.
+
+Partition pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - work
+   * - port
+     - E1
+     - input register of the dispatch chain; operations for another partition go on to the downstream register
+   * - issue
+     - E2
+     - input queue of ``QUEUE_DEPTH`` entries, bypassed when empty; read of both store macros at the quad's address
+   * - read
+     - E3
+     - four FP32 to 24-bit unorm conversions with clamp, beside the SRAM access; read data registered
+   * - test
+     - E4
+     - forwarding mux, depth-bounds, stencil and depth tests, stencil operations; write data registered
+   * - write
+     - E5
+     - store write; the invalidation for the written pixels is registered onto the return chain
+
+Every operation takes one issue slot, and its write, if it has one, lands three edges after issue. An operation may
+issue at edge ``t`` unless another issued at ``t-1`` or at ``t-3``, whose write lands at ``t``. So the
+single-port macros never see a read and a write in one cycle, an idle partition always issues at E2, and a
+partition accepts one operation every second cycle.
+
+Reads are therefore two or at least four edges apart. At four or more, the older write has landed before the
+younger read. At two, it has not, and the younger operation takes the older write data through the 128-bit
+forwarding mux. For example, quad A issues at edge 10 and quad B, at the same address, at edge 12. A's write data
+is registered at 12 and written at 13, B's read at 12 returns the old word, and at E4 (edge 14) B selects A's write
+data, which is still in the write register because nothing can issue at 11. The address compare is made one cycle
+earlier and registered with B's read data, so the mux select comes straight from a flop.
+
+Tile operations use the same pipeline, hazard compare and forwarding. A tile write writes without reading. A clear
+steps through the 64 words of its slot at the issue rate and writes each, and a resolve reads them at the same rate
+and sends the data, after the forwarding mux, on the resolve lane. Each therefore holds the partition's queue for
+about 128 cycles, and a resolve stalled by its lane holds it longer.
+
+With an empty queue, an operation registered at E1 on edge ``c`` issues at ``c+1`` and is written at ``c+4``,
+five edges after it reached the input port, which is the specification's bound. Its invalidation is on
+``return_out_inv`` in the cycle after the write.
+
+Memory release
+--------------
+
+The architecture assumed one ``fakeram_256x128`` per partition, and the new release withdraws that shape. Each
+partition instead has two ``fakeram_256x64``, one per pixel row of the quad. The first holds pixels 0 and 1 in bits
+[63:0] of the quad word, the second pixels 2 and 3. Both are read and written together at the word address
+``{slot[1:0], qy[3:1], qx[3:1]}``, and four tiles of 64 quads fill the 256 words exactly. The area is unchanged
+(two macros of 16.72 x 42 um against one of 16.72 x 84 um), and so is the latency, because both macros sit in the
+same pipeline stage.
+
+The build makes its run-time copy of the ASAP7 platform without the withdrawn shape, so any netlist that referred
+to ``fakeram_256x128`` would fail to link. The measured latency and throughput on the new memories are recorded
+under Targets and results.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - period
+     - serves
+   * - ``clk``
+     - ``func``
+     - 1111 ps
+     - all of the top except the APB side of ``zls_state_regs``, and the four partitions
+   * - ``pclk``
+     - ``func``
+     - 10 ns, asynchronous to ``clk``
+     - APB side of ``zls_state_regs`` in the center region
+   * - ``clk``, ``pclk``
+     - ``shift``
+     - 10 ns each
+     - scan shift
+
+The only crossings are the commit handshake, the STATUS bits from the core and the APB copies of the contexts,
+which the core reads while the write lock keeps them stable. Each is bounded to one ``clk`` period with its hold
+check dropped, so the bits of a word arrive together.
+
+Resets
+------
+
+The behaviour of ``rst_n`` and ``presetn``, their minimum lengths and what each does to the other domain's traffic
+are given in the Lautaret-ZLS interface, Resets. No ASAP7 scan flop has an asynchronous reset, so the logic has
+synchronous resets, and each clock must run during its reset. Each reset pin goes to a two-flop synchronizer in its
+own domain whose first stage alone clears asynchronously. The top drives each partition's ``rst_n`` from its own
+registered copy of the synchronized core reset, placed in the spine beside that partition's reset pin, and the
+partition registers it again at its port. In test, ``test_mode`` bypasses both synchronizers so that the resets
+come straight from the pins.
+
+Scan
+----
+
+Every flop is a scan flop except the first stage of each reset synchronizer. Clock gates are ``ICGx1`` behind
+``zls_clock_gate``, with the test enable on ``scan_en``, so every gated flop shifts.
+
+Chains never mix clocks. Each partition has four chains. At the top, ``scan_in[15:0]`` each pass one partition
+chain and then a share of the top's ``clk`` flops, and ``scan_in[17:16]`` hold the ``pclk`` flops. With the flop
+counts below, a partition chain has about 1,240 flops and takes about 240 top flops after it, so chains 0 to 15
+are about 1,480 long and shift in 14.8 us at 10 ns. The two ``pclk`` chains hold about 990 flops between them.
+
+Sizes
+-----
+
+The queue dominates the partition. An operation on the dispatch chain is 261 bits, so twelve entries hold
+12 x 261 = 3,132 flops (2,088 at eight entries, 4,176 at sixteen), plus pointers and a count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition flops
+     - estimate
+     - first synthesis
+   * - port and downstream registers, 2 x (261 + 1)
+     - 524
+     - not yet synthesized
+   * - queue, 12 x 261 and control
+     - 3,145
+     - not yet synthesized
+   * - E2, E3 and E4 registers
+     - 790
+     - not yet synthesized
+   * - return lanes with their skid registers
+     - 460
+     - not yet synthesized
+   * - sequencer, issue history, reset
+     - 30
+     - not yet synthesized
+   * - total
+     - about 4,950
+     - not yet synthesized
+
+.. list-table::
+   :header-rows: 1
+
+   * - top flops
+     - estimate
+     - first synthesis
+   * - quad positions (128 x 10), returned bits, pointers
+     - 1,430
+     - not yet synthesized
+   * - export input register (used bits and valid)
+     - 176
+     - not yet synthesized
+   * - APB copies of the contexts (8 x 111, on ``pclk``)
+     - 888
+     - not yet synthesized
+   * - active copies of the contexts (8 x 111)
+     - 888
+     - not yet synthesized
+   * - commit marks, STATUS, APB interface, synchronizers
+     - 150
+     - not yet synthesized
+   * - dispatch chain registers (2 x 262) and credit counters
+     - 544
+     - not yet synthesized
+   * - tile port registers, slot states, marks, completion order
+     - 340
+     - not yet synthesized
+   * - return lane inputs from both chains, invalidation merge
+     - 430
+     - not yet synthesized
+   * - total
+     - about 4,850
+     - not yet synthesized
+
+The architecture's estimate of 4,100 top flops counts the reorder buffer, the contexts and the dispatch registers,
+which come to about 4,080 here. The port registers of the tile port and the return lane inputs add about 770.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - estimate
+     - first synthesis
+   * - ``zls_part``
+     - about 22,000
+     - not yet synthesized
+   * - ``zls_top`` (own cells)
+     - about 12,000
+     - not yet synthesized
+   * - whole block
+     - about 100,000
+     - not yet synthesized
+
+Our own breakdown of the partition comes to between 14,000 and 18,000 cells, depending on how the queue's 12:1 read
+mux and the write enables map and how much repair adds. We keep 22,000 for the outline, so the partition has room
+for ``QUEUE_DEPTH`` 16 and for a worse mapping. ``QUEUE_DEPTH`` is set within 8 to 16 once the first synthesis has
+been counted.
+
+Floorplan
+---------
+
+The outline is long and narrow, between the shader core and HSR to the north and the TME to the south.
+
+.. code-block:: text
+
+    north pins: export, allocation, invalidation (over the center)
+   +---------+--+---------+----------+---------+--+---------+
+   | u_part0 |ch| u_part1 |  center  | u_part2 |ch| u_part3 |
+   |  (MY)   |  |  (MY)   | ROB, RFs |  (R0)   |  |  (R0)   |
+   |         |  |         | dispatch |         |  |         |
+   |         |  |         | state    |         |  |         |
+   +---------+--+---------+----------+---------+--+---------+
+   | spine: clk, pclk, resets, APB, scan                     |
+   +---------------------------------------------------------+
+    west pins, at the spine: APB, clocks, resets, scan
+    south pins: tile port (under the center)
+
+The outline is derived from the cell estimates at the starting utilization of 54%. A scan flop
+(``SDFHx1``) is 0.365 um2, and we take 0.09 um2 for an average other cell.
+
+* Partition. 4,950 flops (1,800 um2), 17,000 other cells (1,530 um2) and two macros (1,404 um2) make 4,740 um2,
+  which needs 8,780 um2 at 54%. We take 110 x 88 um (9,680 um2). Sixteen queue entries add about 450 um2, which
+  still fits at 54%.
+* Height. 88 um of partition, a spine of 10 um and 2 um of edge margins give a die 100 um high.
+* Center region. The top's 4,850 flops (1,770 um2), 7,150 other cells and three register files (843 um2) are
+  placed in the center. At 70 x 88 um and 54%, that leaves 0.10 um2 per other cell, and the strip of spine under
+  the center, which takes the tile port registers, raises it to 0.15 um2.
+* Width. 4 x 110 um of partitions, 70 um of center and two 10 um channels make 530 um, and a strip of 2.5 um at
+  each end brings the die to 535 x 100 um (53,500 um2, 5.35:1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - west end strip
+     - 0 to 2.5
+     - 0 to 100
+   * - ``u_part0`` (MY)
+     - 2.5 to 112.5
+     - 11 to 99
+   * - channel
+     - 112.5 to 122.5
+     - 11 to 99
+   * - ``u_part1`` (MY)
+     - 122.5 to 232.5
+     - 11 to 99
+   * - center region
+     - 232.5 to 302.5
+     - 11 to 99
+   * - ``u_part2`` (R0)
+     - 302.5 to 412.5
+     - 11 to 99
+   * - channel
+     - 412.5 to 422.5
+     - 11 to 99
+   * - ``u_part3`` (R0)
+     - 422.5 to 532.5
+     - 11 to 99
+   * - east end strip
+     - 532.5 to 535
+     - 0 to 100
+   * - spine
+     - 0 to 535
+     - 0 to 10
+
+In the top, 54% applies to the center region, where the top's cells and register files are placed. Channels,
+spine and end strips hold port-adjacent registers, buffers and tie-offs, and are mostly routing.
+
+``u_part0`` and ``u_part1`` are mirrored (MY) so that every partition's upstream edge faces the center. The
+partitions use M1 to M6 throughout, so the top crosses them only north to south on M7, and all east-west traffic
+of the top goes through the chains or along the spine. The end strips hold the tie-offs of the far partitions'
+downstream inputs.
+
+Inside the partition the two store macros sit along the north edge, mirrored about the partition's vertical center
+line, with their pins facing each other across the test logic. The read data paths of both macros are then equal
+in length. The macros keep at least 10 um from the upstream and downstream edges, which leaves those edges free
+for the chain pins and their port registers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - edge
+     - ports
+     - pins
+     - layer and spacing
+   * - ``zls_part``
+     - upstream
+     - ``dispatch_in_*`` (262), ``return_out_*`` (151)
+     - 413
+     - M4, three tracks (59.5 um of the 88 um edge)
+   * - ``zls_part``
+     - downstream
+     - ``dispatch_out_*`` (262), ``return_in_*`` (151)
+     - 413
+     - M4, three tracks, at the heights of their upstream partners
+   * - ``zls_part``
+     - south
+     - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``part_id``
+     - 14
+     - M5, near the middle of the edge
+   * - ``zls_top``
+     - north
+     - export (194), allocation (19), invalidation (15)
+     - 228
+     - M5, three tracks (33 um), over the center
+   * - ``zls_top``
+     - south
+     - ``tile_in_*`` (130), ``tile_out_*`` (130)
+     - 260
+     - M5, three tracks (37 um), under the center
+   * - ``zls_top``
+     - west
+     - APB (81), ``pclk``, ``presetn``, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, scan (36)
+     - 123
+     - M4 and M6, three tracks, in the lowest 12 um of the edge
+
+Each chain pin on the downstream edge sits at the same height as its partner on the upstream edge, so every
+channel wire is straight. The west pins are kept in the spine's band because the 2.5 um end strip offers only
+about 160 vertical tracks on M3, M5 and M7, shared with the tie-offs and the grid, and could not take some 110 pins
+spread along the edge down to the spine. At its busiest point, just west of the center, the spine carries about
+125 signals against more than 300 horizontal tracks on M4 and M6.
+
+Port budgets
+------------
+
+Every partition port is registered at the partition's edge, so each crossing between partitions, or between a
+partition and the top, is one register-to-register hop through at most 10 um of channel. The period is shared out
+over that hop as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share of the hop
+     - budget (ps)
+     - first estimate at SS (ps)
+   * - setup uncertainty
+     - 35
+     - 35
+   * - sending partition, from the mean clock arrival to the output pin
+     - 400
+     - about 140 (scan flop clock to output about 95 with 5% derate, port buffer, a few um)
+   * - channel wire, difference between the two partitions' clock arrivals, and OCV on the clock paths they do
+       not share
+     - 276
+     - about 70 (under 10 for the wire, up to 30 of mismatch, about 30 of OCV)
+   * - receiving partition, from the input pin to the register, with setup
+     - 400
+     - about 80 (port buffer, a few um, setup about 35)
+   * - total
+     - 1111
+     - about 325
+
+Each side's budget is written as an input or output delay of 1111 - 400 = 711 ps on every chain port, counted from
+the mean clock arrival at the registers. The minimum delays are 0, so hold at a hop rests on the clock plan rather
+than on the budgets. The receiving partition has checked its own hold against data that changes at its mean clock
+arrival. Data leaves the sending partition about 45 ps after its clock at FF, so the hop holds while the
+receiving partition's clock is less than that much later than the sender's. The top tree matches the four
+partition clock pins within 20 ps at FF, and OCV on the unshared clock paths adds about 15 ps, which leaves about
+10 ps. The top checks every hop with the partition's timing model, and our flat timing check repeats it on the
+routed netlists.
+
+The top's own ports have the specification's delays, and every output comes straight from a register. What is
+left inside, from an input pin to its register or from the clock to an output pin, is 631 ps for export, 521 ps
+for allocation and invalidation, 576 ps for the tile port and 5,965 ps for APB.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge and runs along the spine to a central driver under the center region. From there,
+matched branches run along the spine to the four partition clock pins and to the center's tree. ``pclk`` runs along
+the spine to the APB side of ``zls_state_regs`` only.
+
+Each partition's tree is built to one target insertion delay, and the top's tree matches it, so the partitions and
+the top registers see the same clock. Our first target for the partition is 200 ps at SS, from its clock pin to
+its registers. A partition has about 5,000 sinks and two macros in 110 x 88 um, which takes four buffer levels at
+a fanout of about ten plus the pin buffer, at about 40 ps each. The top adds about 150 ps from the west pin to the
+central driver (270 um) and about 100 ps on each branch, built to the 210 um to ``u_part0`` or ``u_part3``. Every
+register of the block is then reached about 450 ps after the ``clk`` pin at SS. The center's tree is built to
+300 ps after the central driver to match. Registers on port paths stay within 30 ps of the mean arrival.
+
+Power and IR drop
+-----------------
+
+Power straps are M1 and M2 rails and M5 and M6 straps in the partition. The top's own area has the same grid, and
+M7, M8 and M9 straps above it, which join the partitions' M6 grid. The top's IR analysis is fed at bump
+locations on M9, not over all straps. Bumps are at most 40 um apart on each rail, which gives three rows of 14
+bumps per rail over the die, and each is modelled as a pad-sized feed area on an M9 strap.
+
+The limit of 3% per rail is shared between the levels because their drops add, with 0.5% for the partition and
+2.5% for the top. At the typical 0.7 V used for IR, that is 3.5 mV and 17.5 mV. IR power takes 3.0 mW for each
+``fakeram_256x64`` and 2.0 mW for each ``fakeregfile_128x64``.
+
+For the logic we take 1.5 uW per flop at 900 MHz, which includes its share of the tree and of the logic it drives.
+A scan flop's clock pin alone costs about 0.5 fJ of internal energy and 0.48 fF of pin capacitance per cycle, about
+0.67 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - area (um2)
+     - power (mW)
+     - density (W/mm2)
+   * - one partition
+     - 9,680
+     - 6.0 macros + 7.4 logic = 13.4
+     - 1.4
+   * - center region with its spine strip
+     - 6,860
+     - 6.0 register files + 7.3 logic = 13.3
+     - 1.9
+   * - whole die
+     - 53,500
+     - 67
+     - 1.25
+   * - a ``fakeram_256x64`` footprint
+     - 702
+     - 3.0
+     - 4.3
+
+We size the grid for the architecture's 2.5 W/mm2, which leaves about a factor of two. The design review scaled an
+earlier IR result to 2.0% for the top at 2.5 W/mm2 with pad-sized feeds 50 um apart. The drop goes with the square
+of the bump pitch, so 40 um gives about 1.3%, and about 1.0% at the center's 1.9 W/mm2, against the top's 2.5%.
+These figures are estimates until the first IR run of each level.
+
+Threshold voltages
+------------------
+
+RVT is the base threshold voltage. SLVT cells are left to timing repair and may make up at most 25% of the cells
+of each level (about 5,500 in a partition and 3,000 at the top). We expect them mainly in the E4 test logic, where
+the read data and the forwarding mux meet the compares, and on the path from the register files through the
+context merge to the dispatch registers.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - power
+   * - ``zls_part``
+     - M2 to M6
+     - M1 and M2 rails, M5 and M6 straps
+   * - ``zls_top``
+     - M2 to M7, with M7 north to south only over the partitions
+     - M1, M2, M5 and M6 in its own area, M7, M8 and M9 above
+   * - both
+     - M8 and M9 carry no signal
+     -
+
+Throughput and latency
+----------------------
+
+The head retires at most one quad per cycle. When consecutive quads spread over the partitions, each partition
+sees a quad every fourth cycle on average, half of what it can take, so the block sustains one quad per cycle.
+When every quad goes to one partition, the partition's one operation every second cycle sets the rate at half a
+quad per cycle.
+
+At half rate the credits must cover the round trip from a credit being spent to its return. For ``u_part0``, the
+far end of the west chain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - the head retires a quad for ``u_part0``, spends a credit and loads the west chain register
+   * - 1, 2
+     - ``u_part1`` port register, then its downstream register
+   * - 3
+     - ``u_part0`` port register (E1)
+   * - 4
+     - ``u_part0`` issues and the operation leaves its queue
+   * - 5
+     - the credit pulse is in ``u_part0``'s return register
+   * - 6, 7
+     - ``u_part1`` return input register, then its return output register
+   * - 8
+     - the top's return input register
+   * - 9, 10
+     - counter incremented, and a quad can retire on the returned credit
+
+We plan with 11 cycles, in case the top registers the retire once more. At half rate a partition uses 5.5 credits
+in that time, so six keep it busy. ``QUEUE_DEPTH`` 12 covers 24 cycles and leaves six entries to absorb bursts of
+spread traffic, and even eight entries would cover 16 cycles.
+
+The latency from the partition's input port to the store write is five cycles with an empty queue, as shown under
+Partition pipeline. An operation that arrives one cycle after another to the same partition waits one cycle in the
+queue, which is queueing and not latency.
+
+Verification
+------------
+
+The Lautaret-ZLS interface and this plan come before the RTL. A Python reference model computes, from the
+interface, the conversion, tests and stencil operations of every pixel and the order of every output, and gives
+the expected outputs for both testbenches.
+
+The partition testbench (``zls_part_tb``) runs the tests ``function``, ``latency``, ``traffic``, ``workload`` and
+``reset`` and prints ``FIGURE store_latency_cycles``. The top testbench (``zls_top_tb``) is self-checking and is
+written from the interface by someone other than the RTL's author. Its sustained workload prints
+``FIGURE spread_quads_per_kcycle`` and ``FIGURE single_quads_per_kcycle`` and gives the activity for power.
+
+Two small Murphi models, run by ``make model`` outside CI, check the protocol before its RTL. The tile-slot model
+checks allocation, export, retire, dispatch, commits and the tile port at message level, with three reorder entries,
+two slots, two partitions and two queue entries, and a message that a state does not expect is an error. It assumes
+a TME that takes ``tile_out`` beats without waiting to send on ``tile_in``. The pipeline model follows one
+partition's read-modify-write pipeline cycle by cycle with its queue, issue rule and forwarding. Both check
+ownership, data, order and deadlock, and every counterexample becomes a testbench test. A model that has to be cut
+down to finish within five minutes is listed here with what it leaves out.
+
+Each reset is tested alone and together with the other, at its minimum length, from a random start state, in
+mid-traffic and in each cycle of a commit handshake, followed by a transfer in the first cycle after the reset
+ends. Our own scripts cover a scan shift simulation through every chain, a four-state simulation in which no
+control output is unknown after reset, flat timing of the chain hops across the hierarchy, and the floorplan and
+scan targets of this plan.
+
+Targets and results
+-------------------
+
+All timing is at SS, 0.63 V, 100 C, and hold also at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - value
+     - measured
+   * - ``clk``
+     - 900 MHz (1111 ps)
+     - not yet run
+   * - ``pclk``, scan shift
+     - 100 MHz, ``pclk`` asynchronous
+     - not yet run
+   * - clock uncertainty
+     - setup 35 ps, hold 8 ps, with 5% OCV
+     - not yet run
+   * - input delay
+     - export 445 ps, allocation 555 ps, tile port 500 ps, APB 4.0 ns
+     - not yet run
+   * - output delay
+     - export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns
+     - not yet run
+   * - starting utilization
+     - 54% in the partition and in the top's center region
+     - not yet run
+   * - SLVT
+     - at most 25% of cells
+     - not yet run
+   * - static IR drop
+     - 0.5% partition, 2.5% top, 3% in all per rail
+     - not yet run
+   * - cells and macros
+     - about 100,000 placed cells, 11 macros
+     - not yet synthesized
+   * - latency, partition input port to store write
+     - at most 5 cycles
+     - not yet run
+   * - throughput, quads spread over partitions
+     - at least 980 quads per 1,000 cycles
+     - not yet run
+   * - throughput, quads to one partition
+     - at least 490 quads per 1,000 cycles
+     - not yet run
