@@ -361,12 +361,14 @@ A clear writes its word to all 256 quads of the slot. The quads that wait for a 
 whole clear or restore, because tile writes and quads reach a partition in one order.
 
 ``tile_in_ready`` is low while the tile port cannot send the next write to its partition for lack of a free
-queue entry (a clear needs one in each of the four partitions), and during reset. A resolve or discard command is
-taken at once.
+queue entry (a clear needs one in each of the four partitions), and during reset. Commands take effect in the order in which they arrive. After the
+last write of a clear or restore has been taken, ``tile_in_ready`` stays low until every write of it has been sent
+to the partitions and the slot is active, so a resolve or discard that follows at once finds the slot active.
+Otherwise a resolve or discard is taken at once.
 
 The TME must take ``tile_out`` beats without waiting for progress on ``tile_in``. A partition that sends resolve
 data holds its queue until the data has left, so a TME that held ``tile_out_ready`` low until a restore had gone
-through would never see either finish. The TME is reset together with the core, and the first beat on ``tile_in``
+through would never see either finish. The TME must also load a slot that quads have been allocated to without waiting for other completions. The TME is reset together with the core, and the first beat on ``tile_in``
 after ``rst_n`` is a command beat.
 
 Draw contexts
@@ -382,6 +384,9 @@ The command processor commits a draw's state as follows:
 2. Write the five registers of context n.
 3. Write n to COMMIT.
 4. Wait until STATUS.MARK_PENDING[n] is 0, then allocate the draw's quads.
+
+Every quad of the previous draw must be allocated before COMMIT is written, because an empty reorder buffer lets
+the copy be made as soon as the mark is recorded.
 
 A commit records the tail of the reorder buffer as its mark when it reaches the core clock domain. Quads allocated
 before the mark, or in the same cycle, keep the old state. Once the head reaches the mark, the active copy is
