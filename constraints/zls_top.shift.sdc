@@ -1,0 +1,82 @@
+# zls_top, scan shift mode (ps, fF)
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 35 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk}]
+
+# test pins
+# The chains shift with test mode on, so every register takes its scan input and the reset
+# synchronizers are bypassed.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The payload register files have only a typical view, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# port drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# chains 0 to 15 shift on clk, 16 and 17 on pclk
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend clk_scan_in "scan_in\[$chain\]"
+    lappend clk_scan_out "scan_out\[$chain\]"
+}
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# scan ports
+# The tester drives and samples the chains 4 ns away from the shift clocks' edges.
+set_input_delay {*}$core -max 4000 [get_ports $clk_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$core -max 4000 [get_ports $clk_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $clk_scan_out]
+set_input_delay {*}$apb -max 4000 [get_ports {scan_in[16] scan_in[17]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[16] scan_in[17]}]
+set_output_delay {*}$apb -max 4000 [get_ports {scan_out[16] scan_out[17]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[16] scan_out[17]}]
+
+# resets
+# In test mode both resets bypass their synchronizers and act as synchronous inputs.
+set_input_delay {*}$core -max 4000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$apb -max 4000 [get_ports presetn]
+set_input_delay {*}$apb -min 0 [get_ports presetn]
+
+# functional ports
+set_input_delay {*}$core -max 445 [get_ports {exp_valid exp_data*}]
+set_input_delay {*}$core -min 0 [get_ports {exp_valid exp_data*}]
+set_output_delay {*}$core -max 445 [get_ports exp_ready]
+set_output_delay {*}$core -min 0 [get_ports exp_ready]
+set_input_delay {*}$core -max 555 [get_ports {alloc_valid alloc_tile* alloc_quad*}]
+set_input_delay {*}$core -min 0 [get_ports {alloc_valid alloc_tile* alloc_quad*}]
+set_output_delay {*}$core -max 555 [get_ports {alloc_ready alloc_index* inv_*}]
+set_output_delay {*}$core -min 0 [get_ports {alloc_ready alloc_index* inv_*}]
+set_input_delay {*}$core -max 500 [get_ports {tile_in_valid tile_in_data* tile_out_ready}]
+set_input_delay {*}$core -min 0 [get_ports {tile_in_valid tile_in_data* tile_out_ready}]
+set_output_delay {*}$core -max 500 [get_ports {tile_in_ready tile_out_valid tile_out_data*}]
+set_output_delay {*}$core -min 0 [get_ports {tile_in_ready tile_out_valid tile_out_data*}]
+set_input_delay {*}$apb -max 4000 [get_ports {paddr* psel penable pwrite pwdata*}]
+set_input_delay {*}$apb -min 0 [get_ports {paddr* psel penable pwrite pwdata*}]
+set_output_delay {*}$apb -max 4000 [get_ports {prdata* pready pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {prdata* pready pslverr}]
+
+# crossings between clk and pclk
+# Chains never mix clocks. What crosses in shift is the functional logic of the synchronizers, bounded
+# as in functional mode and without a hold check.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

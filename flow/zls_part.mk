@@ -1,0 +1,38 @@
+# ORFS configuration of the hardened partition
+
+export DESIGN_NAME = zls_part
+export DESIGN_NICKNAME = zls_part
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+export VERILOG_FILES = $(ZLS_RTL)
+export SDC_FILE = $(ZLS_SOURCE)/constraints/zls_part.func.sdc
+export ZLS_SDC_FILE = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# store macros
+ZLS_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(ZLS_MACRO_LIBS)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(ZLS_FLOW)/floorplan_part.tcl
+export ZLS_UTILIZATION = 54
+export ZLS_ASPECT = 0.8
+export IO_CONSTRAINTS = $(ZLS_FLOW)/pins_part.tcl
+export MACRO_PLACEMENT_TCL = $(ZLS_FLOW)/macros_part.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(ZLS_FLOW)/pdn_part.tcl
+export ZLS_M6_STRAP_PITCH = 4.32
+export ZLS_M6_STRAP_OFFSET = 1.0
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+
+$(ZLS_RESULTS)/1_1_yosys_canonicalize.rtlil: $(ZLS_FLOW)/synth.tcl
+$(ZLS_RESULTS)/2_1_floorplan.odb: $(ZLS_FLOW)/floorplan_part.tcl $(ZLS_FLOW)/scan_swap.tcl $(ZLS_FLOW)/pins_part.tcl $(ZLS_FLOW)/pin_util.tcl
+$(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl
+$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl

@@ -1,0 +1,49 @@
+# ORFS configuration of the top, with the partition as a hardened macro
+
+export DESIGN_NAME = zls_top
+export DESIGN_NICKNAME = zls_top
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+
+export VERILOG_FILES = $(ZLS_RTL)
+export SDC_FILE = $(ZLS_SOURCE)/constraints/zls_top.func.sdc
+export ZLS_SDC_FILE = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# partition abstract; synthesis keeps the partition as a black box
+ZLS_PART_VIEWS = $(WORK_HOME)/results/$(PLATFORM)/zls_part/$(FLOW_VARIANT)
+export SYNTH_BLACKBOXES = zls_part
+# Hierarchical synthesis would need the partition's area, which only its abstract has.
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_CANONICALIZE_TCL = $(ZLS_FLOW)/synth_blackbox.tcl
+ZLS_SLOW_BLOCK_LIBS = $(ZLS_PART_VIEWS)/zls_part_slow.lib
+ZLS_FAST_BLOCK_LIBS = $(ZLS_PART_VIEWS)/zls_part_fast.lib
+
+# payload register files
+ZLS_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ZLS_PART_VIEWS)/zls_part.lef
+# The partition's RTL is parsed with the top's, so synthesis also knows the store macro's cell.
+export ADDITIONAL_LIBS = $(ZLS_MACRO_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(ZLS_FLOW)/floorplan_top.tcl
+export ZLS_UTILIZATION = 54
+export ZLS_END_STRIP = 6.912
+export ZLS_CHANNEL = 8.64
+export ZLS_SPINE = 8.64
+export IO_CONSTRAINTS = $(ZLS_FLOW)/pins_top.tcl
+export MACRO_PLACEMENT_TCL = $(ZLS_FLOW)/macros_top.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(ZLS_FLOW)/pdn_top.tcl
+
+# routing layers: M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+
+$(ZLS_RESULTS)/1_1_yosys_canonicalize.rtlil: $(ZLS_FLOW)/synth.tcl $(ZLS_FLOW)/synth_blackbox.tcl
+$(ZLS_RESULTS)/2_1_floorplan.odb: $(ZLS_FLOW)/floorplan_top.tcl $(ZLS_FLOW)/scan_swap.tcl $(ZLS_FLOW)/pins_top.tcl $(ZLS_FLOW)/pin_util.tcl $(ZLS_FLOW)/top_layout.tcl
+$(ZLS_RESULTS)/2_2_floorplan_macro.odb: $(ZLS_FLOW)/top_layout.tcl
+$(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl
+$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl

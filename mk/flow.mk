@@ -1,0 +1,143 @@
+# Implementation flow: OpenROAD-flow-scripts with the project's hooks, partition first, then the top
+
+FLOW_HOME ?= /opt/orfs/flow
+ZLS_WORK := $(CURDIR)/build/flow
+ZLS_SOURCE := $(CURDIR)/build/src
+ZLS_PLATFORM := build/platform/asap7
+ZLS_CORES := 8
+
+# A throw-away stub with the real ports stands in while STUB=1.
+ifeq ($(STUB),1)
+  ZLS_VARIANT := stub
+  ZLS_RTL := $(addprefix $(ZLS_SOURCE)/,rtl/zls_pkg.sv rtl/zls_clock_gate.sv rtl/zls_reset_sync.sv rtl/zls_sync.sv stub/zls_part.sv stub/zls_top.sv)
+else
+  ZLS_VARIANT := base
+  ZLS_DESIGN_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+  ZLS_TOP_FILES := $(or $(call ZLS_DESIGN_FILES,designs/zls_top.json),rtl/zls_pkg.sv $(filter-out rtl/zls_pkg.sv,$(wildcard rtl/*.sv)))
+  ZLS_RTL := $(foreach file,$(ZLS_TOP_FILES),$(if $(filter rtl/%,$(file)),$(ZLS_SOURCE)/$(file),$(CURDIR)/$(file)))
+endif
+
+ZLS_PART_RESULTS := $(ZLS_WORK)/results/asap7/zls_part/$(ZLS_VARIANT)
+ZLS_TOP_RESULTS := $(ZLS_WORK)/results/asap7/zls_top/$(ZLS_VARIANT)
+
+# The platform bars SDF* and ICG* and would overwrite a DONT_USE_CELLS of the configuration.
+ZLS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ZLS_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(ZLS_WORK) \
+	FLOW_VARIANT=$(ZLS_VARIANT) NUM_CORES=$(ZLS_CORES) DONT_USE_CELLS='$(ZLS_DONT_USE)' \
+	ZLS_SOURCE=$(ZLS_SOURCE) ZLS_RTL='$(ZLS_RTL)'
+ZLS_PART_FLOW = $(ZLS_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/zls_part.mk
+ZLS_TOP_FLOW = $(ZLS_ORFS) DESIGN_CONFIG=$(CURDIR)/flow/zls_top.mk
+
+# every result of this step: both levels placed, with the project's checks
+.PHONY: flow
+all: flow
+flow: top-place
+	$(MAKE) --no-print-directory check-withdrawn check-floorplan count-cells check-tests
+
+# restricted memory set
+$(ZLS_PLATFORM)/.released: $(ZLS_SOURCE)/scripts/release_memories.tcl
+	tclsh scripts/release_memories.tcl $(FLOW_HOME)/platforms/asap7 $(ZLS_PLATFORM) fakeram_256x128
+	touch $@
+
+# Sources are mirrored by content when make starts, so a stage reruns when what it reads changes, not
+# when its date does.
+ZLS_MIRROR := $(shell mkdir -p $(ZLS_SOURCE) && rsync -rc --delete rtl constraints flow scripts $(ZLS_SOURCE)/ && \
+	if [ "$(STUB)" = 1 ]; then rsync -rc --delete build/stub $(ZLS_SOURCE)/; fi; echo done)
+ifneq ($(ZLS_MIRROR),done)
+  $(error Could not mirror the sources into $(ZLS_SOURCE))
+endif
+
+ZLS_FLOW_INPUTS := $(ZLS_PLATFORM)/.released
+
+# partition
+.PHONY: part-synth part-floorplan part-gp part-place part-abstract
+part-synth: $(ZLS_FLOW_INPUTS)
+	$(ZLS_PART_FLOW) synth
+part-floorplan: $(ZLS_FLOW_INPUTS)
+	$(ZLS_PART_FLOW) floorplan
+part-gp: $(ZLS_FLOW_INPUTS)
+	$(ZLS_PART_FLOW) 3_3_place_gp
+part-place: $(ZLS_FLOW_INPUTS)
+	$(ZLS_PART_FLOW) place
+
+# Each timing view is written in a session with its corner alone, so the fast view keeps its own
+# clock-to-output. Each library then gets its corner's name, since a second library named zls_part
+# would not be read for the fast corner.
+part-abstract: part-place
+	@$(MAKE) --no-print-directory $(ZLS_PART_RESULTS)/zls_part.lef
+
+$(ZLS_PART_RESULTS)/zls_part.lef: $(ZLS_PART_RESULTS)/3_place.odb
+	$(ZLS_PART_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	sed -i '1,3s/^library (zls_part)/library (zls_part_slow)/' $(ZLS_PART_RESULTS)/zls_part_slow.lib
+	$(ZLS_PART_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	sed -i '1,3s/^library (zls_part)/library (zls_part_fast)/' $(ZLS_PART_RESULTS)/zls_part_fast.lib
+	$(ZLS_PART_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+	sed -i '1,3s/^library (zls_part)/library (zls_part_typical)/' $(ZLS_PART_RESULTS)/zls_part_typical.lib
+
+# top
+.PHONY: top-netlist top-synth top-floorplan top-place
+top-netlist: $(ZLS_FLOW_INPUTS)
+	$(ZLS_TOP_FLOW) $(ZLS_TOP_RESULTS)/1_2_yosys.v
+top-synth: part-abstract
+	$(ZLS_TOP_FLOW) synth
+top-floorplan: part-abstract
+	$(ZLS_TOP_FLOW) floorplan
+top-place: part-abstract
+	$(ZLS_TOP_FLOW) place
+
+# checks of the project's own
+ZLS_OPENROAD := openroad -exit -no_init -threads 1
+ZLS_PART_PLACED ?= $(ZLS_PART_RESULTS)/3_place.odb
+ZLS_TOP_PLACED ?= $(ZLS_TOP_RESULTS)/3_place.odb
+
+.PHONY: check-withdrawn check-floorplan count-cells check-tests
+check-withdrawn: part-synth top-netlist
+	tclsh scripts/check_withdrawn.tcl fakeram_256x128 $(ZLS_PART_RESULTS)/1_2_yosys.v $(ZLS_TOP_RESULTS)/1_2_yosys.v
+	@if grep -l "$(FLOW_HOME)/platforms/asap7" $(ZLS_WORK)/logs/asap7/*/$(ZLS_VARIANT)/*.log; then \
+		echo "FAIL a stage read the full platform"; exit 1; fi
+	@echo "PASS every stage read the restricted platform copy"
+
+check-floorplan:
+	ZLS_LEVEL=zls_part ZLS_ODB=$(ZLS_PART_PLACED) $(ZLS_OPENROAD) scripts/check_floorplan.tcl
+	@if [ -f $(ZLS_TOP_PLACED) ]; then ZLS_LEVEL=zls_top ZLS_ODB=$(ZLS_TOP_PLACED) $(ZLS_OPENROAD) scripts/check_floorplan.tcl; fi
+
+count-cells:
+	ZLS_ODB=$(ZLS_PART_PLACED) $(ZLS_OPENROAD) scripts/count_cells.tcl
+	@if [ -f $(ZLS_TOP_PLACED) ]; then ZLS_ODB=$(ZLS_TOP_PLACED) $(ZLS_OPENROAD) scripts/count_cells.tcl; fi
+
+# Each check must reject its bad input.
+check-tests:
+	@if tclsh scripts/check_withdrawn.tcl fakeram_256x128 tests/cases/withdrawn_netlist.v; then \
+		echo "FAIL check_withdrawn passed a netlist with the withdrawn shape"; exit 1; fi
+	@if tclsh scripts/check_withdrawn.tcl fakeram_256x128 build/no_such_netlist.v; then \
+		echo "FAIL check_withdrawn passed a missing netlist"; exit 1; fi
+	@mkdir -p build/checks
+	ZLS_ODB=$(ZLS_PART_PLACED) ZLS_BAD_ODB=build/checks/bad_floorplan.odb \
+		$(ZLS_OPENROAD) tests/cases/bad_floorplan.tcl
+	@ZLS_LEVEL=zls_part ZLS_ODB=build/checks/bad_floorplan.odb $(ZLS_OPENROAD) scripts/check_floorplan.tcl \
+		> build/checks/bad_floorplan.log 2>&1; status=$$?; cat build/checks/bad_floorplan.log; \
+	if [ $$status -eq 0 ]; then echo "FAIL check_floorplan passed a damaged floorplan"; exit 1; fi; \
+	for fault in "is R0, planned MY" "dispatch_in_valid" "pin clk is on the north edge"; do \
+		grep -q "$$fault" build/checks/bad_floorplan.log || { echo "FAIL check_floorplan missed: $$fault"; exit 1; }; done
+	@echo "PASS each check rejected its bad input"
+
+# signoff's early run: the partition on its placed database, the top on its synthesized netlist
+.PHONY: part-early top-early
+part-early:
+	signoff run signoff/zls_part.toml --early $(ZLS_PART_PLACED)
+top-early: top-netlist
+	signoff run signoff/zls_top.toml --early $(ZLS_TOP_RESULTS)/1_2_yosys.v
+
+# CI: the partition through global placement, with the checks above
+.PHONY: ci-flow
+ci-flow: ZLS_PART_PLACED = $(ZLS_PART_RESULTS)/3_3_place_gp.odb
+ci-flow: part-gp top-netlist
+	$(MAKE) --no-print-directory check-withdrawn check-floorplan count-cells check-tests part-early top-early \
+		ZLS_PART_PLACED=$(ZLS_PART_PLACED) ZLS_TOP_PLACED=none
+
+# A change of a level's settings (flow/*.mk) restarts nothing by itself: clear the stage, e.g. make top-clean-floorplan.
+part-clean-%:
+	$(ZLS_PART_FLOW) clean_$*
+top-clean-%:
+	$(ZLS_TOP_FLOW) clean_$*

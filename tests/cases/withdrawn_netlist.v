@@ -1,0 +1,18 @@
+// Netlist that still uses the withdrawn store shape; check_withdrawn.tcl must reject it
+module zls_store_ram_withdrawn (
+  input clk,
+  input ce,
+  input we,
+  input [7:0] addr,
+  input [127:0] wd,
+  output [127:0] rd
+);
+  fakeram_256x128 u_store (
+    .clk(clk),
+    .ce_in(ce),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wd),
+    .rd_out(rd)
+  );
+endmodule
