@@ -1,9 +1,10 @@
 // One return lane of a partition: words from downstream merged with the partition's own
 //
 // Words from downstream land in a two-entry buffer, whose registered not_full is the lane's ready, and own words
-// wait in a FIFO that the issue logic reserves before an operation issues, so a push is never refused. The output
-// register takes a downstream word first, then an own word, and an own word that finds everything empty goes
-// straight into it, which keeps the invalidation one cycle behind the store write.
+// wait in a FIFO that the issue logic reserves before an operation issues, so a push is never refused. A two-entry
+// output buffer takes a downstream word first, then an own word, and an own word that finds everything empty goes
+// straight into it, which keeps the invalidation one cycle behind the store write. The ready from upstream only
+// pops the output buffer, so the port sees one short path into registers.
 module zls_part_return #(
   parameter int WIDTH = 14,
   parameter int OWN_DEPTH = 4
@@ -36,10 +37,7 @@ module zls_part_return #(
   logic [WIDTH-1:0] own_head;
   logic             own_pop;
   logic             own_bypass;
-  logic             out_clk;
   logic [WIDTH-1:0] out_next;
-
-  assign out_load = !out_valid || out_ready;
 
   // Downstream buffer
   zls_part_fifo #(
@@ -75,7 +73,7 @@ module zls_part_return #(
     .count    (own_count)
   );
 
-  // Output register, downstream first
+  // Output buffer, downstream first
   assign through_pop = out_load && through_valid;
   assign own_pop = out_load && !through_valid && own_waiting;
   assign own_bypass = out_load && !through_valid && !own_waiting;
@@ -90,23 +88,20 @@ module zls_part_return #(
     end
   end
 
-  zls_clock_gate u_out_gate (
+  zls_part_fifo #(
+    .WIDTH(WIDTH),
+    .DEPTH(2)
+  ) u_out (
     .clk      (clk),
-    .enable   (out_load && (through_valid || own_waiting || own_valid)),
+    .rst_n    (rst_n),
     .scan_en  (scan_en),
-    .gated_clk(out_clk)
+    .push     (out_load && (through_valid || own_waiting || own_valid)),
+    .push_data(out_next),
+    .pop      (out_valid && out_ready),
+    .head_data(out_data),
+    .not_empty(out_valid),
+    .not_full (out_load),
+    .count    ()
   );
-
-  always_ff @(posedge out_clk) begin
-    out_data <= out_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-    end else if (out_load) begin
-      out_valid <= through_valid || own_waiting || own_valid;
-    end
-  end
 
 endmodule
