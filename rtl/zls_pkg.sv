@@ -2,7 +2,7 @@
 package zls_pkg;
 
   // Partition queue
-  localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 13;
 
   // Dispatch operation kinds
   localparam logic [1:0] KIND_QUAD = 2'd0;
