@@ -401,7 +401,8 @@ Registers
 ---------
 
 ``paddr`` is a byte address, and every register is a 32-bit word at an address that is a multiple of 4. ``pready``
-is always 1, so every transfer has no wait state. Reserved bits read 0 and are ignored on write. An access to an
+is 1 whenever the APB logic is out of reset, so every transfer then has no wait state. It is low during
+``presetn`` and for up to three ``pclk`` cycles after it, and a transfer started then waits. Reserved bits read 0 and are ignored on write. An access to an
 address not in the table completes with ``pslverr``, and a read of it returns 0.
 
 .. list-table::
@@ -542,9 +543,11 @@ What one reset does to the other domain:
   marked as usual or lost; software finds out from COPY_PENDING, or by committing again. Either way a quad always
   uses one whole state, old or new, never a mixture.
 
-The first transfer after a reset may come in the first cycle after the reset has ended, and is taken normally.
-Transfers offered in the first three ``clk`` cycles after ``rst_n`` falls, before the reset has reached the logic,
-may be taken and are then lost with everything else.
+The first transfer after a reset may be offered in the first cycle after the reset has ended. The logic leaves
+reset up to three cycles of its clock after the pin rises, and until then ``alloc_ready``, ``exp_ready`` and
+``tile_in_ready`` stay low and ``pready`` stays low, so that transfer waits and is then taken normally. Transfers
+offered in the first four ``clk`` cycles after ``rst_n`` falls, before the reset has reached the logic, may be
+taken and are then lost with everything else.
 
 The core reset clears the active contexts and any commit that it catches between its mark and its copy. After a
 core reset, software commits again every context that it will use.

@@ -1,0 +1,64 @@
+# Lautaret-ZLS
+
+Lautaret-ZLS is the late depth and stencil test slice of one shader core of a tile-based mobile GPU. Quads whose
+shaders export depth or a stencil reference come back from the shader out of order, are put back in primitive
+order by a 128-entry reorder buffer, and are tested against a packed D24S8 tile store in one of four identical
+partitions. Every pixel that a late fragment writes is reported to hidden-surface removal, and the tile memory
+engine clears, restores, resolves and discards tiles over a 128-bit tile port. The block is built in ASAP7 at
+900 MHz in two levels: `zls_part`, one hardened partition placed four times, and `zls_top`, the top logic with
+three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the memory release withdrew
+`fakeram_256x128`.
+
+![Placed zls_top: four partitions as abstracts, the center region with the three register files along the north
+edge](doc/images/zls_top_placed.png)
+
+The picture is the placed top of run top_place_1 (`make picture`, drawn by `scripts/layout_picture.py`), with the
+power straps above M4 hidden. The partitions are shown as their abstracts.
+
+**Status: not signed off.** Both levels are placed at full size at 1111 ps. Clock trees, routing, GDS and the full
+`signoff run` are not done yet, so every layout, timing and power target below is open.
+
+## Targets and measured results
+
+| target | specification | measured | source |
+|---|---|---|---|
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | placed WNS 0 ps (partition), 0 ps (top), ideal clocks | runs part_queue_depth, top_place_1 |
+| hold, FF corner | no violation | not measured (no clock tree) | open |
+| partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,450 placed at `QUEUE_DEPTH` 13 | run part_queue_depth |
+| top cells | about 12,000 | 19,973 placed | run top_place_1 |
+| starting utilization | 54% | partition 54.6%, top center 53.7% | runs part_queue_depth, top_place_1 |
+| SLVT share | at most 25% of cells | 0% at both levels | `make count-cells` on the same runs |
+| store latency | at most 5 cycles | see bench row below | partition bench |
+| throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | see bench row below | top bench |
+| throughput, one partition | half rate (at least 490 per 1000 cycles) | see bench row below | top bench |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured | open |
+| setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
+| port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
+| withdrawn memory | no netlist references `fakeram_256x128` | both synthesized netlists clean | `make check-withdrawn` in CI |
+
+## Using the repository
+
+The test command is `make ci`, which `.ci/run` calls. It runs the lock and function checks of `signoff` at both
+levels, the reference model's self-test, the partition's flow through global placement, the top's synthesis, the
+project's own checks (withdrawn memory, floorplan and scan targets, cell count and SLVT share) with a bad input
+for each, and `signoff run --early` at both levels.
+
+| command | what it does |
+|---|---|
+| `make ci` | the checks of every landing |
+| `make part-place`, `make part-abstract` | the partition through placement, and its abstract and timing views |
+| `make top-place` | the top through placement, with the partition as a macro |
+| `make model` | the Murphi models of the tile-slot protocol and the partition pipeline (outside CI, needs rumur) |
+| `make picture` | the layout picture above |
+
+Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
+platform, Yosys with its slang frontend, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 and,
+for `make model`, rumur. `build/` is a scratch folder and holds every generated result.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with floorplan, clocking and the derived sizes and margins.
+- `doc/interface.rst`: ports, formats, registers, resets and the outcome wherever requests meet.
+- `doc/design_review.rst`: the review table.
+- `doc/integration.rst`: notes for chip integration.
+- `runs/index.rst`: the table of runs, with a record of each run that decided something.
