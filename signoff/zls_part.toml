@@ -1,0 +1,22 @@
+include = "signoff/zls_part.limits.toml"
+design = "designs/zls_part.json"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[files]
+synth = "build/flow/results/asap7/zls_part/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/zls_part/base/6_final.odb"
+gds = "build/flow/results/asap7/zls_part/base/6_final.gds"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, and scan_out is tied low in the RTL"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no reset synchronizer for test mode to bypass, so the pin only keeps the port list common with the top"
