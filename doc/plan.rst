@@ -212,83 +212,85 @@ The queue dominates the partition. An operation on the dispatch chain is 261 bit
 
    * - partition flops
      - estimate
-     - first synthesis
    * - port and downstream registers, 2 x (261 + 1)
      - 524
-     - not yet synthesized
    * - queue, 12 x 261 and control
      - 3,145
-     - not yet synthesized
    * - E2, E3 and E4 registers
      - 790
-     - not yet synthesized
    * - return lanes with their skid registers
      - 460
-     - not yet synthesized
    * - sequencer, issue history, reset
      - 30
-     - not yet synthesized
    * - total
      - about 4,950
-     - not yet synthesized
 
 .. list-table::
    :header-rows: 1
 
    * - top flops
      - estimate
-     - first synthesis
    * - quad positions (128 x 10), returned bits, pointers
      - 1,430
-     - not yet synthesized
    * - export input register (used bits and valid)
      - 176
-     - not yet synthesized
    * - APB copies of the contexts (8 x 111, on ``pclk``)
      - 888
-     - not yet synthesized
    * - active copies of the contexts (8 x 111)
      - 888
-     - not yet synthesized
    * - commit marks, STATUS, APB interface, synchronizers
      - 150
-     - not yet synthesized
    * - dispatch chain registers (2 x 262) and credit counters
      - 544
-     - not yet synthesized
    * - tile port registers, slot states, marks, completion order
      - 340
-     - not yet synthesized
    * - return lane inputs from both chains, invalidation merge
      - 430
-     - not yet synthesized
    * - total
      - about 4,850
-     - not yet synthesized
 
 The architecture's estimate of 4,100 top flops counts the reorder buffer, the contexts and the dispatch registers,
 which come to about 4,080 here. The port registers of the tile port and the return lane inputs add about 770.
 
+First synthesis
+~~~~~~~~~~~~~~~
+
+The counts below come from the flow's synthesis (``make part-synth``, ``make top-netlist``) and placement, on the
+ASAP7 RVT cells at the slow corner. Placed cells include the scan flops, buffers and repair, and leave out taps.
+
 .. list-table::
    :header-rows: 1
 
-   * - cells
+   * - level
      - estimate
-     - first synthesis
-   * - ``zls_part``
+     - synthesized cells
+     - flops
+     - placed cells
+   * - ``zls_part``, ``QUEUE_DEPTH`` 12, first RTL
      - about 22,000
-     - not yet synthesized
+     - 20,140
+     - 4,955
+     - 20,983
+   * - ``zls_part``, ``QUEUE_DEPTH`` 13
+     - about 22,000
+     - 21,100
+     - 5,633
+     - 21,450
    * - ``zls_top`` (own cells)
      - about 12,000
-     - not yet synthesized
+     - 19,523
+     - 5,172
+     - 19,973
    * - whole block
      - about 100,000
-     - not yet synthesized
+     - 103,923
+     - 27,704
+     - 105,773
 
-Our own breakdown of the partition comes to between 14,000 and 18,000 cells, depending on how the queue's 12:1 read
-mux and the write enables map and how much repair adds. We keep 22,000 for the outline, so the partition has room
-for ``QUEUE_DEPTH`` 16 and for a worse mapping. ``QUEUE_DEPTH`` is set within 8 to 16 once the first synthesis has
-been counted.
+``QUEUE_DEPTH`` was placed at 12, 13 and 14 entries (21,516, 21,450 and 22,839 cells), and 13 came nearest
+22,000, so the partition is built with 13 entries. The top is 63% above its estimate. Its flops match the estimate
+of 4,850 within 7%, so the excess is logic: the 128-way position and returned-bit muxes of the reorder buffer, the
+eight-way context select and the tile port's write queue. The center region was therefore widened (see Floorplan).
 
 Floorplan
 ---------
@@ -321,6 +323,14 @@ The outline is derived from the cell estimates at the starting utilization of 54
   the center, which takes the tile port registers, raises it to 0.15 um2.
 * Width. 4 x 110 um of partitions, 70 um of center and two 10 um channels make 530 um, and a strip of 2.5 um at
   each end brings the die to 535 x 100 um (53,500 um2, 5.35:1).
+
+The first synthesis moved these figures. The partition at ``QUEUE_DEPTH`` 13 has 3,474 um2 of cells and
+1,404 um2 of macros, and at 54% its die is 108.864 x 86.400 um (core inset 1.08 um on each side), on a step of
+1.728 um in x and 2.16 um in y, so mirrored copies stay on the routing tracks. The top's own cells need a center
+region of 88.1 um, with channels and spine of 8.64 um and end strips of 6.9 um, which give a die of
+547.8 x 95.0 um (5.8:1). The end strips are wider than planned because the tie cells of ``u_part3``'s downstream
+inputs and the west port buffers did not fit in 3.5 um. The table below keeps the first estimate, and
+flow/floorplan_top.tcl holds the built one.
 
 .. list-table::
    :header-rows: 1
@@ -584,7 +594,7 @@ far end of the west chain:
      - counter incremented, and a quad can retire on the returned credit
 
 We plan with 11 cycles, in case the top registers the retire once more. At half rate a partition uses 5.5 credits
-in that time, so six keep it busy. ``QUEUE_DEPTH`` 12 covers 24 cycles and leaves six entries to absorb bursts of
+in that time, so six keep it busy. ``QUEUE_DEPTH`` 13 covers 26 cycles and leaves seven entries to absorb bursts of
 spread traffic, and even eight entries would cover 16 cycles.
 
 The latency from the partition's input port to the store write is five cycles with an empty queue, as shown under
