@@ -2,7 +2,7 @@ Lautaret-ZLS design review
 ==========================
 
 The plan was reviewed against the requirements by working concrete cases through it: ordinary operation, limits
-and mode changes, and budgets. A second reading of the plan and the interface added DR11 to DR19. Every fix below
+and mode changes, and budgets. A second reading of the plan and the interface added DR11 to DR21, and the models and benches added DR22 to DR24. Every fix below
 is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the table says the case is still open.
 
 .. list-table::
@@ -137,8 +137,8 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
        low until the restore is sent. Partition 0's resolve waits on its lane and holds its queue, the restore
        writes to partition 0 stop after 12 credits, ``tile_in_ready`` stays low, and neither link moves.
      - high
-     - Open. The interface does not yet require the TME to take ``tile_out`` beats without waiting to send on
-       ``tile_in``. The Murphi model assumes it.
+     - The interface requires the TME to take ``tile_out`` beats without waiting for progress on ``tile_in``, and
+       to load a slot that quads wait for without waiting for other completions.
      - Murphi tile-slot model; top bench: test=tile_out_stall
    * - DR19
      - The interface's port table puts a forwarded operation on ``dispatch_out`` one cycle after ``dispatch_in``.
@@ -146,7 +146,8 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
        and is on ``dispatch_out`` in cycle c+2. A bench that follows the table fails the RTL, and a one-register
        partition brings back DR10.
      - medium
-     - Open. The interface's wording is to be settled in favour of the two registers of DR10.
+     - The interface puts a forwarded operation on ``dispatch_out`` two cycles after ``dispatch_in``, and the
+       partition keeps its registers at both edges.
      - partition bench: forwarding monitor, in every test
    * - DR20
      - The top's estimate of 4,100 flops leaves out the tile port registers and the return lane inputs, about 770
@@ -162,3 +163,25 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - low
      - West pins are placed in the lowest 12 um of the west edge, on M4 and M6, and enter the spine directly.
      - floorplan check of pin sides; global route of ``zls_top``
+
+   * - DR22
+     - A clear's last write still waits in the tile port's write queue when a resolve of the same slot arrives
+       right behind it. The slot is still loading, so the resolve is dropped with TILE_ERROR, and the TME cannot
+       tell when it may send the resolve.
+     - high
+     - Commands take effect in arrival order. After the last write of a clear or restore is taken,
+       ``tile_in_ready`` stays low until the slot is active.
+     - Murphi tile-slot model (fault variant 2); top bench: test=tile (close after load)
+   * - DR23
+     - With an empty reorder buffer the copy is made as soon as the mark is recorded, so a quad of the previous
+       draw allocated after the COMMIT write takes the new state.
+     - medium
+     - Every quad of the previous draw is allocated before COMMIT is written.
+     - Murphi tile-slot model; top bench: test=commit
+   * - DR24
+     - The APB logic leaves reset two to three ``pclk`` cycles after ``presetn`` rises, so with ``pready`` fixed
+       at 1 a transfer in the first cycle after the reset is lost.
+     - medium
+     - ``pready`` is low while the APB logic is in reset, and the valid/ready ports keep their ready low until
+       the core logic is out of reset, so a transfer offered then waits.
+     - top bench: test=reset_apb, test=reset_core
