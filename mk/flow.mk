@@ -75,6 +75,39 @@ $(ZLS_PART_RESULTS)/zls_part.lef: $(ZLS_PART_RESULTS)/3_place.odb
 	$(ZLS_PART_FLOW) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
 	sed -i '1,3s/^library (zls_part)/library (zls_part_typical)/' $(ZLS_PART_RESULTS)/zls_part_typical.lib
 
+# Partition back end: clock tree, routing judged at global route first, fill, GDS and the views
+.PHONY: part-cts part-grt part-route part-final part-views
+part-cts: $(ZLS_FLOW_INPUTS)
+	$(ZLS_PART_FLOW) cts
+part-grt: $(ZLS_FLOW_INPUTS)
+	$(ZLS_PART_FLOW) grt
+part-route: $(ZLS_FLOW_INPUTS)
+	$(ZLS_PART_FLOW) route
+part-final: $(ZLS_FLOW_INPUTS)
+	$(ZLS_PART_FLOW) finish
+
+# The routed views come from an SDC whose clock port has no driving cell, because write_timing_model
+# would count that cell into every arc. The stage 6_views stands for 6_final with that SDC.
+ZLS_VIEWS_SDC := $(ZLS_PART_RESULTS)/6_views.sdc
+part-views: part-final
+	@$(MAKE) --no-print-directory $(ZLS_PART_RESULTS)/views/zls_part.lef
+
+$(ZLS_VIEWS_SDC): constraints/zls_part.func.sdc $(ZLS_PART_RESULTS)/6_final.odb
+	{ echo 'set ::clock_tree_built 1'; \
+	  sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/zls_part.func.sdc; } > $@
+	grep -q 'all_inputs -no_clocks' $@
+	ln -sf 6_final.odb $(ZLS_PART_RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(ZLS_PART_RESULTS)/6_views.spef
+
+$(ZLS_PART_RESULTS)/views/zls_part.lef: $(ZLS_VIEWS_SDC)
+	mkdir -p $(ZLS_PART_RESULTS)/views
+	for corner in slow fast typical; do \
+		$(ZLS_PART_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner || exit 1; \
+		sed '1,3s/^library (zls_part)/library (zls_part_'$$corner')/' $(ZLS_PART_RESULTS)/zls_part_$$corner.lib \
+			> $(ZLS_PART_RESULTS)/views/zls_part_$$corner.lib; \
+	done
+	cp $(ZLS_PART_RESULTS)/zls_part.lef $@
+
 # top
 .PHONY: top-netlist top-synth top-floorplan top-place
 top-netlist: $(ZLS_FLOW_INPUTS)
@@ -141,3 +174,13 @@ part-clean-%:
 	$(ZLS_PART_FLOW) clean_$*
 top-clean-%:
 	$(ZLS_TOP_FLOW) clean_$*
+
+# README picture of the placed top, drawn by KLayout from the placed database
+.PHONY: picture
+picture:
+	@mkdir -p build/picture
+	printf 'read_db $$::env(ODB)\nwrite_def $$::env(DEF)\n' > build/picture/def.tcl
+	ODB=$(ZLS_TOP_PLACED) DEF=build/picture/zls_top.def $(ZLS_OPENROAD) build/picture/def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/zls_top.def doc/images/zls_top_placed.png 1000 \
+		$(CURDIR)/$(ZLS_PLATFORM)/lef/asap7_tech_1x_201209.lef $(CURDIR)/$(ZLS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(CURDIR)/$(ZLS_PLATFORM)/lef/fakeregfile_128x64.lef $(ZLS_PART_RESULTS)/zls_part.lef

@@ -20,3 +20,25 @@ reason = "the chains are stitched by location after global placement, and scan_o
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer for test mode to bypass, so the pin only keeps the port list common with the top"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zls_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zls_part.shift.sdc"]
+
+# Budgets of one register-to-register hop through a channel between partitions, derived in the plan
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.711]
+output_ns = [0.0, 0.711]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]

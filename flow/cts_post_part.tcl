@@ -1,0 +1,65 @@
+# After the tree: the store macros join the register tree, then the shared repair
+
+# Each store clock pin goes on the leaf net whose buffer is nearest, among leaves that clock scan flops
+# of the same root net.
+set block [ord::get_db_block]
+foreach store $::zls_store_clocks {
+    lassign $store name root
+    set clock_pin [[$block findInst $name] findITerm clk]
+    set pin_box [$clock_pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        set driver ""
+        set clocks_flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
+                set clocks_flops 1
+            }
+        }
+        if {$driver eq "" || !$clocks_flops || ![string match BUF* [[$driver getMaster] getName]]} continue
+
+        # up through buffers alone to the root, so that no clock gate lies between
+        set upstream $driver
+        while {[string match BUF* [[$upstream getMaster] getName]]} {
+            set input_net [[$upstream findITerm A] getNet]
+            if {[$input_net getName] eq $root} break
+            set upstream ""
+            foreach iterm [$input_net getITerms] {
+                if {[$iterm isOutputSignal]} { set upstream [$iterm getInst] }
+            }
+            if {$upstream eq ""} break
+        }
+        if {$upstream eq "" || ![string match BUF* [[$upstream getMaster] getName]]} continue
+        if {[[[$upstream findITerm A] getNet] getName] ne $root} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net $driver]
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 930 "No leaf of the $root tree found for $name"
+    }
+    $clock_pin connect [lindex $best 1]
+    puts [format "Store %s clocked from %s (%s), %.1f um away" $name [[lindex $best 1] getName] \
+        [[lindex $best 2] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Scan enable is a constant in the functional constraints, so placement left its 5,900 loads on the
+# port. It is buffered here, with placement parasitics, because repair at global route would
+# reroute every new branch and took many minutes.
+set_wire_rc -clock -layer M5
+set ::env(ZLS_SDC_FILE) $::env(ZLS_REPAIR_SDC_FILE)
+read_sdc $::env(ZLS_SDC_FILE)
+estimate_parasitics -placement
+repair_design_helper
+source [file join [file dirname [info script]] cts_post.tcl]
+
+# insertion delay and skew of the built tree
+report_clock_latency -include_internal_latency
+report_clock_skew
