@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow at 1111 ps, SS corner, with scan flops and clock gates, 5% OCV and 35 ps setup
 uncertainty. Placement figures use ideal clocks and estimated parasitics, and the top's figures rest on the
-partition's abstract, so they are estimates. Hold is not judged before the clock tree is built.
+partition's abstract, so they are estimates. Hold is not judged before the clock tree is built. Rows marked sign-off come from ``signoff run`` on the routed
+database with extracted parasitics, one corner at a time.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +75,47 @@ partition's abstract, so they are estimates. Hold is not judged before the clock
      - 3,192
      - 19,973
      - top_place_1.rst
+   * - part_cts_2
+     - zls_part
+     - clock tree
+     - +0.6
+     - 0
+     - +10.0
+     - 
+     - 
+     - 
+     - 
+     - part_cts_1.rst
+   * - part_grt_2
+     - zls_part
+     - global route
+     - -1.6
+     - -1.6
+     - +2.7
+     - 0 (28.7% used)
+     - 
+     - 4,329
+     - 
+     - part_route_1.rst
+   * - part_route_1
+     - zls_part
+     - GDS (flow's own extraction)
+     - -16.7
+     - -133.6
+     - -1.9
+     - 0
+     - 0
+     - 4,329
+     - 
+     - part_route_1.rst
+   * - part_route_1, sign-off
+     - zls_part
+     - GDS
+     - -13.1
+     - -63.4 (17 output ports), -2.0 on one register path
+     - +0.8 (FF)
+     - 0
+     - 0
+     - 4,298
+     - 29,866
+     - part_route_1.rst
