@@ -15,25 +15,29 @@ edge](doc/images/zls_top_placed.png)
 The picture is the placed top of run top_place_1 (`make picture`, drawn by `scripts/layout_picture.py`), with the
 power straps above M4 hidden. The partitions are shown as their abstracts.
 
-**Status: not signed off.** Both levels are placed at full size at 1111 ps. Clock trees, routing, GDS and the full
-`signoff run` are not done yet, so every layout, timing and power target below is open.
+**Status: not signed off.** Both levels are placed at full size at 1111 ps. The partition is also routed to GDS
+with scan chains stitched, and its first full `signoff run` gave SIGNOFF FAIL: setup misses by 13.1 ps, clock
+slew and cell slew miss on a few pins, and the function checks that need a passing bench could not be judged.
+The top has not been taken past placement. Every miss is listed in `signoff/pending` and `tb/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | placed WNS 0 ps (partition), 0 ps (top), ideal clocks | runs part_queue_depth, top_place_1 |
-| hold, FF corner | no violation | not measured (no clock tree) | open |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: WNS -13.1 ps at sign-off; top placed: 0 ps with ideal clocks (estimate) | runs part_route_1, top_place_1 |
+| hold, FF corner | no violation | partition +0.8 ps at sign-off; top not measured | run part_route_1 |
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,450 placed at `QUEUE_DEPTH` 13 | run part_queue_depth |
 | top cells | about 12,000 | 19,973 placed | run top_place_1 |
 | starting utilization | 54% | partition 54.6%, top center 53.7% | runs part_queue_depth, top_place_1 |
 | SLVT share | at most 25% of cells | 0% at both levels | `make count-cells` on the same runs |
 | store latency | at most 5 cycles | see bench row below | partition bench |
-| throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | see bench row below | top bench |
-| throughput, one partition | half rate (at least 490 per 1000 cycles) | see bench row below | top bench |
+| throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload (passes) |
+| throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload (passes) |
 | static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured | open |
 | setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
 | port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
+| partition routing | no overflow, no DRC marker, M2 to M6 | 0 overflow, 0 router and DRC markers, LVS clean | run part_route_1 |
+| clock slew at registers | at most 60 ps at TT | 82.9 ps on 9 of 5,632 partition pins | run part_route_1 |
 | withdrawn memory | no netlist references `fakeram_256x128` | both synthesized netlists clean | `make check-withdrawn` in CI |
 
 ## Using the repository
