@@ -39,3 +39,7 @@ name = ["scan_in*", "scan_out*", "rst_n", "presetn"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The hardened partition, placed four times
+[[macro]]
+name = "zls_part"
