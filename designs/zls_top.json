@@ -85,7 +85,8 @@
   "model": "model/zls_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "zls_part"
   ],
   "platform": "asap7",
   "flow": {
