@@ -537,14 +537,17 @@ full return of the commit handshake, so the core side sees the request fall befo
 What one reset does to the other domain:
 
 * During ``rst_n`` alone, APB transfers complete normally. A commit made then stays in MARK_PENDING and is marked,
-  with an empty reorder buffer, as soon as the core leaves reset, so its copy is made at once.
+  with an empty reorder buffer, as soon as the core leaves reset, so its copy is made at once. This holds for every
+  COMMIT that completes from the fifth ``clk`` cycle of the reset on; one that completes in the first four cycles,
+  before the reset has reached the logic, may be lost.
 * During ``presetn`` alone, the core goes on. A commit already marked stays in COPY_PENDING, and writes to its
   context are still refused after the reset. A commit posted but not yet marked when ``presetn`` falls is either
   marked as usual or lost; software finds out from COPY_PENDING, or by committing again. Either way a quad always
   uses one whole state, old or new, never a mixture.
 
-The first transfer after a reset may be offered in the first cycle after the reset has ended. The logic leaves
-reset up to three cycles of its clock after the pin rises, and until then ``alloc_ready``, ``exp_ready`` and
+The first transfer after a reset may be offered in the first cycle after the reset has ended. The core logic
+leaves reset within four ``clk`` cycles after ``rst_n`` rises, so its ready outputs are high from the fifth, and
+the APB logic within three ``pclk`` cycles after ``presetn`` rises. Until then ``alloc_ready``, ``exp_ready`` and
 ``tile_in_ready`` stay low and ``pready`` stays low, so that transfer waits and is then taken normally. Transfers
 offered in the first four ``clk`` cycles after ``rst_n`` falls, before the reset has reached the logic, may be
 taken and are then lost with everything else.

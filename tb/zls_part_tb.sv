@@ -2,6 +2,9 @@
 module zls_part_tb;
   import zls_tb_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int DEPTH = zls_pkg::QUEUE_DEPTH;
   localparam int ERROR_PRINTS = 40;
 
@@ -10,17 +13,6 @@ module zls_part_tb;
   logic clk;
   string test;
   int seed;
-
-  initial begin
-    clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.111;
-    end
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
-  end
 
   // Device under test
   logic         rst_n;
@@ -47,37 +39,81 @@ module zls_part_tb;
   logic         return_out_res_last;
   logic [3:0]   scan_out;
 
+  // Input pins, which follow the testbench's drives a quarter period later
+  logic         rst_n_pin;
+  logic [1:0]   part_id_pin;
+  logic         dispatch_in_valid_pin;
+  logic [260:0] dispatch_in_data_pin;
+  logic [3:0]   return_in_credit_pin;
+  logic         return_in_inv_valid_pin;
+  logic [13:0]  return_in_inv_data_pin;
+  logic         return_in_res_valid_pin;
+  logic [127:0] return_in_res_data_pin;
+  logic         return_in_res_last_pin;
+  logic         return_out_inv_ready_pin;
+  logic         return_out_res_ready_pin;
+
+  function automatic void drive_pins();
+    rst_n_pin = rst_n;
+    part_id_pin = part_id;
+    dispatch_in_valid_pin = dispatch_in_valid;
+    dispatch_in_data_pin = dispatch_in_data;
+    return_in_credit_pin = return_in_credit;
+    return_in_inv_valid_pin = return_in_inv_valid;
+    return_in_inv_data_pin = return_in_inv_data;
+    return_in_res_valid_pin = return_in_res_valid;
+    return_in_res_data_pin = return_in_res_data;
+    return_in_res_last_pin = return_in_res_last;
+    return_out_inv_ready_pin = return_out_inv_ready;
+    return_out_res_ready_pin = return_out_res_ready;
+  endfunction
+
+  // Drives are made at the rising edge and reach the pins a quarter period later. Gated clocks rise a delta
+  // after clk, so a pin that changed in the edge's own time step would reach some registers a cycle early.
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    forever begin
+      #(period_ns / 4.0);
+      drive_pins();
+      #(period_ns / 4.0);
+      clk = ~clk;
+    end
+  end
+
   zls_part dut (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (rst_n_pin),
     .test_mode           (1'b0),
     .scan_en             (1'b0),
     .scan_in             (4'd0),
     .scan_out            (scan_out),
-    .part_id             (part_id),
-    .dispatch_in_valid   (dispatch_in_valid),
-    .dispatch_in_data    (dispatch_in_data),
+    .part_id             (part_id_pin),
+    .dispatch_in_valid   (dispatch_in_valid_pin),
+    .dispatch_in_data    (dispatch_in_data_pin),
     .dispatch_out_valid  (dispatch_out_valid),
     .dispatch_out_data   (dispatch_out_data),
-    .return_in_credit    (return_in_credit),
-    .return_in_inv_valid (return_in_inv_valid),
+    .return_in_credit    (return_in_credit_pin),
+    .return_in_inv_valid (return_in_inv_valid_pin),
     .return_in_inv_ready (return_in_inv_ready),
-    .return_in_inv_data  (return_in_inv_data),
-    .return_in_res_valid (return_in_res_valid),
+    .return_in_inv_data  (return_in_inv_data_pin),
+    .return_in_res_valid (return_in_res_valid_pin),
     .return_in_res_ready (return_in_res_ready),
-    .return_in_res_data  (return_in_res_data),
-    .return_in_res_last  (return_in_res_last),
+    .return_in_res_data  (return_in_res_data_pin),
+    .return_in_res_last  (return_in_res_last_pin),
     .return_out_credit   (return_out_credit),
     .return_out_inv_valid(return_out_inv_valid),
-    .return_out_inv_ready(return_out_inv_ready),
+    .return_out_inv_ready(return_out_inv_ready_pin),
     .return_out_inv_data (return_out_inv_data),
     .return_out_res_valid(return_out_res_valid),
-    .return_out_res_ready(return_out_res_ready),
+    .return_out_res_ready(return_out_res_ready_pin),
     .return_out_res_data (return_out_res_data),
     .return_out_res_last (return_out_res_last)
   );
 
-  // Errors and verdict
+  // Errors and verdict. At a rising edge every process sees cycle equal to the number of the cycle that the edge ends.
   int errors;
   longint cycle;
 
@@ -233,19 +269,19 @@ module zls_part_tb;
 
   // Dispatch input monitor: arrival cycles and forwarding expectations
   always @(posedge clk) begin
-    if (rst_n && dispatch_in_valid) begin
-      if (dispatch_in_data[3:2] != part_id) begin
-        forward_expect.push_back(dispatch_in_data);
+    if (rst_n_pin && dispatch_in_valid_pin) begin
+      if (dispatch_in_data_pin[3:2] != part_id) begin
+        forward_expect.push_back(dispatch_in_data_pin);
         forward_cycle.push_back(cycle + 2);
-      end else if (dispatch_in_data[1:0] == 2'd0 && measure) begin
-        inv_arrival[{dispatch_in_data[5:4], dispatch_in_data[13:6]}].push_back(cycle);
+      end else if (dispatch_in_data_pin[1:0] == 2'd0 && measure) begin
+        inv_arrival[{dispatch_in_data_pin[5:4], dispatch_in_data_pin[13:6]}].push_back(cycle);
       end
     end
   end
 
   // Forwarded operations appear two cycles later, unchanged
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n_pin) begin
       if (dispatch_out_valid) begin
         if (forward_expect.size() == 0) begin
           fail($sformatf("dispatch_out carries an operation that was not forwarded: kind %0d part %0d",
@@ -270,7 +306,7 @@ module zls_part_tb;
 
   // Credits
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n_pin) begin
       for (int part = 0; part < 4; part++) begin
         if (return_out_credit[part]) begin
           if (part == part_id) begin
@@ -294,7 +330,7 @@ module zls_part_tb;
   longint arrival;
 
   always @(posedge clk) begin
-    if (rst_n && return_out_inv_valid && return_out_inv_ready) begin
+    if (rst_n_pin && return_out_inv_valid && return_out_inv_ready_pin) begin
       inv_word = return_out_inv_data;
       if (partition_of(inv_word[9:2]) == part_id) begin
         inv_seen++;
@@ -336,7 +372,7 @@ module zls_part_tb;
 
   // Resolve data
   always @(posedge clk) begin
-    if (rst_n && return_out_res_valid && return_out_res_ready) begin
+    if (rst_n_pin && return_out_res_valid && return_out_res_ready_pin) begin
       if (res_expect.size() == 0) begin
         fail("unexpected resolve beat");
       end else begin
@@ -356,7 +392,7 @@ module zls_part_tb;
   logic [128:0] res_held_data;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n_pin) begin
       if (inv_held && !(return_out_inv_valid && return_out_inv_data == inv_held_data)) begin
         fail("return_out_inv dropped or changed a word before it was taken");
       end
@@ -364,9 +400,9 @@ module zls_part_tb;
         fail("return_out_res dropped or changed a word before it was taken");
       end
     end
-    inv_held <= rst_n && return_out_inv_valid && !return_out_inv_ready;
+    inv_held <= rst_n_pin && return_out_inv_valid && !return_out_inv_ready_pin;
     inv_held_data <= return_out_inv_data;
-    res_held <= rst_n && return_out_res_valid && !return_out_res_ready;
+    res_held <= rst_n_pin && return_out_res_valid && !return_out_res_ready_pin;
     res_held_data <= {return_out_res_last, return_out_res_data};
   end
 
@@ -395,7 +431,7 @@ module zls_part_tb;
     logic [3:0] pulses;
     logic [7:0] quad;
     pulses = 4'd0;
-    if (downstream_on && rst_n) begin
+    if (downstream_on && rst_n_pin) begin
       pulses = 4'($urandom) & ~(4'd1 << part_id);
       for (int part = 0; part < 4; part++) begin
         if (pulses[part]) begin
@@ -405,11 +441,11 @@ module zls_part_tb;
     end
     return_in_credit <= pulses;
 
-    if (return_in_inv_valid && return_in_inv_ready) begin
-      downstream_inv_expect.push_back(return_in_inv_data);
+    if (return_in_inv_valid_pin && return_in_inv_ready) begin
+      downstream_inv_expect.push_back(return_in_inv_data_pin);
       return_in_inv_valid <= 1'b0;
     end
-    if (downstream_on && rst_n && (!return_in_inv_valid || return_in_inv_ready) && $urandom_range(3) == 0) begin
+    if (downstream_on && rst_n_pin && (!return_in_inv_valid_pin || return_in_inv_ready) && $urandom_range(3) == 0) begin
       quad = 8'($urandom);
       while (partition_of(quad) == part_id) begin
         quad = 8'($urandom);
@@ -752,8 +788,10 @@ module zls_part_tb;
   endtask
 
   // Watchdog
+  localparam int WATCHDOG_CYCLES = 60_000;
+
   initial begin
-    #(100_000.0);
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
     $display("ERROR watchdog: the run did not finish; %0d invalidations and %0d resolve beats missing, %0d credits",
              inv_pending, res_expect.size(), credits);
     $display("BENCH FAIL");
@@ -777,7 +815,7 @@ module zls_part_tb;
       part_id = 2'(value);
     end
     errors = 0;
-    cycle = 0;
+    cycle = 1;
     credits = DEPTH;
     measure = 1'b0;
     latency_max = 0;

@@ -2,6 +2,9 @@
 module zls_top_tb;
   import zls_tb_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int ERROR_PRINTS = 60;
 
   // Clocks and run options
@@ -11,17 +14,6 @@ module zls_top_tb;
   string test;
   int seed;
   bit verbose;
-
-  initial begin
-    clk = 1'b0;
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.111;
-    end
-    forever begin
-      #(period_ns / 2.0);
-      clk = ~clk;
-    end
-  end
 
   initial begin
     pclk = 1'b0;
@@ -63,34 +55,85 @@ module zls_top_tb;
   logic         pslverr;
   logic [17:0]  scan_out;
 
+  // Input pins, which follow the testbench's drives at the next quarter point of clk
+  logic         rst_n_pin;
+  logic         alloc_valid_pin;
+  logic [1:0]   alloc_tile_pin;
+  logic [7:0]   alloc_quad_pin;
+  logic         exp_valid_pin;
+  logic [191:0] exp_data_pin;
+  logic         tile_in_valid_pin;
+  logic [127:0] tile_in_data_pin;
+  logic         tile_out_ready_pin;
+  logic         presetn_pin;
+  logic [11:0]  paddr_pin;
+  logic         psel_pin;
+  logic         penable_pin;
+  logic         pwrite_pin;
+  logic [31:0]  pwdata_pin;
+
+  function automatic void drive_pins();
+    rst_n_pin = rst_n;
+    alloc_valid_pin = alloc_valid;
+    alloc_tile_pin = alloc_tile;
+    alloc_quad_pin = alloc_quad;
+    exp_valid_pin = exp_valid;
+    exp_data_pin = exp_data;
+    tile_in_valid_pin = tile_in_valid;
+    tile_in_data_pin = tile_in_data;
+    tile_out_ready_pin = tile_out_ready;
+    presetn_pin = presetn;
+    paddr_pin = paddr;
+    psel_pin = psel;
+    penable_pin = penable;
+    pwrite_pin = pwrite;
+    pwdata_pin = pwdata;
+  endfunction
+
+  // Drives are made at clock edges and reach the pins at the next quarter point of clk, which at these periods never
+  // meets a pclk edge. Gated clocks rise a delta after clk, so a pin that changed in the edge's own time step would
+  // reach some registers a cycle early.
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    forever begin
+      #(period_ns / 4.0);
+      drive_pins();
+      #(period_ns / 4.0);
+      clk = ~clk;
+    end
+  end
+
   zls_top dut (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .alloc_valid   (alloc_valid),
+    .rst_n         (rst_n_pin),
+    .alloc_valid   (alloc_valid_pin),
     .alloc_ready   (alloc_ready),
-    .alloc_tile    (alloc_tile),
-    .alloc_quad    (alloc_quad),
+    .alloc_tile    (alloc_tile_pin),
+    .alloc_quad    (alloc_quad_pin),
     .alloc_index   (alloc_index),
-    .exp_valid     (exp_valid),
+    .exp_valid     (exp_valid_pin),
     .exp_ready     (exp_ready),
-    .exp_data      (exp_data),
+    .exp_data      (exp_data_pin),
     .inv_valid     (inv_valid),
     .inv_tile      (inv_tile),
     .inv_quad      (inv_quad),
     .inv_mask      (inv_mask),
-    .tile_in_valid (tile_in_valid),
+    .tile_in_valid (tile_in_valid_pin),
     .tile_in_ready (tile_in_ready),
-    .tile_in_data  (tile_in_data),
+    .tile_in_data  (tile_in_data_pin),
     .tile_out_valid(tile_out_valid),
-    .tile_out_ready(tile_out_ready),
+    .tile_out_ready(tile_out_ready_pin),
     .tile_out_data (tile_out_data),
     .pclk          (pclk),
-    .presetn       (presetn),
-    .paddr         (paddr),
-    .psel          (psel),
-    .penable       (penable),
-    .pwrite        (pwrite),
-    .pwdata        (pwdata),
+    .presetn       (presetn_pin),
+    .paddr         (paddr_pin),
+    .psel          (psel_pin),
+    .penable       (penable_pin),
+    .pwrite        (pwrite_pin),
+    .pwdata        (pwdata_pin),
     .prdata        (prdata),
     .pready        (pready),
     .pslverr       (pslverr),
@@ -100,7 +143,7 @@ module zls_top_tb;
     .scan_out      (scan_out)
   );
 
-  // Errors and verdict
+  // Errors and verdict. At a rising edge every process sees cycle equal to the number of the cycle that the edge ends.
   int errors;
   longint cycle;
 
@@ -170,7 +213,6 @@ module zls_top_tb;
   int           restore_beat;
   logic [127:0] restore_words [256];
   int           core_reset_cycles;
-  bit           core_in_reset;
   int           warmup_base;
   logic [31:0]  context_active [8][5];
   quad_t        entry_quad [128];
@@ -321,6 +363,34 @@ module zls_top_tb;
     end
   endfunction
 
+  // Core reset as the pin shows it. At an edge, core_reset_cycles counts the low cycles before the one that the edge
+  // ends, so core_reset_cycle() numbers that cycle from 1 and reads the same in every process.
+  int core_high_cycles;
+
+  // Outputs are judged only once the first reset has reached the logic, because a random start may show anything
+  bit core_started;
+
+  always @(posedge clk) begin
+    core_reset_cycles <= core_reset_cycle();
+    core_high_cycles <= rst_n_pin ? core_high_cycles + 1 : 0;
+    if (core_in_reset()) begin
+      core_started <= 1'b1;
+    end
+  end
+
+  function automatic int core_reset_cycle();
+    return rst_n_pin ? 0 : core_reset_cycles + 1;
+  endfunction
+
+  // Transfers of the first four cycles may still be taken, so the logic counts as in reset from the fifth
+  function automatic bit core_in_reset();
+    return core_reset_cycle() > 4;
+  endfunction
+
+  function automatic bit core_judged();
+    return core_started && !core_in_reset();
+  endfunction
+
   // Links: drivers and the model in one process, so that every handshake of an edge is seen in order
 
   always @(posedge clk) begin
@@ -330,26 +400,34 @@ module zls_top_tb;
     int pick;
     int candidates;
 
-    // reset of the core domain reaches the logic within three cycles
-    if (!rst_n) begin
-      core_reset_cycles++;
-    end else begin
-      core_reset_cycles = 0;
+    // what was taken before the reset reached the logic is lost with it
+    if (core_reset_cycle() == 5) begin
+      model_core_reset();
+      exp_valid <= 1'b0;
+      tile_in_valid <= 1'b0;
+      if (!alloc_hold_in_reset) begin
+        alloc_valid <= 1'b0;
+      end
     end
-    core_in_reset = !rst_n && core_reset_cycles > 3;
-    if (core_in_reset) begin
+
+    if (core_in_reset()) begin
       if (alloc_ready || exp_ready || tile_in_ready) begin
         ready_in_reset_count++;
       end
       if ((alloc_ready || exp_ready || tile_in_ready) && ready_in_reset_count <= 3) begin
         fail($sformatf("a port is ready in cycle %0d of the core reset: alloc_ready %0d, exp_ready %0d, tile_in_ready %0d",
-                       core_reset_cycles, alloc_ready, exp_ready, tile_in_ready));
+                       core_reset_cycle(), alloc_ready, exp_ready, tile_in_ready));
       end
     end
 
+    // exp_ready is high once the core is out of reset, from the fifth cycle with rst_n high at the latest
+    if (core_high_cycles >= 4 && rst_n_pin && !exp_ready) begin
+      fail($sformatf("exp_ready low in cycle %0d after the core reset", core_high_cycles + 1));
+    end
+
     // export
-    if (exp_valid && exp_ready && !core_in_reset) begin
-      index = exp_data[174:168];
+    if (exp_valid_pin && exp_ready && core_judged()) begin
+      index = exp_data_pin[174:168];
       if (entry_state[index] == ENTRY_ALLOCATED) begin
         entry_state[index] = ENTRY_RETURNED;
       end else begin
@@ -359,7 +437,7 @@ module zls_top_tb;
     end
 
     // allocation
-    if (alloc_valid && alloc_ready && !core_in_reset) begin
+    if (alloc_valid_pin && alloc_ready && core_judged()) begin
       if (alloc_index != 7'(tail)) begin
         fail($sformatf("alloc_index %0d, expected %0d", alloc_index, tail));
       end
@@ -385,9 +463,9 @@ module zls_top_tb;
     end
 
     // tile commands and restore data
-    if (tile_in_valid && tile_in_ready && !core_in_reset) begin
+    if (tile_in_valid_pin && tile_in_ready && core_judged()) begin
       if (tile_data_left > 0) begin
-        restore_words[restore_beat] = tile_in_data;
+        restore_words[restore_beat] = tile_in_data_pin;
         restore_beat++;
         tile_data_left--;
         if (tile_data_left == 0 && restore_ok) begin
@@ -397,13 +475,13 @@ module zls_top_tb;
           model_start(restore_target);
         end
       end else begin
-        command = tile_in_data[2:0];
-        slot = tile_in_data[5:4];
+        command = tile_in_data_pin[2:0];
+        slot = tile_in_data_pin[5:4];
         case (command)
           3'd1: begin
             if (slot_state[slot] == SLOT_EMPTY) begin
               for (int quad = 0; quad < 256; quad++) begin
-                slot_store[slot][quad] = {4{tile_in_data[63:32]}};
+                slot_store[slot][quad] = {4{tile_in_data_pin[63:32]}};
               end
               model_start(slot);
             end else begin
@@ -443,17 +521,17 @@ module zls_top_tb;
     end
 
     // next allocation
-    if ((!alloc_valid || alloc_ready) && alloc_queue.size() != 0 && !core_in_reset) begin
+    if ((!alloc_valid_pin || alloc_ready) && alloc_queue.size() != 0 && !core_in_reset()) begin
       alloc_valid <= 1'b1;
       alloc_tile <= alloc_queue[0].slot;
       alloc_quad <= alloc_queue[0].quad;
-    end else if (alloc_valid && alloc_ready) begin
+    end else if (alloc_valid_pin && alloc_ready) begin
       alloc_tile <= 2'($urandom);
       alloc_quad <= 8'($urandom);
     end
 
     // the engine clears an empty slot after a while in the random test
-    if (auto_clear && !core_in_reset && cycle % 64 == 0) begin
+    if (auto_clear && !core_in_reset() && cycle % 64 == 0) begin
       for (int slot = 0; slot < 4; slot++) begin
         if (slot_state[slot] == SLOT_EMPTY && !clear_requested[slot]) begin
           tile_queue.push_back({32'($urandom), 32'($urandom), 32'($urandom), 26'($urandom), 2'(slot), 4'd1});
@@ -470,11 +548,11 @@ module zls_top_tb;
     end
 
     // next export
-    if (!exp_valid || exp_ready) begin
+    if (!exp_valid_pin || exp_ready) begin
       if (export_extra.size() != 0) begin
         exp_valid <= 1'b1;
         exp_data <= export_extra.pop_front();
-      end else if (export_pool.size() != 0 && export_mode != EXPORT_STOPPED && !core_in_reset
+      end else if (export_pool.size() != 0 && export_mode != EXPORT_STOPPED && !core_in_reset()
                    && $urandom_range(99) < export_percent) begin
         candidates = 0;
         for (int position = 0; position < export_pool.size(); position++) begin
@@ -507,19 +585,10 @@ module zls_top_tb;
     end
 
     // next tile beat
-    if ((!tile_in_valid || tile_in_ready) && tile_queue.size() != 0 && !core_in_reset
+    if ((!tile_in_valid_pin || tile_in_ready) && tile_queue.size() != 0 && !core_in_reset()
         && $urandom_range(99) >= tile_gap_percent) begin
       tile_in_valid <= 1'b1;
       tile_in_data <= tile_queue[0];
-    end
-
-    if (core_in_reset && core_reset_cycles == 4) begin
-      model_core_reset();
-      exp_valid <= 1'b0;
-      tile_in_valid <= 1'b0;
-      if (!alloc_hold_in_reset) begin
-        alloc_valid <= 1'b0;
-      end
     end
   end
 
@@ -527,10 +596,10 @@ module zls_top_tb;
   int position_seen;
 
   always @(posedge clk) begin
-    if (core_in_reset && inv_valid) begin
+    if (core_in_reset() && inv_valid) begin
       fail("inv_valid during core reset");
     end
-    if (inv_valid && !core_in_reset) begin
+    if (inv_valid && core_judged()) begin
       inv_count++;
       position_seen = {inv_tile, inv_quad};
       if (probe_position[position_seen]) begin
@@ -554,17 +623,17 @@ module zls_top_tb;
   logic [127:0] tile_out_held_data;
 
   always @(posedge clk) begin
-    if (core_in_reset && tile_out_valid) begin
+    if (core_in_reset() && tile_out_valid) begin
       fail("tile_out_valid during core reset");
     end
-    if (tile_out_held && !core_in_reset && rst_n
+    if (tile_out_held && core_judged() && rst_n_pin
         && !(tile_out_valid && tile_out_data == tile_out_held_data)) begin
       fail("tile_out dropped or changed a beat before it was taken");
     end
-    tile_out_held <= tile_out_valid && !tile_out_ready;
+    tile_out_held <= tile_out_valid && !tile_out_ready_pin;
     tile_out_held_data <= tile_out_data;
 
-    if (tile_out_valid && tile_out_ready && !core_in_reset) begin
+    if (tile_out_valid && tile_out_ready_pin && core_judged()) begin
       if (resolve_left > 0) begin
         if (resolve_expect.size() == 0) begin
           fail("resolve data without expectation");
@@ -614,8 +683,23 @@ module zls_top_tb;
   int apb_issued;
   int apb_completed;
 
+  // APB reset as the pin shows it: apb_cycle_out_of_reset() numbers the pclk cycles from the first one with presetn
+  // high, and is 0 while presetn is low. pready may be low only then and in cycles 1 to 3.
+  int apb_high_cycles;
+
+  always @(posedge pclk) begin
+    apb_high_cycles <= apb_cycle_out_of_reset();
+  end
+
+  function automatic int apb_cycle_out_of_reset();
+    return presetn_pin ? apb_high_cycles + 1 : 0;
+  endfunction
+
+  localparam int APB_WAIT_LIMIT = 400;
+
   initial begin
     apb_request_t request;
+    int waited;
     apb_issued = 0;
     apb_completed = 0;
     forever begin
@@ -630,15 +714,20 @@ module zls_top_tb;
         @(posedge pclk);
         penable <= 1'b1;
         @(posedge pclk);
-        if (!pready) begin
-          fail("pready low in an access phase");
-        end
-        while (!pready) begin
+        waited = 0;
+        while (!pready && waited < APB_WAIT_LIMIT) begin
+          if (apb_cycle_out_of_reset() > 3) begin
+            fail($sformatf("pready low in an access phase in pclk cycle %0d after presetn", apb_cycle_out_of_reset()));
+          end
           @(posedge pclk);
+          waited++;
+        end
+        if (!pready) begin
+          fail($sformatf("APB transfer to %03h not completed after %0d wait states", request.address, waited));
         end
         apb_responses[apb_completed] = {pslverr, prdata};
         if (request.write && request.address == COMMIT) begin
-          commit_in_core_reset = core_in_reset;
+          commit_in_core_reset = core_in_reset();
         end
         apb_completed++;
         psel <= 1'b0;
@@ -1999,7 +2088,7 @@ module zls_top_tb;
       fork
         apb_write(COMMIT, 32'd4, 1'b0);
         begin
-          while (!(psel && pwrite && paddr == COMMIT)) begin
+          while (!(psel_pin && pwrite_pin && paddr_pin == COMMIT)) begin
             @(posedge clk);
           end
           idle(offset);
@@ -2230,6 +2319,7 @@ module zls_top_tb;
     logic [31:0] values [5];
     logic [31:0] data;
     bit error;
+    int waited;
     export_mode = EXPORT_RANDOM;
     export_window = 12;
     setup_all();
@@ -2248,7 +2338,7 @@ module zls_top_tb;
         end
       join
       traffic_on = 1'b0;
-      // a write during the APB reset has no effect
+      // a write offered during the APB reset waits and is withdrawn, with no effect
       @(posedge pclk);
       presetn <= 1'b0;
       repeat (4) @(posedge pclk);
@@ -2259,21 +2349,32 @@ module zls_top_tb;
       @(posedge pclk);
       penable <= 1'b1;
       @(posedge pclk);
+      if (pready) begin
+        fail("pready high in the sixth pclk cycle of the APB reset");
+      end
       psel <= 1'b0;
       penable <= 1'b0;
       repeat (4) @(posedge pclk);
       presetn <= 1'b1;
-      // a read in the first pclk cycle after the reset
+      // a read offered in the first pclk cycle after the reset waits while pready is low, at most until cycle 4
       psel <= 1'b1;
       pwrite <= 1'b0;
       paddr <= context_address(6, 1);
       @(posedge pclk);
       penable <= 1'b1;
       @(posedge pclk);
+      waited = 0;
+      while (!pready && waited < 8) begin
+        @(posedge pclk);
+        waited++;
+      end
       data = prdata;
       error = pslverr;
       psel <= 1'b0;
       penable <= 1'b0;
+      if (waited > 2) begin
+        fail($sformatf("first APB read after the APB reset: %0d wait states, at most 2", waited));
+      end
       if (error || data != context_apb[6][1]) begin
         fail($sformatf("first APB read after the APB reset: %h, error %0d, expected %h", data, error,
                        context_apb[6][1]));
@@ -2358,8 +2459,10 @@ module zls_top_tb;
   endtask
 
   // Watchdog
+  localparam int WATCHDOG_CYCLES = 250_000;
+
   initial begin
-    #(400_000.0);
+    repeat (WATCHDOG_CYCLES) @(posedge clk);
     $display("ERROR watchdog: the run did not finish; command %0d of %0d, %0d allocations and %0d tile beats queued",
              commands_done, commands_issued, alloc_queue.size(), tile_queue.size());
     $display("  exports pending %0d, invalidations missing %0d, completions missing %0d, slots %0d %0d %0d %0d",
@@ -2381,11 +2484,13 @@ module zls_top_tb;
     void'($urandom(seed));
     verbose = $test$plusargs("verbose");
     errors = 0;
-    cycle = 0;
+    cycle = 1;
     inv_count = 0;
     completions_seen = 0;
     core_reset_cycles = 0;
-    core_in_reset = 1'b0;
+    core_high_cycles = 0;
+    core_started = 1'b0;
+    apb_high_cycles = 0;
     apb_in_reset = 1'b0;
     traffic_on = 1'b0;
     alloc_hold_in_reset = 1'b0;
