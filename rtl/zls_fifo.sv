@@ -2,8 +2,8 @@
 //
 // Entries are written through one clock gate each and read from a ring. The ready output is a register that is
 // high when the FIFO will have room for one more word at the next edge, counting the words pushed and popped at
-// this edge, and the reserve input holds back one more entry for a word that the caller has already taken but
-// pushes one cycle later.
+// this edge. The reserve input holds back one more entry for a word that the caller has already taken but pushes
+// one cycle later, and the hold input keeps ready low in the next cycle whatever the room.
 module zls_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
@@ -15,6 +15,7 @@ module zls_fifo #(
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             reserve,
+  input  logic             hold,
   output logic             ready,
   input  logic             pop,
   output logic             head_valid,
@@ -55,7 +56,7 @@ module zls_fifo #(
         read_index <= (read_index == INDEX_WIDTH'(DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
       count <= count_next;
-      ready_q <= count_reserved < (INDEX_WIDTH + 1)'(DEPTH);
+      ready_q <= count_reserved < (INDEX_WIDTH + 1)'(DEPTH) && !hold;
     end
   end
 

@@ -1,11 +1,11 @@
 // One partition of Lautaret-ZLS: dispatch and return chain hops, input queue, and the read-modify-write pipeline
 // on its share of the tile store
 //
-// The port register takes every operation on the dispatch chain and also drives dispatch_out, so an operation
-// for another partition is passed on one cycle later and one for this partition goes to the queue. A kept
-// operation issues from the queue into a four-stage pipeline that reads the store, converts the depths, runs the
-// tests and writes the store back, and the written pixels and resolve data join the return chain toward the top.
-// A credit goes back each time an operation leaves the queue.
+// The port register at the upstream edge takes every operation on the dispatch chain, and one for another
+// partition is passed on through the forward register at the downstream edge, so it is at dispatch_out two cycles
+// after it was at dispatch_in. A kept operation issues from the queue into a four-stage pipeline that reads the
+// store, converts the depths, runs the tests and writes the store back, and the written pixels and resolve data join
+// the return chain toward the top. A credit goes back each time an operation leaves the queue.
 module zls_part
   import zls_pkg::*;
 (

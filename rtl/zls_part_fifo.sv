@@ -49,9 +49,21 @@ module zls_part_fifo #(
   assign head_data = entries[read_pointer];
 
   // A push into a full FIFO or a pop from an empty one is a design error, since every push is covered by a ready,
-  // a credit or a reservation.
+  // a credit or a reservation. The checks wait until the FIFO has been through reset, because from a random start
+  // rst_n can be high before the reset has reached the partition. The flag starts at 0 from its declaration, as a
+  // random start must not set it, and only the checks read it, so synthesis removes it.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!push || pop || not_full);
       assert (!pop || not_empty);
     end

@@ -8,6 +8,7 @@
 module zls_rob (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         reset_early_n,
   input  logic         scan_en,
 
   // Allocation link
@@ -76,7 +77,8 @@ module zls_rob (
   logic [6:0]         read_address;
 
   // Port-side occupancy
-  // The full flags are kept beside the count so that alloc_valid reaches alloc_ready through a few gates.
+  // The full flags are kept beside the count so that alloc_valid reaches alloc_ready through a few gates. Both ready
+  // registers also fall one cycle ahead of the reset, so no port is ready while the logic behind it is in reset.
   assign alloc_take = alloc_valid && alloc_ready_q;
 
   always_comb begin
@@ -108,7 +110,7 @@ module zls_rob (
       port_count <= port_count_next;
       port_almost_full <= port_almost_full_next;
       port_full <= port_full_next;
-      alloc_ready_q <= !port_full_next;
+      alloc_ready_q <= !port_full_next && reset_early_n;
     end
   end
 
@@ -177,7 +179,7 @@ module zls_rob (
       exp_ready_q <= 1'b0;
       export_valid <= 1'b0;
     end else begin
-      exp_ready_q <= 1'b1;
+      exp_ready_q <= reset_early_n;
       export_valid <= exp_take;
     end
   end

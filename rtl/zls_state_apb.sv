@@ -1,9 +1,11 @@
 // APB side of the state registers: context registers, COMMIT, STATUS and the request half of the commit handshake
 //
-// Every transfer has no wait state, so its response is registered at the end of the setup phase and a write takes
-// effect at the end of the access phase. A commit sets MARK_PENDING, and the set of pending contexts is sent to the
-// core with a four-phase request and acknowledge. The set stays unchanged from the rise of the request until the
-// acknowledge has fallen, which is what lets the core side sample it.
+// Out of reset every transfer has no wait state, so its response is registered at the end of the setup phase and a
+// write takes effect at the end of the access phase. pready is a register that is low in reset, so a transfer whose
+// setup phase fell in reset waits, has its response registered in its first access cycle out of reset and completes
+// one cycle later. A commit sets MARK_PENDING, and the set of pending contexts is sent to the core with a four-phase
+// request and acknowledge. The set stays unchanged from the rise of the request until the acknowledge has fallen,
+// which is what lets the core side sample it.
 module zls_state_apb (
   input  logic             pclk,
   input  logic             reset_n,
@@ -35,6 +37,8 @@ module zls_state_apb (
   logic [27:0] stencil_front [8];
   logic [27:0] stencil_back [8];
   logic        setup;
+  logic        waited;
+  logic        capture;
   logic        checked;
   logic        access_write;
   logic        context_address;
@@ -49,6 +53,7 @@ module zls_state_apb (
   logic [31:0] context_value;
   logic [31:0] prdata_q;
   logic        pslverr_q;
+  logic        pready_q;
   logic [7:0]  mark_pending;
   logic [7:0]  mark_set;
   logic [7:0]  mark_clear;
@@ -87,6 +92,8 @@ module zls_state_apb (
 
   // Address decode
   assign setup = psel && !penable;
+  assign waited = psel && penable && !pready_q;
+  assign capture = setup || waited;
   assign access_write = psel && penable && pwrite && checked && !pslverr_q;
   assign context_number = paddr[7:5];
   assign register_number = paddr[4:2];
@@ -123,12 +130,14 @@ module zls_state_apb (
   end
 
   // Response
-  // A write takes effect only after a setup phase that was checked out of reset.
+  // A write takes effect only after its transfer was checked out of reset.
   always_ff @(posedge pclk) begin
     if (!reset_n) begin
       checked <= 1'b0;
+      pready_q <= 1'b0;
     end else begin
-      checked <= setup;
+      checked <= capture;
+      pready_q <= 1'b1;
     end
   end
 
@@ -136,7 +145,7 @@ module zls_state_apb (
     if (!reset_n) begin
       prdata_q <= '0;
       pslverr_q <= 1'b0;
-    end else if (setup) begin
+    end else if (capture) begin
       prdata_q <= pwrite ? '0 : read_value;
       pslverr_q <= error;
     end
@@ -144,7 +153,7 @@ module zls_state_apb (
 
   assign prdata = prdata_q;
   assign pslverr = pslverr_q;
-  assign pready = 1'b1;
+  assign pready = pready_q;
 
   // Context registers
   // They have no reset, so an APB reset cannot change a context while the core copies it.

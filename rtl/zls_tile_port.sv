@@ -3,13 +3,16 @@
 // Every beat from tile_in is registered and decoded in the next cycle, in step with the reorder buffer's allocation
 // stage, so a resolve or discard records its mark against exactly the allocations taken up to its own cycle.
 // Restore beats and clears queue in a write FIFO and go to the partitions as tile operations, and the slot turns
-// active when its last write has been sent. Resolves and discards complete one at a time in acceptance order, each
-// once its slot has drained, and a resolve is sent to one partition after another as the previous one's data leaves.
+// active when its last write has been sent. The port counts restore data as it takes it and holds tile_in_ready low
+// from the last write of a clear or restore until that slot is active, so commands take effect in arrival order.
+// Resolves and discards complete one at a time in acceptance order, each once its slot has drained, and a resolve
+// is sent to one partition after another as the previous one's data leaves.
 module zls_tile_port
   import zls_pkg::*;
 (
   input  logic         clk,
   input  logic         reset_n,
+  input  logic         reset_early_n,
   input  logic         scan_en,
 
   // Tile memory engine
@@ -68,23 +71,30 @@ module zls_tile_port
   localparam int WRITE_WIDTH = 140;
 
   logic                   tile_in_take;
+  logic                   restore_active;
+  logic [7:0]             restore_quad;
+  logic                   take_last;
+  logic                   load_hold;
+  logic                   load_hold_next;
+  logic                   load_release;
   logic                   beat_valid;
   logic                   beat_clock;
   logic [127:0]           beat_data;
+  logic                   beat_restore;
+  logic [7:0]             beat_quad;
   logic                   beat_command;
   logic                   beat_restore_data;
   logic [2:0]             command;
   logic [1:0]             command_slot;
   logic [2:0]             command_state;
   logic                   clear_accept;
+  logic                   clear_refuse;
   logic                   restore_start;
   logic                   restore_accept;
   logic                   finish_accept;
   logic                   tile_error_q;
-  logic                   restore_active;
   logic                   restore_keep;
   logic [1:0]             restore_slot;
-  logic [7:0]             restore_quad;
   logic                   write_push;
   logic [WRITE_WIDTH-1:0] write_entry;
   logic                   write_ready;
@@ -138,15 +148,49 @@ module zls_tile_port
 
   always_ff @(posedge beat_clock) begin
     beat_data <= tile_in_data;
+    beat_restore <= restore_active;
+    beat_quad <= restore_quad;
+  end
+
+  // Restore data count
+  // The data beats of a refused restore are counted as well and then dropped.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      restore_active <= 1'b0;
+      restore_quad <= '0;
+    end else if (tile_in_take && restore_active) begin
+      restore_active <= restore_quad != 8'd255;
+      restore_quad <= restore_quad + 1'b1;
+    end else if (tile_in_take && tile_in_data[2:0] == CMD_RESTORE) begin
+      restore_active <= 1'b1;
+      restore_quad <= '0;
+    end
+  end
+
+  // Load hold
+  // The last write of a clear or restore keeps tile_in_ready low until its slot is active, or until the decode
+  // refuses it, so a resolve or discard right behind it finds the slot active. Only one such write is ever open, so
+  // any slot turning active releases the hold.
+  assign take_last = tile_in_take && (restore_active ? restore_quad == 8'd255 : tile_in_data[2:0] == CMD_CLEAR);
+  assign load_release = loaded || clear_refuse || (beat_restore_data && !restore_keep && beat_quad == 8'd255);
+  assign load_hold_next = take_last || (load_hold && !load_release);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      load_hold <= 1'b0;
+    end else begin
+      load_hold <= load_hold_next;
+    end
   end
 
   // Command decode
-  assign beat_command = beat_valid && !restore_active;
-  assign beat_restore_data = beat_valid && restore_active;
+  assign beat_command = beat_valid && !beat_restore;
+  assign beat_restore_data = beat_valid && beat_restore;
   assign command = beat_data[2:0];
   assign command_slot = beat_data[5:4];
   assign command_state = slot_state[command_slot];
   assign clear_accept = beat_command && command == CMD_CLEAR && command_state == SLOT_EMPTY;
+  assign clear_refuse = beat_command && command == CMD_CLEAR && command_state != SLOT_EMPTY;
   assign restore_start = beat_command && command == CMD_RESTORE;
   assign restore_accept = restore_start && command_state == SLOT_EMPTY;
   assign finish_accept = beat_command && (command == CMD_RESOLVE || command == CMD_DISCARD)
@@ -162,30 +206,23 @@ module zls_tile_port
 
   assign tile_error = tile_error_q;
 
-  // Restore data
-  // The data beats of a refused restore are counted as well and then dropped.
+  // Restore target
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      restore_active <= 1'b0;
       restore_keep <= 1'b0;
       restore_slot <= '0;
-      restore_quad <= '0;
     end else if (restore_start) begin
-      restore_active <= 1'b1;
       restore_keep <= restore_accept;
       restore_slot <= command_slot;
-      restore_quad <= '0;
-    end else if (beat_restore_data) begin
-      restore_active <= restore_quad != 8'd255;
-      restore_quad <= restore_quad + 1'b1;
     end
   end
 
   // Write FIFO
-  // It also holds back room for the beat taken in this cycle, which is pushed one cycle later.
+  // It also holds back room for the beat taken in this cycle, which is pushed one cycle later. Its ready is
+  // tile_in_ready, held low by the load hold and from the cycle before the reset arrives.
   assign write_push = clear_accept || (beat_restore_data && restore_keep);
-  assign write_entry = {clear_accept, clear_accept || restore_quad == 8'd255,
-                        clear_accept ? command_slot : restore_slot, restore_quad,
+  assign write_entry = {clear_accept, clear_accept || beat_quad == 8'd255,
+                        clear_accept ? command_slot : restore_slot, beat_quad,
                         beat_data[127:32], clear_accept ? beat_data[63:32] : beat_data[31:0]};
 
   zls_fifo #(
@@ -199,6 +236,7 @@ module zls_tile_port
     .push      (write_push),
     .push_data (write_entry),
     .reserve   (tile_in_take),
+    .hold      (load_hold_next || !reset_early_n),
     .ready     (write_ready),
     .pop       (write_pop),
     .head_valid(write_valid),
@@ -246,6 +284,7 @@ module zls_tile_port
     .push      (finish_accept),
     .push_data ({command == CMD_DISCARD, command_slot}),
     .reserve   (1'b0),
+    .hold      (1'b0),
     .ready     (),
     .pop       (sequence_end),
     .head_valid(completion_valid),

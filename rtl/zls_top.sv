@@ -125,6 +125,7 @@ module zls_top
   );
 
   // One register stage for the units of the center and two for the partitions, which sit at both ends of the die.
+  // The port units also take the synchronized reset itself, so their ready outputs fall as the reset arrives.
   always_ff @(posedge clk) begin
     rob_reset_n <= core_reset_n;
     dispatch_reset_n <= core_reset_n;
@@ -139,6 +140,7 @@ module zls_top
   zls_rob u_rob (
     .clk             (clk),
     .reset_n         (rob_reset_n),
+    .reset_early_n   (core_reset_n),
     .scan_en         (scan_en),
     .alloc_valid     (alloc_valid),
     .alloc_ready     (alloc_ready),
@@ -214,6 +216,7 @@ module zls_top
   zls_tile_port u_tile_port (
     .clk              (clk),
     .reset_n          (tile_reset_n),
+    .reset_early_n    (core_reset_n),
     .scan_en          (scan_en),
     .tile_in_valid    (tile_in_valid),
     .tile_in_ready    (tile_in_ready),

@@ -1199,7 +1199,11 @@ module zls_top_tb;
     probe_count[position] = 0;
     allocate(record);
     wait_allocations();
-    idle(120);
+    // A clear ahead of the probe holds its partition's queue for 128 cycles, so wait for the invalidation itself.
+    for (int waited = 0; waited < 400 && probe_count[position] == 0; waited++) begin
+      idle(1);
+    end
+    idle(4);
     outcome = probe_count[position] == 0 ? 0 : probe_mask[position] == 4'b0011 ? 1 : probe_mask[position] == 4'b1100
               ? 2 : 3;
     if (probe_count[position] > 1) begin
