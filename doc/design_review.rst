@@ -19,14 +19,14 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
        previous occupant's payload, and k+1 retires with it once its returned bit sets.
      - high
      - The read of head+1 is issued only once that entry's returned bit is set.
-     - top bench: test=export_ahead_of_head
+     - top bench: test=ordering (export_ahead_of_head)
    * - DR2
      - If only an active slot may retire, the last quads of a draining slot never retire and its resolve never
        leaves. If a draining slot may retire, the next tile's quads in that slot retire into the old tile.
      - high
      - A resolve records the tail as the slot's mark. Quads before it retire while the slot drains, later ones wait
        for the next clear or restore, and the resolve goes once the head has passed the mark.
-     - Murphi tile-slot model; top bench: test=resolve_in_flight
+     - Murphi tile-slot model; top bench: test=ordering (resolve_in_flight)
    * - DR3
      - With store reads on a fixed clock parity, a quad that reaches an idle partition on the wrong parity waits a
        cycle and is written six edges after the port.
@@ -38,20 +38,20 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
        and forwarding served only younger quads.
      - high
      - Tile operations take part in the hazard compare, and resolve data passes the forwarding mux.
-     - Murphi pipeline model; partition bench: test=latency; partition bench: test=resolve_first_word
+     - Murphi pipeline model; partition bench: test=latency; partition bench: test=ordering (resolve_first_word)
    * - DR5
      - Two partitions of one chain resolve at once. ``tile_out`` needs the far partition's beat first, and the near
        partition's beats fill the shared lane in front of it.
      - high
      - The tile port unit resolves one partition at a time, in the order that ``tile_out`` carries.
-     - top bench: test=resolve_uneven
+     - top bench: test=ordering (resolve_uneven)
    * - DR6
      - A quad of draw A waits behind a slow export, the driver commits draw B's state to the same context, and A's
        quad retires with B's state.
      - medium
      - A commit records the tail as its mark and takes effect when the head reaches it. Writes to a context with a
        commit pending complete with ``pslverr``.
-     - top bench: test=commit_slow_export
+     - top bench: test=commit (commit_slow_export)
    * - DR7
      - ``presetn`` changes the context registers while the core copies them, and with ``rst_n`` held, APB writes
        wait for an acknowledge that never comes.
@@ -86,14 +86,14 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - high
      - STATUS.MARK_PENDING[n] shows that the mark is not yet recorded, and the command processor waits for it to
        clear before allocating the draw's quads. Quads allocated in the cycle of the mark keep the old state.
-     - Murphi tile-slot model; top bench: test=commit_race
+     - Murphi tile-slot model; top bench: test=commit (commit_back_to_back)
    * - DR12
      - A discard recorded no mark, so the old tile's quads could retire into the next tile in that slot, or block
        the head.
      - high
      - A discard records the tail and drains the slot as a resolve does. The slot is empty only after the
        discard's completion beat on ``tile_out``.
-     - Murphi tile-slot model; top bench: test=discard_in_flight
+     - Murphi tile-slot model; top bench: test=tile (discard_in_flight)
    * - DR13
      - A clear sent to a draining slot waits on ``tile_in`` for the slot, the drain waits for the head, and the
        head waits behind a quad of another slot whose clear is behind it on ``tile_in``.
@@ -101,14 +101,14 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - The TME sends a clear or restore only to an empty slot, which it sees from the last resolve beat or the
        discard's completion. A clear or restore to a slot that is not empty is dropped with its data and sets
        STATUS.TILE_ERROR, so ``tile_in`` never stalls on it.
-     - Murphi tile-slot model; top bench: test=tile_wrong_command
+     - Murphi tile-slot model; top bench: test=tile (tile_wrong_command)
    * - DR14
      - ``presetn`` cleared the write lock while a marked commit waited for its copy, so a write to that context
        landed under the copy.
      - medium
      - COPY_PENDING lives in the core domain and reaches APB through synchronizers that ``presetn`` does not reset,
        so writes to the context are refused until the copy.
-     - top bench: test=apb_reset_copy_pending
+     - top bench: test=commit (apb_reset_copy_pending)
    * - DR15
      - All 128 entries are allocated, so head and tail hold the same index, and a commit or resolve records that
        index as its mark. A 7-bit compare says the head has reached the mark, so the copy is made, or the drain
@@ -116,7 +116,7 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - high
      - Marks tell a full buffer from an empty one (wrap bit or count), and the head reaches a mark only after every
        older entry has retired.
-     - Murphi tile-slot model; top bench: test=mark_full_rob
+     - Murphi tile-slot model; top bench: test=commit (mark_full_rob)
    * - DR16
      - The core sets COPY_PENDING and the acknowledge together, and they cross in separate synchronizers. The
        acknowledge lands a ``pclk`` cycle first, MARK_PENDING falls while COPY_PENDING still reads 0, and a write
@@ -124,14 +124,14 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - medium
      - The core holds the acknowledge until the copy is made. APB reads COPY_PENDING as the synchronized
        acknowledge while the request is low, so the lock comes over one path.
-     - Murphi tile-slot model; top bench: test=commit_lock_window; clock-domain crossing check
+     - Murphi tile-slot model; top bench: test=commit (commit_slow_export); clock-domain crossing check
    * - DR17
      - The last quad before a commit's mark retires, and the quad at the mark retires in the next cycle. A copy
        triggered from a registered compare of head and mark lands one edge late, and that quad takes the old
        state.
      - medium
      - The active copy is loaded at the edge that moves the head onto the mark.
-     - top bench: test=commit_back_to_back
+     - top bench: test=commit (commit_back_to_back)
    * - DR18
      - The TME has a resolve of slot 1 accepted, starts a 256-beat restore of slot 2, and holds ``tile_out_ready``
        low until the restore is sent. Partition 0's resolve waits on its lane and holds its queue, the restore
@@ -139,7 +139,7 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - high
      - The interface requires the TME to take ``tile_out`` beats without waiting for progress on ``tile_in``, and
        to load a slot that quads wait for without waiting for other completions.
-     - Murphi tile-slot model; top bench: test=tile_out_stall
+     - Murphi tile-slot model; top bench: test=tile (tile_out_stall)
    * - DR19
      - The interface's port table puts a forwarded operation on ``dispatch_out`` one cycle after ``dispatch_in``.
        With registers at both edges (DR10), an operation presented in cycle c is registered at edges c and c+1

@@ -18,7 +18,9 @@ power straps above M4 hidden. The partitions are shown as their abstracts.
 **Status: not signed off.** Both levels are placed at full size at 1111 ps. The partition is also routed to GDS
 with scan chains stitched, and its first full `signoff run` gave SIGNOFF FAIL: setup misses by 13.1 ps, clock
 slew and cell slew miss on a few pins, and the function checks that need a passing bench could not be judged.
-The top has not been taken past placement. Every miss is listed in `signoff/pending` and `tb/pending`.
+That run used the bench of its day, which raced the design's clock gates; both benches now pass every run
+on the RTL, and the partition has not been run through sign-off again since. The top has not been taken past
+placement. Every miss is listed in `tb/pending`.
 
 ## Targets and measured results
 
@@ -30,7 +32,7 @@ The top has not been taken past placement. Every miss is listed in `signoff/pend
 | top cells | about 12,000 | 19,973 placed | run top_place_1 |
 | starting utilization | 54% | partition 54.6%, top center 53.7% | runs part_queue_depth, top_place_1 |
 | SLVT share | at most 25% of cells | 0% at both levels | `make count-cells` on the same runs |
-| store latency | at most 5 cycles | see bench row below | partition bench |
+| store latency | at most 5 cycles | 5 | partition bench, test=latency (passes) |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload (passes) |
 | throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload (passes) |
 | static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured | open |
