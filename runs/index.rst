@@ -119,3 +119,31 @@ database with extracted parasitics, one corner at a time.
      - 4,298
      - 29,866
      - part_route_1.rst
+
+Function checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - bench runs
+     - figures
+     - mutants (all, control)
+     - survivors
+   * - mut_part
+     - zls_part
+     - 8 of 8
+     - store_latency_cycles 5
+     - 90%, 95%
+     - 10, 17 (bounds bits), 26, 95 (resolve lane merge)
+   * - mut_top
+     - zls_top
+     - 11 of 11
+     - spread 1000, single 500 quads per 1000 cycles
+     - 93%, 100%
+     - 11 (commit count), 18 (APB reset bypass)
+
+Both come from ``signoff run --only lock,design,bench,mutants`` on the commit that fixed the tile port and the
+reset readiness.
