@@ -550,7 +550,8 @@ leaves reset within four ``clk`` cycles after ``rst_n`` rises, so its ready outp
 the APB logic within three ``pclk`` cycles after ``presetn`` rises. Until then ``alloc_ready``, ``exp_ready`` and
 ``tile_in_ready`` stay low and ``pready`` stays low, so that transfer waits and is then taken normally. Transfers
 offered in the first four ``clk`` cycles after ``rst_n`` falls, before the reset has reached the logic, may be
-taken and are then lost with everything else.
+taken and are then lost with everything else. Likewise an APB transfer that completes in the first two ``pclk``
+cycles after ``presetn`` falls may be lost, and a COMMIT among them may leave no MARK_PENDING.
 
 The core reset clears the active contexts and any commit that it catches between its mark and its copy. After a
 core reset, software commits again every context that it will use.
