@@ -42,6 +42,26 @@ placement. Every miss is listed in `tb/pending`.
 | clock slew at registers | at most 60 ps at TT | 82.9 ps on 9 of 5,632 partition pins | run part_route_1 |
 | withdrawn memory | no netlist references `fakeram_256x128` | both synthesized netlists clean | `make check-withdrawn` in CI |
 
+## Closed and open
+
+Closed:
+- RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
+- Both benches pass every run on the RTL, with the figures above, and mutants pass at both levels.
+- Both levels placed at 1111 ps at SS with scan flops, clock gates, 5% OCV and uncertainty, with the partition
+  and the top meeting setup at placement (ideal clocks, estimated parasitics).
+- The restricted memory set, and the check that no netlist names `fakeram_256x128`.
+- The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
+
+Open:
+- Partition sign-off: setup -13.1 ps, clock slew on 9 pins and cell slew on 79 pins in run part_route_1, and the
+  function checks of that run, which used the bench of its day. The partition has not been rerun since.
+- Top: clock tree, scan stitching at the top, routing, GDS and sign-off are not done, and flat timing across the
+  hierarchy has not been run.
+- The project's own scan-shift simulation, four-state reset simulation and IR-drop scripts are not written yet.
+- The RTL is not frozen.
+- Mutant survivors: four at the partition (bounds bits, resolve lane merge) and two at the top (commit count,
+  APB reset bypass), which call for better tests.
+
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the lock and function checks of `signoff` at both
