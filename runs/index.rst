@@ -119,6 +119,28 @@ database with extracted parasitics, one corner at a time.
      - 4,298
      - 29,866
      - part_route_1.rst
+   * - place_2
+     - zls_part
+     - detailed placement, chains stitched
+     - -60.7
+     - -252.3
+     - not built
+     - not run
+     - not routed
+     - 3,475
+     - 21,461
+     - place_2.rst
+   * - place_2
+     - zls_top
+     - detailed placement
+     - -186.5 (scan_in in func mode); +48.4 without those paths
+     - -888.9
+     - not built
+     - not run
+     - not routed
+     - 3,199
+     - 20,043
+     - place_2.rst
 
 Function checks
 ---------------

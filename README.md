@@ -26,10 +26,10 @@ placement. Every miss is listed in `tb/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: WNS -13.1 ps at sign-off; top placed: 0 ps with ideal clocks (estimate) | runs part_route_1, top_place_1 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: WNS -13.1 ps at sign-off (run part_route_1); latest placement: partition -60.7 ps, top -186.5 ps on scan_in paths in func mode and +48.4 ps without them (estimates) | runs part_route_1, place_2 |
 | hold, FF corner | no violation | partition +0.8 ps at sign-off; top not measured | run part_route_1 |
-| partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,450 placed at `QUEUE_DEPTH` 13 | run part_queue_depth |
-| top cells | about 12,000 | 19,973 placed | run top_place_1 |
+| partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,461 placed at `QUEUE_DEPTH` 13 | run place_2 |
+| top cells | about 12,000 | 20,043 placed | run place_2 |
 | starting utilization | 54% | partition 54.6%, top center 53.7% | runs part_queue_depth, top_place_1 |
 | SLVT share | at most 25% of cells | 0% at both levels | `make count-cells` on the same runs |
 | store latency | at most 5 cycles | 5 | partition bench, test=latency (passes) |
@@ -47,8 +47,7 @@ placement. Every miss is listed in `tb/pending`.
 Closed:
 - RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
 - Both benches pass every run on the RTL, with the figures above, and mutants pass at both levels.
-- Both levels placed at 1111 ps at SS with scan flops, clock gates, 5% OCV and uncertainty, with the partition
-  and the top meeting setup at placement (ideal clocks, estimated parasitics).
+- Both levels placed at full size at 1111 ps at SS with scan flops, clock gates, 5% OCV and uncertainty.
 - The restricted memory set, and the check that no netlist names `fakeram_256x128`.
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
 
@@ -58,6 +57,9 @@ Open:
 - Top: clock tree, scan stitching at the top, routing, GDS and sign-off are not done, and flat timing across the
   hierarchy has not been run.
 - The project's own scan-shift simulation, four-state reset simulation and IR-drop scripts are not written yet.
+- Placed timing: the partition misses by 60.7 ps since its chains are stitched before the placement resizer
+  (queue read pointer into the queue count), against a 56 ps allowance; the top misses by 186.5 ps on `scan_in`
+  paths in functional mode (run place_2).
 - The RTL is not frozen.
 - Mutant survivors: four at the partition (bounds bits, resolve lane merge) and two at the top (commit count,
   APB reset bypass), which call for better tests.
