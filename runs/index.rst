@@ -167,5 +167,21 @@ Function checks
      - 93%, 100%
      - 11 (commit count), 18 (APB reset bypass)
 
-Both come from ``signoff run --only lock,design,bench,mutants`` on the commit that fixed the tile port and the
-reset readiness.
+   * - mut_part2
+     - zls_part
+     - 8 of 8
+     - store_latency_cycles 5
+     - 100%, 100%
+     - none
+   * - mut_top3
+     - zls_top
+     - 11 of 11
+     - spread 1000, single 500 quads per 1000 cycles
+     - 97%, 100%
+     - 18 (APB reset bypass)
+
+All come from ``signoff run --only lock,design,bench,mutants``. The first two ran on the commit that fixed the tile
+port and the reset readiness, and the last two after the benches gained a bounds test at the exact bound values, a
+resolve test with own and downstream data at once, and a commit whose count of older quads rests at one. Survivor
+18 makes the APB logic leave reset as ``presetn`` rises, not up to two cycles later. The interface bounds that
+delay from above only, so no bench that keeps to it can see the difference, and it stays a survivor.

@@ -182,6 +182,7 @@ module zls_part_tb;
   longint       inv_arrival [1024][$];
   int           inv_pending;
   logic [128:0] res_expect [$];
+  logic [128:0] downstream_res_expect [$];
   logic [260:0] forward_expect [$];
   longint       forward_cycle [$];
   logic [13:0]  downstream_inv_expect [$];
@@ -370,11 +371,14 @@ module zls_part_tb;
     end
   end
 
-  // Resolve data
+  // Resolve data, in order within each source
   always @(posedge clk) begin
     if (rst_n_pin && return_out_res_valid && return_out_res_ready_pin) begin
-      if (res_expect.size() == 0) begin
-        fail("unexpected resolve beat");
+      if (downstream_res_expect.size() != 0
+          && {return_out_res_last, return_out_res_data} == downstream_res_expect[0]) begin
+        void'(downstream_res_expect.pop_front());
+      end else if (res_expect.size() == 0) begin
+        fail($sformatf("unexpected resolve beat %h last %0d", return_out_res_data, return_out_res_last));
       end else begin
         if ({return_out_res_last, return_out_res_data} != res_expect[0]) begin
           fail($sformatf("resolve beat %h last %0d, expected %h last %0d", return_out_res_data, return_out_res_last,
@@ -455,7 +459,7 @@ module zls_part_tb;
     end
   end
 
-  // Downstream resolve data, only while no resolve of this partition is under way
+  // Downstream resolve data
   task automatic downstream_resolve(int beats);
     for (int beat = 0; beat < beats; beat++) begin
       return_in_res_valid <= 1'b1;
@@ -465,7 +469,7 @@ module zls_part_tb;
       while (!return_in_res_ready) begin
         @(posedge clk);
       end
-      res_expect.push_back({return_in_res_last, return_in_res_data});
+      downstream_res_expect.push_back({return_in_res_last, return_in_res_data});
     end
     return_in_res_valid <= 1'b0;
   endtask
@@ -474,14 +478,15 @@ module zls_part_tb;
   task automatic drain(int limit);
     int waited;
     waited = 0;
-    while ((inv_pending != 0 || res_expect.size() != 0 || credits != DEPTH || forward_expect.size() != 0
-            || downstream_inv_expect.size() != 0 || return_in_inv_valid) && waited < limit) begin
+    while ((inv_pending != 0 || res_expect.size() != 0 || downstream_res_expect.size() != 0 || credits != DEPTH
+            || forward_expect.size() != 0 || downstream_inv_expect.size() != 0 || return_in_inv_valid)
+           && waited < limit) begin
       @(posedge clk);
       waited++;
     end
     if (waited >= limit) begin
-      fail($sformatf("outputs missing after %0d cycles: %0d invalidations, %0d resolve beats, %0d of %0d credits",
-                     limit, inv_pending, res_expect.size(), credits, DEPTH));
+      fail($sformatf("outputs missing after %0d cycles: %0d invalidations, %0d own and %0d downstream resolve beats, %0d of %0d credits",
+                     limit, inv_pending, res_expect.size(), downstream_res_expect.size(), credits, DEPTH));
     end
     idle(4);
   endtask
@@ -597,6 +602,8 @@ module zls_part_tb;
       send(make_tile(2'd3, part_id, 2'(slot), 8'd0, '0));
     end
     drain(4000);
+
+    test_bounds();
   endtask
 
   // Latency: idle arrivals on both parities, then streams at the sustained rate of one every two cycles
@@ -658,6 +665,67 @@ module zls_part_tb;
     end
   endtask
 
+  // Own and downstream resolve data at once, with and without backpressure, starting at several offsets
+  task automatic resolve_both();
+    for (int trial = 0; trial < 6; trial++) begin
+      res_stall_percent = trial[0] ? 40 : 0;
+      fork
+        begin
+          idle(trial);
+          send(make_tile(2'd3, part_id, 2'(trial), 8'd0, '0));
+          send(make_tile(2'd3, part_id, 2'(trial + 1), 8'd0, '0));
+        end
+        begin
+          idle(2 * trial);
+          downstream_resolve(64);
+          idle(trial);
+          downstream_resolve(32 + $urandom_range(32));
+        end
+      join
+      drain(2000);
+    end
+  endtask
+
+  // Bounds test on stored depths at each bound and one step either side. One bit of a bound is forced to 0 or 1 in
+  // each trial, and the quad arrives at an empty queue, sometimes with a second one right behind it.
+  task automatic test_bounds();
+    state_t state;
+    logic [23:0] low;
+    logic [23:0] high;
+    logic [5:0] address;
+    logic [127:0] words;
+    for (int trial = 0; trial < 96; trial++) begin
+      low = 24'($urandom_range(24'h7FFFFE, 1));
+      high = 24'($urandom_range(24'hFFFFFE, 24'h800001));
+      if (trial < 48) begin
+        low[trial % 22 + 1] = trial >= 24;
+      end else begin
+        high[trial % 22 + 1] = trial >= 72;
+      end
+      state.depth_reg = 32'h67;
+      state.bounds_min = {8'd0, low};
+      state.bounds_max = {8'd0, high};
+      state.stencil_reg = 32'hFF00_0000 | (32'd6 << 9) | 32'd7;
+      address = 6'(trial);
+      if (trial[1]) begin
+        words = {high + 24'd1, 8'($urandom), high, 8'($urandom), high - 24'd1, 8'($urandom), low, 8'($urandom)};
+      end else begin
+        words = {low - 24'd1, 8'($urandom), low, 8'($urandom), low + 24'd1, 8'($urandom), high, 8'($urandom)};
+      end
+      send(make_tile(2'd1, part_id, 2'(trial / 24), own_quad(address), words));
+      idle(8);
+      send(make_quad(2'(trial / 24), own_quad(address), 4'hF, random_depths(), $urandom, state));
+      if (trial[2]) begin
+        send(make_quad(2'(trial / 24), own_quad(address + 6'd1), 4'hF, random_depths(), $urandom, state));
+      end
+      idle(8);
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      send(make_tile(2'd3, part_id, 2'(slot), 8'd0, '0));
+    end
+    drain(4000);
+  endtask
+
   // Random mixed traffic with backpressure, at full rate so that the queue fills
   task automatic test_traffic(int operations, bit pressure);
     int pick;
@@ -687,6 +755,7 @@ module zls_part_tb;
       downstream_resolve(64);
       downstream_resolve(64);
       drain(2000);
+      resolve_both();
     end
     downstream_on = 1'b0;
     drain(200);
@@ -730,6 +799,7 @@ module zls_part_tb;
     end
     inv_pending = 0;
     res_expect.delete();
+    downstream_res_expect.delete();
     forward_expect.delete();
     forward_cycle.delete();
     downstream_inv_expect.delete();

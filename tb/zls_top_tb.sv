@@ -1689,6 +1689,54 @@ module zls_top_tb;
     check_error_bits("commit_slow_export");
   endtask
 
+  // Commit of context 1 behind older quads of every context. The youngest older quad is held in some rounds, and in
+  // the others the last older quads share one partition, so the count ahead of the mark rests at one for a while.
+  // The two states differ in every covered pixel's invalidation, so each quad shows which one it took.
+  task automatic test_commit_count();
+    logic [31:0] writing_values [5];
+    logic [31:0] quiet_values [5];
+    logic [31:0] old_values [5];
+    logic [31:0] new_values [5];
+    quad_t record;
+    setup_all();
+    export_mode = EXPORT_RANDOM;
+    export_window = 16;
+    writing_state(writing_values);
+    quiet_values = '{32'h0, 32'h0, 32'hFFFFFF, 32'h0, 32'h0};
+    /* verilator unroll_disable */
+    for (int round = 0; round < 6; round++) begin
+      old_values = round[0] ? quiet_values : writing_values;
+      new_values = round[0] ? writing_values : quiet_values;
+      commit_context(1, old_values);
+      /* verilator unroll_disable */
+      for (int count = 0; count < 24 + 4 * round; count++) begin
+        allocate(make_quad(count % 4, -1, count % 8));
+      end
+      /* verilator unroll_disable */
+      for (int count = 0; count < 4; count++) begin
+        record = make_quad(count, round < 2 ? -1 : round % 4, 1, round < 2 && count == 3);
+        record.coverage = 4'hF;
+        allocate(record);
+      end
+      commit_context(1, new_values);
+      /* verilator unroll_disable */
+      for (int count = 0; count < 20; count++) begin
+        record = make_quad(count % 4, count < 4 ? round % 4 : -1, count % 2 == 0 ? 1 : count % 8);
+        record.coverage = 4'hF;
+        allocate(record);
+      end
+      wait_allocations();
+      idle(20 + 10 * round);
+      release_holds();
+      quiesce(4000);
+      wait_status_clear(32'h0202, 100, "copy of context 1");
+    end
+
+    quiesce();
+    resolve_all();
+    check_error_bits("commit_count");
+  endtask
+
   task automatic test_commit_back_to_back();
     logic [31:0] old_values [5];
     logic [31:0] new_values [5];
@@ -2579,6 +2627,7 @@ module zls_top_tb;
       end
       "commit": begin
         test_commit_slow_export();
+        test_commit_count();
         test_commit_back_to_back();
         test_apb_reset_copy_pending();
         test_mark_full_rob();
@@ -2596,6 +2645,7 @@ module zls_top_tb;
       "rob_full": test_rob_full();
       "export_errors": test_export_errors();
       "commit_slow_export", "commit_lock_window": test_commit_slow_export();
+      "commit_count": test_commit_count();
       "commit_back_to_back", "commit_race": test_commit_back_to_back();
       "apb_reset_copy_pending": test_apb_reset_copy_pending();
       "mark_full_rob": test_mark_full_rob();

@@ -46,7 +46,7 @@ placement. Every miss is listed in `tb/pending`.
 
 Closed:
 - RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
-- Both benches pass every run on the RTL, with the figures above, and mutants pass at both levels.
+- Both benches pass every run on the RTL, with the figures above, and mutants pass at both levels (100% and 97%).
 - Both levels placed at full size at 1111 ps at SS with scan flops, clock gates, 5% OCV and uncertainty.
 - The restricted memory set, and the check that no netlist names `fakeram_256x128`.
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
@@ -61,8 +61,8 @@ Open:
   (queue read pointer into the queue count), against a 56 ps allowance; the top misses by 186.5 ps on `scan_in`
   paths in functional mode (run place_2).
 - The RTL is not frozen.
-- Mutant survivors: four at the partition (bounds bits, resolve lane merge) and two at the top (commit count,
-  APB reset bypass), which call for better tests.
+- One mutant survives at the top: the APB reset synchronizer's test bypass stuck on, which only moves the release
+  of the APB reset earlier, within the delay that the interface allows (run mut_top3).
 
 ## Using the repository
 
