@@ -2,9 +2,13 @@
 //
 // Entries are written in ring order, each behind its own clock gate, and the head is read through a mux. The
 // flags and the count are registers, so not_full can drive a ready port directly. Both flags are low during reset.
+// A few head bits (head_fast, FAST_WIDTH bits from FAST_LSB) are also read through a second mux selected by a
+// one-hot copy of the read pointer, so that a decision taken on them does not wait for the wide mux's select tree.
 module zls_part_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 2
+  parameter int DEPTH = 2,
+  parameter int FAST_LSB = 0,
+  parameter int FAST_WIDTH = 1
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -13,6 +17,7 @@ module zls_part_fifo #(
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
   output logic [WIDTH-1:0]           head_data,
+  output logic [FAST_WIDTH-1:0]      head_fast,
   output logic                       not_empty,
   output logic                       not_full,
   output logic [$clog2(DEPTH+1)-1:0] count
@@ -24,6 +29,7 @@ module zls_part_fifo #(
 
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [DEPTH-1:0]         read_select;
   logic [COUNT_WIDTH-1:0]   count_next;
   logic [WIDTH-1:0]         entries [DEPTH];
   logic [DEPTH-1:0]         entry_clk;
@@ -48,6 +54,14 @@ module zls_part_fifo #(
 
   assign head_data = entries[read_pointer];
 
+  // The one-hot select moves with the read pointer; the check below holds it equal to the decoded pointer.
+  always_comb begin
+    head_fast = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_fast = head_fast | (entries[i][FAST_LSB +: FAST_WIDTH] & {FAST_WIDTH{read_select[i]}});
+    end
+  end
+
   // A push into a full FIFO or a pop from an empty one is a design error, since every push is covered by a ready,
   // a credit or a reservation. The checks wait until the FIFO has been through reset, because from a random start
   // rst_n can be high before the reset has reached the partition. The flag starts at 0 from its declaration, as a
@@ -66,6 +80,7 @@ module zls_part_fifo #(
     if (rst_n && reset_seen) begin
       assert (!push || pop || not_full);
       assert (!pop || not_empty);
+      assert (read_select == (DEPTH'(1) << read_pointer));
     end
   end
 
@@ -84,6 +99,7 @@ module zls_part_fifo #(
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_select <= DEPTH'(1);
       count <= '0;
       not_empty <= 1'b0;
       not_full <= 1'b0;
@@ -93,6 +109,7 @@ module zls_part_fifo #(
       end
       if (pop) begin
         read_pointer <= (read_pointer == LAST_ENTRY) ? '0 : read_pointer + 1'b1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       count <= count_next;
       not_empty <= (count_next != '0);

@@ -51,6 +51,7 @@ module zls_part_issue
 
   logic                   queue_waiting;
   logic [ENTRY_WIDTH-1:0] queue_head;
+  logic [1:0]             queue_head_kind;
   logic                   queue_push;
   logic                   queue_pop;
   logic [ENTRY_WIDTH-1:0] candidate;
@@ -67,7 +68,9 @@ module zls_part_issue
   // Queue
   zls_part_fifo #(
     .WIDTH(ENTRY_WIDTH),
-    .DEPTH(QUEUE_DEPTH)
+    .DEPTH(QUEUE_DEPTH),
+    .FAST_LSB(OP_KIND),
+    .FAST_WIDTH(2)
   ) u_queue (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -76,6 +79,7 @@ module zls_part_issue
     .push_data(arrival_entry),
     .pop      (queue_pop),
     .head_data(queue_head),
+    .head_fast(queue_head_kind),
     .not_empty(queue_waiting),
     .not_full (),
     .count    ()
@@ -83,7 +87,8 @@ module zls_part_issue
 
   // Candidate: the head, else a single-word arrival
   assign candidate = queue_waiting ? queue_head : arrival_entry;
-  assign issue_kind = candidate[OP_KIND +: 2];
+  // The kind decides the issue, so it comes through the queue's fast head mux.
+  assign issue_kind = queue_waiting ? queue_head_kind : arrival_entry[OP_KIND +: 2];
   assign issue_slot = candidate[OP_SLOT - SHIFT +: 2];
   assign issue_quad = candidate[OP_QUAD - SHIFT +: 8];
   assign issue_coverage = candidate[OP_COVERAGE - SHIFT +: 4];

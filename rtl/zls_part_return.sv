@@ -51,6 +51,7 @@ module zls_part_return #(
     .push_data(in_data),
     .pop      (through_pop),
     .head_data(through_data),
+    .head_fast(),
     .not_empty(through_valid),
     .not_full (in_ready),
     .count    ()
@@ -68,6 +69,7 @@ module zls_part_return #(
     .push_data(own_data),
     .pop      (own_pop),
     .head_data(own_head),
+    .head_fast(),
     .not_empty(own_waiting),
     .not_full (),
     .count    (own_count)
@@ -99,6 +101,7 @@ module zls_part_return #(
     .push_data(out_next),
     .pop      (out_valid && out_ready),
     .head_data(out_data),
+    .head_fast(),
     .not_empty(out_valid),
     .not_full (out_load),
     .count    ()
