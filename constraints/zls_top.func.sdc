@@ -65,9 +65,11 @@ set_output_delay {*}$apb -max 4000 [get_ports {prdata* pready pslverr}]
 set_output_delay {*}$apb -min 0 [get_ports {prdata* pready pslverr}]
 
 # scan ports
-set_input_delay {*}$core -max 555 [get_ports $clk_scan_in]
+# In functional operation the tester holds the scan ports still, so they get 10% of the period outside. The
+# rest covers the wire from the west edge to the far partition's chain input.
+set_input_delay {*}$core -max 111 [get_ports $clk_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $clk_scan_in]
-set_output_delay {*}$core -max 555 [get_ports $clk_scan_out]
+set_output_delay {*}$core -max 111 [get_ports $clk_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $clk_scan_out]
 set_input_delay {*}$apb -max 4000 [get_ports {scan_in[16] scan_in[17]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16] scan_in[17]}]

@@ -65,21 +65,24 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
        center at 54% leaves 0.064 um2 for each top cell that is not a flop.
      - medium
      - Center region 70 um, end strips of 2.5 um, die 535 x 100 um, redone from the first synthesis.
-     - first floorplan and placement run of ``zls_top``, utilization of the center measured
+     - placement of ``zls_top`` in runs top_place_1, place_2 and place_3, with the center's utilization measured
+       by ``make count-cells``
    * - DR9
      - Scaled to about 2.5 W/mm2, an earlier IR result gives about 2.0% for the top with pad-sized feeds 50 um
        apart, and 4.2% with point feeds, which leaves the partition no share of 3%.
      - medium
      - 0.5% for the partition and 2.5% for the top, bumps at most 40 um apart on each rail, modelled as pad-sized
        feed areas on M9.
-     - IR analysis of both levels at the first full run
+     - IR analysis of both levels in their ``signoff run`` with the bump feeds of ``scripts/bump_sources.tcl``,
+       and ``scripts/ir_split.py`` for the sum; not yet run on the top
    * - DR10
      - With the forwarding register at one edge only, the hop from ``u_part1`` to ``u_part0`` crosses about 120 um
        of wire, not a short channel.
      - low
      - Partition ports are registered at both edges. The credit round trip is about 11 cycles, within the credits
        at half rate.
-     - placed timing of the chain hops at both levels; flat timing check
+     - placed timing of the chain hops at the top on the partition's abstract (runs place_2, place_3); the flat
+       timing check is not yet run
    * - DR11
      - A commit is posted, and its handshake takes several ``pclk`` cycles. The first quads of the new draw are
        allocated before the mark is recorded and retire with the new state.
@@ -155,14 +158,14 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - low
      - The plan budgets 4,850 top flops and places the tile port registers in the spine under the center, which
        brings the figure to 0.15 um2.
-     - first synthesis count; first floorplan and placement run of ``zls_top``
+     - first synthesis count (5,172 top flops); placement of ``zls_top`` in runs top_place_1 to place_3
    * - DR21
      - Spread along the 100 um west edge, about 110 of the 123 west pins must turn down to the spine inside the
        2.5 um end strip, which has about 160 vertical tracks on M3, M5 and M7 shared with the tie-offs and the
        grid.
      - low
      - West pins are placed in the lowest 12 um of the west edge, on M4 and M6, and enter the spine directly.
-     - floorplan check of pin sides; global route of ``zls_top``
+     - ``make check-floorplan`` on pin sides, which passes on run place_3; the top's global route is not yet run
 
    * - DR22
      - A clear's last write still waits in the tile port's write queue when a resolve of the same slot arrives

@@ -197,9 +197,17 @@ Every flop is a scan flop except the first stage of each reset synchronizer. Clo
 ``zls_clock_gate``, with the test enable on ``scan_en``, so every gated flop shifts.
 
 Chains never mix clocks. Each partition has four chains. At the top, ``scan_in[15:0]`` each pass one partition
-chain and then a share of the top's ``clk`` flops, and ``scan_in[17:16]`` hold the ``pclk`` flops. With the flop
-counts below, a partition chain has about 1,240 flops and takes about 240 top flops after it, so chains 0 to 15
-are about 1,480 long and shift in 14.8 us at 10 ns. The two ``pclk`` chains hold about 990 flops between them.
+chain and then a share of the top's ``clk`` flops, and ``scan_in[17:16]`` hold the ``pclk`` flops. Chain ``c``
+enters partition ``c / 4`` at its ``scan_in[c % 4]``. A lockup latch (``DLLx1``, open while ``clk`` is low) sits
+between each partition's ``scan_out`` and the first top flop, so the shift from one tree to the other holds
+however far the trees are apart. Both levels stitch their chains by location after global placement, each chain in
+its own strip, and no chain ends on a synchronizer's first stage. In run place_3 a partition chain had 1,411
+flops and took 263 or 264 top flops after it, so chains 0 to 15 are about 1,675 long and shift in 16.8 us at
+10 ns. The two ``pclk`` chains hold 482 and 483 flops.
+
+The scan ports have budgets of our choosing. In shift mode they get 4.0 ns of the 10 ns cycle. In functional
+mode the tester holds them still, so the top gives them 111 ps outside (10% of the period), which leaves the rest
+for the 500 um from the west edge to ``u_part3``.
 
 Sizes
 -----

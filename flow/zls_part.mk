@@ -36,8 +36,9 @@ export PLACE_DENSITY = 0.62
 export PRE_RESIZE_TCL = $(ZLS_FLOW)/scan_stitch.tcl
 
 # clock tree: the store macros are hung on the register tree, and repair reads scan enable free
-export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre_part.tcl
-export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_part.tcl
+export ZLS_CTS_MACRO_PINS = fakeram_256x64/clk
+export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_macros.tcl
 export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_part.repair.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 
@@ -45,5 +46,5 @@ $(ZLS_RESULTS)/1_1_yosys_canonicalize.rtlil: $(ZLS_FLOW)/synth.tcl
 $(ZLS_RESULTS)/2_1_floorplan.odb: $(ZLS_FLOW)/floorplan_part.tcl $(ZLS_FLOW)/scan_swap.tcl $(ZLS_FLOW)/pins_part.tcl $(ZLS_FLOW)/pin_util.tcl
 $(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl
 $(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch.tcl
-$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre_part.tcl $(ZLS_FLOW)/cts_post_part.tcl \
+$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
 	$(ZLS_FLOW)/zls_part.repair.sdc

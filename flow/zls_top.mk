@@ -42,8 +42,20 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.62
 
+# clock tree: the register files are hung on the register tree, and repair reads scan enable free
+export ZLS_CTS_MACRO_PINS = fakeregfile_128x64/rclk fakeregfile_128x64/wclk
+export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_macros.tcl
+export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_top.repair.sdc
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+
+# scan chains through the partitions and the center's flops, stitched once the flops are placed
+export PRE_RESIZE_TCL = $(ZLS_FLOW)/scan_stitch_top.tcl
+
 $(ZLS_RESULTS)/1_1_yosys_canonicalize.rtlil: $(ZLS_FLOW)/synth.tcl $(ZLS_FLOW)/synth_blackbox.tcl
 $(ZLS_RESULTS)/2_1_floorplan.odb: $(ZLS_FLOW)/floorplan_top.tcl $(ZLS_FLOW)/scan_swap.tcl $(ZLS_FLOW)/pins_top.tcl $(ZLS_FLOW)/pin_util.tcl $(ZLS_FLOW)/top_layout.tcl
 $(ZLS_RESULTS)/2_2_floorplan_macro.odb: $(ZLS_FLOW)/top_layout.tcl
 $(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl
-$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl
+$(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch_top.tcl
+$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
+	$(ZLS_FLOW)/zls_top.repair.sdc

@@ -119,6 +119,63 @@ top-floorplan: part-abstract
 top-place: part-abstract
 	$(ZLS_TOP_FLOW) place
 
+# Top back end. The clock tree and everything after it read the routed partition's views, so the
+# partitions' clock latency is the one that they will have.
+.PHONY: top-cts top-grt top-route top-final
+top-cts: part-views
+	$(ZLS_TOP_FLOW) cts
+top-grt: part-views
+	$(ZLS_TOP_FLOW) grt
+top-route: part-views
+	$(ZLS_TOP_FLOW) route
+top-final: part-views
+	$(ZLS_TOP_FLOW) finish
+
+# The top's views for chip integration, written like the partition's
+ZLS_TOP_VIEWS_SDC := $(ZLS_TOP_RESULTS)/6_views.sdc
+.PHONY: top-views
+top-views: top-final
+	@$(MAKE) --no-print-directory $(ZLS_TOP_RESULTS)/views/zls_top.lef
+
+$(ZLS_TOP_VIEWS_SDC): constraints/zls_top.func.sdc $(ZLS_TOP_RESULTS)/6_final.odb
+	{ echo 'set ::clock_tree_built 1'; \
+	  sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/zls_top.func.sdc; } > $@
+	grep -q 'all_inputs -no_clocks' $@
+	ln -sf 6_final.odb $(ZLS_TOP_RESULTS)/6_views.odb
+	ln -sf 6_final.spef $(ZLS_TOP_RESULTS)/6_views.spef
+
+$(ZLS_TOP_RESULTS)/views/zls_top.lef: $(ZLS_TOP_VIEWS_SDC)
+	mkdir -p $(ZLS_TOP_RESULTS)/views
+	for corner in slow fast typical; do \
+		$(ZLS_TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner || exit 1; \
+		sed '1,3s/^library (zls_top)/library (zls_top_'$$corner')/' $(ZLS_TOP_RESULTS)/zls_top_$$corner.lib \
+			> $(ZLS_TOP_RESULTS)/views/zls_top_$$corner.lib; \
+	done
+	cp $(ZLS_TOP_RESULTS)/zls_top.lef $@
+
+# hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
+ZLS_HANDOFF := build/handoff
+.PHONY: handoff
+handoff: part-views top-views
+	rm -rf $(ZLS_HANDOFF) && mkdir -p $(ZLS_HANDOFF)/zls_part $(ZLS_HANDOFF)/zls_top
+	for level in zls_part zls_top; do \
+		results=$(ZLS_WORK)/results/asap7/$$level/$(ZLS_VARIANT); \
+		cp $$results/6_final.gds $(ZLS_HANDOFF)/$$level/$$level.gds || exit 1; \
+		cp $$results/6_final.v $(ZLS_HANDOFF)/$$level/$$level.v || exit 1; \
+		cp $$results/6_final.spef $(ZLS_HANDOFF)/$$level/$$level.spef || exit 1; \
+		cp $$results/views/$$level.lef $$results/views/$${level}_*.lib $(ZLS_HANDOFF)/$$level/ || exit 1; \
+		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(ZLS_HANDOFF)/$$level/ || exit 1; \
+	done
+	cp $(ZLS_PART_RESULTS)/scan_chains.tsv $(ZLS_HANDOFF)/zls_part/
+	cp $(ZLS_TOP_RESULTS)/scan_chains.tsv $(ZLS_TOP_RESULTS)/scan_segments.tsv $(ZLS_HANDOFF)/zls_top/
+	@ls -l $(ZLS_HANDOFF)/*
+
+# bump feed points for sign-off's IR analysis of the top, written from its power grid
+.PHONY: bumps
+bumps:
+	ZLS_ODB=$(ZLS_TOP_RESULTS)/2_floorplan.odb ZLS_OUT=signoff/zls_top.power.toml \
+		openroad -exit -no_init -threads 1 scripts/bump_sources.tcl
+
 # checks of the project's own
 ZLS_OPENROAD := openroad -exit -no_init -threads 1
 ZLS_PART_PLACED ?= $(ZLS_PART_RESULTS)/3_place.odb
@@ -153,6 +210,13 @@ check-tests:
 	if [ $$status -eq 0 ]; then echo "FAIL check_floorplan passed a damaged floorplan"; exit 1; fi; \
 	for fault in "is R0, planned MY" "dispatch_in_valid" "pin clk is on the north edge"; do \
 		grep -q "$$fault" build/checks/bad_floorplan.log || { echo "FAIL check_floorplan missed: $$fault"; exit 1; }; done
+	@if python3 scripts/ir_split.py tests/cases/ir_split_part_over.json tests/cases/ir_split_top.json; then \
+		echo "FAIL ir_split passed a partition over its share"; exit 1; fi
+	@if python3 scripts/ir_split.py tests/cases/ir_split_no_figure.json tests/cases/ir_split_top.json; then \
+		echo "FAIL ir_split passed a report without a drop"; exit 1; fi
+	@if ZLS_ODB=$(ZLS_PART_PLACED) ZLS_OUT=build/checks/part_bumps.toml $(ZLS_OPENROAD) scripts/bump_sources.tcl \
+		> build/checks/part_bumps.log 2>&1 || ! grep -q '^FAIL bump_sources' build/checks/part_bumps.log; then \
+		echo "FAIL bump_sources accepted a grid without M9 straps"; exit 1; fi
 	@echo "PASS each check rejected its bad input"
 
 # signoff's early run: the partition on its placed database, the top on its synthesized netlist

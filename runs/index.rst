@@ -141,6 +141,28 @@ database with extracted parasitics, one corner at a time.
      - 3,199
      - 20,043
      - place_2.rst
+   * - place_3
+     - zls_part
+     - detailed placement, chains stitched
+     - +12.9
+     - 0
+     - not built
+     - not run
+     - not routed
+     - 3,468
+     - 21,342
+     - place_3.rst
+   * - place_3
+     - zls_top
+     - detailed placement, chains stitched
+     - -31.5 (three scan inputs); +37.5 between registers
+     - -84.3
+     - not built
+     - not run
+     - not routed
+     - 3,206
+     - 20,084
+     - place_3.rst
 
 Function checks
 ---------------

@@ -29,6 +29,9 @@ check lock signoff lock
 check part_function signoff run signoff/zls_part.toml --only lock,design,bench,mutants --out build/ci/signoff_part
 check top_function signoff run signoff/zls_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
 
+# Four-state reset check, and its failure on a missing reset
+check xcheck make xcheck xcheck-test
+
 # Reference model
 check model_selftest python3 model/test_zls_model.py
 

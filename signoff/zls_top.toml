@@ -1,4 +1,4 @@
-include = "signoff/zls_top.limits.toml"
+include = ["signoff/zls_top.limits.toml", "signoff/zls_top.power.toml"]
 design = "designs/zls_top.json"
 
 [[macro]]
@@ -25,8 +25,8 @@ sdc = ["constraints/zls_top.shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+input_ns = [0.0, 0.111]
+output_ns = [0.0, 0.111]
 
 [[timing.port]]
 name = ["*"]

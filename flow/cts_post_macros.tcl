@@ -1,11 +1,11 @@
-# After the tree: the store macros join the register tree, then the shared repair
+# After the tree: the memory macros join the register tree, then the shared repair
 
-# Each store clock pin goes on the leaf net whose buffer is nearest, among leaves that clock scan flops
+# Each memory clock pin goes on the leaf net whose buffer is nearest, among leaves that clock scan flops
 # of the same root net.
 set block [ord::get_db_block]
-foreach store $::zls_store_clocks {
-    lassign $store name root
-    set clock_pin [[$block findInst $name] findITerm clk]
+foreach memory $::zls_macro_clocks {
+    lassign $memory name pin root
+    set clock_pin [[$block findInst $name] findITerm $pin]
     set pin_box [$clock_pin getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -43,15 +43,15 @@ foreach store $::zls_store_clocks {
         }
     }
     if {$best eq ""} {
-        utl::error FLW 930 "No leaf of the $root tree found for $name"
+        utl::error FLW 930 "No leaf of the $root tree found for $name/$pin"
     }
     $clock_pin connect [lindex $best 1]
-    puts [format "Store %s clocked from %s (%s), %.1f um away" $name [[lindex $best 1] getName] \
+    puts [format "Memory pin %s/%s clocked from %s (%s), %.1f um away" $name $pin [[lindex $best 1] getName] \
         [[lindex $best 2] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
 }
 
-# Scan enable is a constant in the functional constraints, so placement left its 5,900 loads on the
-# port. It is buffered here, with placement parasitics, because repair at global route would
+# Scan enable is a constant in the functional constraints, so placement left its thousands of loads on
+# the port. It is buffered here, with placement parasitics, because repair at global route would
 # reroute every new branch and took many minutes.
 set_wire_rc -clock -layer M5
 set ::env(ZLS_SDC_FILE) $::env(ZLS_REPAIR_SDC_FILE)

@@ -1,0 +1,239 @@
+# Top scan chains stitched by location after global placement
+
+# Chain c (0 to 15) enters partition c/4 at its scan_in[c%4], leaves it at scan_out[c%4] through a lockup
+# latch, and then passes a share of the top's clk flops. Chains 16 and 17 hold the pclk flops. The center
+# region is cut into one vertical strip per chain, ordered like the partitions' scan_out pins, and each
+# chain snakes up and down an even number of columns of its strip.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set micron [$block getDbUnitsPerMicron]
+set column_width [expr {round(3.0 * $micron)}]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+set clk_net [[$block findBTerm clk] getNet]
+
+# clock of a flop, traced back through clock gates to a clock port
+proc scan_clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match ICG* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm CLK] getNet]
+    }
+    utl::error FLW 940 "Cannot trace the clock of [$inst getName]"
+}
+
+proc scan_center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# serpentine order of flops {name x y} over an even number of columns, starting at the south
+proc scan_serpentine {members column_width} {
+    set xs [lsort -integer [lmap flop $members {lindex $flop 1}]]
+    set x_min [lindex $xs 0]
+    set x_max [lindex $xs end]
+    set columns [expr {max(2, 2 * round(($x_max - $x_min) / (2.0 * $column_width)))}]
+    set step [expr {max(1.0, double($x_max - $x_min + 1) / $columns)}]
+    set keyed {}
+    foreach flop $members {
+        lassign $flop name x y
+        set column [expr {min($columns - 1, int(($x - $x_min) / $step))}]
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $name $column $height]
+    }
+    return [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
+}
+
+# The last flop must not be a synchronizer's first stage, whose output may be metastable.
+proc scan_last_not_first_stage {order} {
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        if {![string match *stage1* [lindex $order $index]]} break
+    }
+    if {$index < 0} {
+        utl::error FLW 941 "Every flop of a chain is a synchronizer's first stage"
+    }
+    set last [lindex $order $index]
+    return [concat [lreplace $order $index $index] [list $last]]
+}
+
+# a port's own net, so that no tie cell or other port shares it
+proc scan_port_net {block bterm} {
+    set old_net [$bterm getNet]
+    set net [odb::dbNet_create $block "[$bterm getName]_net"]
+    $bterm disconnect
+    $bterm connect $net
+    if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
+        foreach iterm [$old_net getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [string match TIELO* [[$driver getMaster] getName]] \
+                    && [llength [$old_net getITerms]] == 1} {
+                odb::dbInst_destroy $driver
+            }
+        }
+        if {[llength [$old_net getITerms]] == 0} {
+            odb::dbNet_destroy $old_net
+        }
+    }
+    return $net
+}
+
+# scan flops by clock
+set flops [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+    set clock [scan_clock_of $inst]
+    if {![dict exists $flops $clock]} {
+        utl::error FLW 942 "Scan flop [$inst getName] is clocked from port $clock"
+    }
+    dict lappend flops $clock [list [$inst getName] {*}[scan_center [$inst getBBox]]]
+}
+
+# partition chains, west to east by their scan_out pins
+set partition_chains {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set partition [$block findInst "u_part[expr {$chain / 4}]"]
+    if {$partition eq "NULL"} {
+        utl::error FLW 943 "No partition instance u_part[expr {$chain / 4}]"
+    }
+    set scan_out [$partition findITerm "scan_out\[[expr {$chain % 4}]\]"]
+    lassign [scan_center [$scan_out getBBox]] pin_x pin_y
+    lappend partition_chains [list $chain $pin_x $pin_y]
+}
+set partition_chains [lsort -integer -index 1 $partition_chains]
+
+# strips of equal flop counts, west to east
+proc scan_strips {members count} {
+    set members [lsort -integer -index 1 $members]
+    set total [llength $members]
+    set strips {}
+    for {set strip 0} {$strip < $count} {incr strip} {
+        lappend strips [lrange $members [expr {$strip * $total / $count}] [expr {($strip + 1) * $total / $count - 1}]]
+    }
+    return $strips
+}
+
+set chain_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
+puts $chain_file "chain\tposition\tinstance"
+set segment_file [open $::env(RESULTS_DIR)/scan_segments.tsv w]
+puts $segment_file "chain\tsegment\tname\tflops"
+set lengths {}
+
+proc scan_link {block shift_net order chain chain_file} {
+    set position 0
+    foreach name $order {
+        set inst [$block findInst $name]
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect $shift_net
+
+        # A flop whose output nothing reads still shifts.
+        set output [$inst findITerm QN]
+        set shift_net [$output getNet]
+        if {$shift_net eq "NULL"} {
+            set shift_net [odb::dbNet_create $block "scan_shift_$name"]
+            $output connect $shift_net
+        }
+        puts $chain_file "$chain\t$position\t$name"
+        incr position
+    }
+    return $shift_net
+}
+
+proc scan_place {inst box micron} {
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+}
+
+proc scan_input_buffer {block buffer_master chain micron} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set port_net [$bterm getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_net_$chain"]
+        $bterm connect $port_net
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+proc scan_output_buffer {block buffer_master chain shift_net last_inst micron} {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set out_net [scan_port_net $block $bterm]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$buffer findITerm A] connect $shift_net
+    [$buffer findITerm Y] connect $out_net
+    scan_place $buffer [$last_inst getBBox] $micron
+}
+
+# clk chains: partition chain, lockup latch, top flops
+set clk_strips [scan_strips [dict get $flops clk] 16]
+foreach entry $partition_chains strip $clk_strips {
+    set chain [lindex $entry 0]
+    set partition [$block findInst "u_part[expr {$chain / 4}]"]
+    set part_in [$partition findITerm "scan_in\[[expr {$chain % 4}]\]"]
+    set part_out [$partition findITerm "scan_out\[[expr {$chain % 4}]\]"]
+
+    # scan_in through a buffer at the pin into the partition
+    $part_in disconnect
+    $part_in connect [scan_input_buffer $block $buffer_master $chain $micron]
+
+    # The latch opens while clk is low, so a bit that leaves the partition's tree reaches the top's tree half a
+    # period later, whatever the two trees' difference.
+    set part_net [$part_out getNet]
+    if {$part_net eq "NULL"} {
+        set part_net [odb::dbNet_create $block "scan_part_out_$chain"]
+        $part_out connect $part_net
+    }
+    set order [scan_last_not_first_stage [scan_serpentine $strip $column_width]]
+    set first_inst [$block findInst [lindex $order 0]]
+    set latch [odb::dbInst_create $block $latch_master "scan_lockup_$chain"]
+    set latch_net [odb::dbNet_create $block "scan_lockup_out_$chain"]
+    [$latch findITerm D] connect $part_net
+    [$latch findITerm CLK] connect $clk_net
+    [$latch findITerm Q] connect $latch_net
+    scan_place $latch [$first_inst getBBox] $micron
+
+    set shift_net [scan_link $block $latch_net $order $chain $chain_file]
+    scan_output_buffer $block $buffer_master $chain $shift_net [$block findInst [lindex $order end]] $micron
+    puts $segment_file "$chain\tpartition\t[$partition getName]/scan_in\[[expr {$chain % 4}]\]\tpartition"
+    puts $segment_file "$chain\tlockup\tscan_lockup_$chain\t0"
+    puts $segment_file "$chain\tflops\t[lindex $order 0]\t[llength $order]"
+    lappend lengths [llength $order]
+}
+
+# pclk chains
+set pclk_lengths {}
+foreach chain {16 17} strip [scan_strips [dict get $flops pclk] 2] {
+    set order [scan_last_not_first_stage [scan_serpentine $strip $column_width]]
+    set shift_net [scan_link $block [scan_input_buffer $block $buffer_master $chain $micron] $order $chain $chain_file]
+    scan_output_buffer $block $buffer_master $chain $shift_net [$block findInst [lindex $order end]] $micron
+    puts $segment_file "$chain\tflops\t[lindex $order 0]\t[llength $order]"
+    lappend pclk_lengths [llength $order]
+}
+close $chain_file
+close $segment_file
+global_connect
+
+foreach group [list $lengths $pclk_lengths] {
+    set spread [expr {[tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group]}]
+    if {$spread > 1} {
+        utl::error FLW 944 "Scan chains are unbalanced: $group"
+    }
+}
+puts "Top scan chains stitched: clk shares [join $lengths { }], pclk [join $pclk_lengths { }] flops,\
+    order in $::env(RESULTS_DIR)/scan_chains.tsv"

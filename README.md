@@ -26,11 +26,11 @@ placement. Every miss is listed in `tb/pending`.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: WNS -13.1 ps at sign-off (run part_route_1); latest placement: partition -60.7 ps, top -186.5 ps on scan_in paths in func mode and +48.4 ps without them (estimates) | runs part_route_1, place_2 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: WNS -13.1 ps at sign-off (run part_route_1, before the queue change); latest placement: partition +12.9 ps, top -31.5 ps on three unbuffered scan inputs and +37.5 ps between registers (estimates) | runs part_route_1, place_3 |
 | hold, FF corner | no violation | partition +0.8 ps at sign-off; top not measured | run part_route_1 |
-| partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,461 placed at `QUEUE_DEPTH` 13 | run place_2 |
-| top cells | about 12,000 | 20,043 placed | run place_2 |
-| starting utilization | 54% | partition 54.6%, top center 53.7% | runs part_queue_depth, top_place_1 |
+| partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,342 placed at `QUEUE_DEPTH` 13 | run place_3 |
+| top cells | about 12,000 | 20,084 placed | run place_3 |
+| starting utilization | 54% | partition 53.9%, top center 53.5% | run place_3 (`make check-floorplan`) |
 | SLVT share | at most 25% of cells | 0% at both levels | `make count-cells` on the same runs |
 | store latency | at most 5 cycles | 5 | partition bench, test=latency (passes) |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload (passes) |
@@ -47,19 +47,17 @@ placement. Every miss is listed in `tb/pending`.
 Closed:
 - RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
 - Both benches pass every run on the RTL, with the figures above, and mutants pass at both levels (100% and 97%).
-- Both levels placed at full size at 1111 ps at SS with scan flops, clock gates, 5% OCV and uncertainty.
+- Both levels placed at full size at 1111 ps at SS with scan flops, stitched chains, clock gates, 5% OCV and
+  uncertainty, within 56 ps of the period: partition +12.9 ps, top -31.5 ps (run place_3).
 - The restricted memory set, and the check that no netlist names `fakeram_256x128`.
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
 
 Open:
 - Partition sign-off: setup -13.1 ps, clock slew on 9 pins and cell slew on 79 pins in run part_route_1, and the
   function checks of that run, which used the bench of its day. The partition has not been rerun since.
-- Top: clock tree, scan stitching at the top, routing, GDS and sign-off are not done, and flat timing across the
-  hierarchy has not been run.
+- Top: clock tree, routing, GDS and sign-off are not done, and flat timing across the hierarchy has not been
+  run. The top's chains are stitched (run place_3).
 - The project's own scan-shift simulation, four-state reset simulation and IR-drop scripts are not written yet.
-- Placed timing: the partition misses by 60.7 ps since its chains are stitched before the placement resizer
-  (queue read pointer into the queue count), against a 56 ps allowance; the top misses by 186.5 ps on `scan_in`
-  paths in functional mode (run place_2).
 - The RTL is not frozen.
 - One mutant survives at the top: the APB reset synchronizer's test bypass stuck on, which only moves the release
   of the APB reset earlier, within the delay that the interface allows (run mut_top3).
