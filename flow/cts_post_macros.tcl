@@ -50,6 +50,10 @@ foreach memory $::zls_macro_clocks {
         [[lindex $best 2] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
 }
 
+if {[info exists ::env(ZLS_CTS_BRANCH_TCL)]} {
+    source $::env(ZLS_CTS_BRANCH_TCL)
+}
+
 # Scan enable is a constant in the functional constraints, so placement left its thousands of loads on
 # the port. It is buffered here, with placement parasitics, because repair at global route would
 # reroute every new branch and took many minutes.

@@ -17,3 +17,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "Memory clock pins off the tree: [llength $::zls_macro_clocks]"
+
+# Hardened blocks also leave the net, and the top's own script gives them branches after the tree.
+set ::zls_block_clocks {}
+if {[info exists ::env(ZLS_CTS_BLOCK_PINS)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach entry $::env(ZLS_CTS_BLOCK_PINS) {
+            lassign [split $entry /] master pin
+            if {[[$inst getMaster] getName] ne $master} continue
+            set clock_pin [$inst findITerm $pin]
+            lappend ::zls_block_clocks [list [$inst getName] $pin]
+            $clock_pin disconnect
+        }
+    }
+    puts "Block clock pins off the tree: [llength $::zls_block_clocks]"
+}

@@ -47,6 +47,9 @@ export ZLS_CTS_MACRO_PINS = fakeregfile_128x64/rclk fakeregfile_128x64/wclk
 export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_macros.tcl
 export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_top.repair.sdc
+export ZLS_CTS_BLOCK_PINS = zls_part/clk
+export ZLS_CTS_BRANCH_TCL = $(ZLS_FLOW)/cts_branches_top.tcl
+export ZLS_PART_SLOW_LIB = $(ZLS_SLOW_BLOCK_LIBS)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 
 # scan chains through the partitions and the center's flops, stitched once the flops are placed
@@ -58,4 +61,4 @@ $(ZLS_RESULTS)/2_2_floorplan_macro.odb: $(ZLS_FLOW)/top_layout.tcl
 $(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl
 $(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch_top.tcl
 $(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
-	$(ZLS_FLOW)/zls_top.repair.sdc
+	$(ZLS_FLOW)/zls_top.repair.sdc $(ZLS_FLOW)/cts_branches_top.tcl

@@ -170,6 +170,12 @@ handoff: part-views top-views
 	cp $(ZLS_TOP_RESULTS)/scan_chains.tsv $(ZLS_TOP_RESULTS)/scan_segments.tsv $(ZLS_HANDOFF)/zls_top/
 	@ls -l $(ZLS_HANDOFF)/*
 
+# Sign-off from a clean checkout: both levels to GDS and their views, then the signoff command at each
+# level and the project's own scripts
+.PHONY: signoff
+signoff: handoff
+	scripts/signoff.sh
+
 # bump feed points for sign-off's IR analysis of the top, written from its power grid
 .PHONY: bumps
 bumps:

@@ -26,8 +26,8 @@ check() {
 # signoff exits 0 on PASS, PARTIAL and OPEN (misses listed as pending), 1 on FAIL
 # Lock and function
 check lock signoff lock
-check part_function signoff run signoff/zls_part.toml --only lock,design,bench,mutants --out build/ci/signoff_part
-check top_function signoff run signoff/zls_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+check part_function signoff run signoff/zls_part.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
+check top_function signoff run signoff/zls_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 
 # Four-state reset check, and its failure on a missing reset
 check xcheck make xcheck xcheck-test

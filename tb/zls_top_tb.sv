@@ -2594,17 +2594,17 @@ module zls_top_tb;
       fail($sformatf("testbench model differs from the reference model on %0d cases", model_errors));
     end
 
-    // both resets from the start state, each at its minimum length
+    // Both resets from the start state, each at its minimum length. The APB reset is released by a thread of
+    // its own with no join, since the simulator's coverage build loses a fork's join in a long initial block.
     fork
       begin
         repeat (8) @(posedge pclk);
         presetn <= 1'b1;
       end
-      begin
-        idle(16);
-        rst_n <= 1'b1;
-      end
-    join
+    join_none
+    idle(16);
+    rst_n <= 1'b1;
+    wait (presetn === 1'b1);
     repeat (2) @(posedge pclk);
     // the context registers have no reset, so every one is written before its first commit
     for (int context_number = 0; context_number < 8; context_number++) begin
