@@ -496,6 +496,20 @@ central driver (270 um) and about 100 ps on each branch, built to the 210 um to 
 register of the block is then reached about 450 ps after the ``clk`` pin at SS. The center's tree is built to
 300 ps after the central driver to match. Registers on port paths stay within 30 ps of the mean arrival.
 
+As built, the partition's tree comes from the flow's tree builder, with the store macros taken off the net
+before it runs and hung on the nearest leaf of the register tree afterwards. Its clock gates form the first
+level. A scratch build on the placed partition of run place_3 reached its registers 337 to 414 ps after the pin
+(mean 374 ps) at SS with placement parasitics, well over the 200 ps target.
+
+At the top, the tree builder clocks only the center, with the partitions' pins and the register files taken off
+the net. ``flow/cts_branches_top.tcl`` then puts the central driver on the spine ahead of the builder's root
+buffer, and builds one branch along the spine to each partition's clock pin, with a ``BUFx8`` every 60 um. A
+partition's registers see its pin's arrival plus its insertion delay, which we take as the mean of the shortest
+and longest clock paths in its slow timing view. The script pads an early branch at its root, or the center's
+tree when a branch is late, one ``BUFx4`` at a time, until every partition is within 12 ps of the center's mean
+register arrival. The builder alone, with the partitions on its macro tree, had put 423 delay buffers into the
+tree and reached registers up to 2.5 ns after the pin (run record top_cts_trial).
+
 Power and IR drop
 -----------------
 

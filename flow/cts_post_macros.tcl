@@ -1,8 +1,10 @@
 # After the tree: the memory macros join the register tree, then the shared repair
 
-# Each memory clock pin goes on the leaf net whose buffer is nearest, among leaves that clock scan flops
-# of the same root net.
+# Each memory clock pin gets a buffer of its own beside the pin, fed from the net that feeds the nearest
+# leaf buffer, among leaves that clock scan flops of the same root net. The memory is then clocked one
+# buffer after that net like the leaf's flops, and the leaf's own net keeps its load and slew.
 set block [ord::get_db_block]
+set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 foreach memory $::zls_macro_clocks {
     lassign $memory name pin root
     set clock_pin [[$block findInst $name] findITerm $pin]
@@ -45,9 +47,18 @@ foreach memory $::zls_macro_clocks {
     if {$best eq ""} {
         utl::error FLW 930 "No leaf of the $root tree found for $name/$pin"
     }
-    $clock_pin connect [lindex $best 1]
-    puts [format "Memory pin %s/%s clocked from %s (%s), %.1f um away" $name $pin [[lindex $best 1] getName] \
-        [[lindex $best 2] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
+    set feed [[[lindex $best 2] findITerm A] getNet]
+    set buffer_name "clkbuf_memory_[string map {/ _ . _} $name]_$pin"
+    set buffer [odb::dbInst_create $block $memory_buffer $buffer_name]
+    set memory_net [odb::dbNet_create $block "clknet_memory_[string map {/ _ . _} $name]_$pin"]
+    $memory_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $memory_net
+    $clock_pin connect $memory_net
+    $buffer setLocation [expr {max(0, $pin_x - [$memory_buffer getWidth])}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    puts [format "Memory pin %s/%s clocked by %s from %s, beside the leaf %s %.1f um away" $name $pin $buffer_name \
+        [$feed getName] [[lindex $best 2] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]
 }
 
 if {[info exists ::env(ZLS_CTS_BRANCH_TCL)]} {

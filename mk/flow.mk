@@ -87,10 +87,14 @@ part-final: $(ZLS_FLOW_INPUTS)
 	$(ZLS_PART_FLOW) finish
 
 # The routed views come from an SDC whose clock port has no driving cell, because write_timing_model
-# would count that cell into every arc. The stage 6_views stands for 6_final with that SDC.
+# would count that cell into every arc. The stage 6_views stands for 6_final with that SDC. The views
+# replace the placed abstract in the results, where the top's back end reads them.
 ZLS_VIEWS_SDC := $(ZLS_PART_RESULTS)/6_views.sdc
-part-views: part-final
-	@$(MAKE) --no-print-directory $(ZLS_PART_RESULTS)/views/zls_part.lef
+part-views: $(ZLS_PART_RESULTS)/views/zls_part.lef
+
+# The top's back end needs a routed partition but does not redo it: make part-final does that.
+$(ZLS_PART_RESULTS)/6_final.odb:
+	$(ZLS_PART_FLOW) finish
 
 $(ZLS_VIEWS_SDC): constraints/zls_part.func.sdc $(ZLS_PART_RESULTS)/6_final.odb
 	{ echo 'set ::clock_tree_built 1'; \
@@ -103,8 +107,8 @@ $(ZLS_PART_RESULTS)/views/zls_part.lef: $(ZLS_VIEWS_SDC)
 	mkdir -p $(ZLS_PART_RESULTS)/views
 	for corner in slow fast typical; do \
 		$(ZLS_PART_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner || exit 1; \
-		sed '1,3s/^library (zls_part)/library (zls_part_'$$corner')/' $(ZLS_PART_RESULTS)/zls_part_$$corner.lib \
-			> $(ZLS_PART_RESULTS)/views/zls_part_$$corner.lib; \
+		sed -i '1,3s/^library (zls_part)/library (zls_part_'$$corner')/' $(ZLS_PART_RESULTS)/zls_part_$$corner.lib; \
+		cp $(ZLS_PART_RESULTS)/zls_part_$$corner.lib $(ZLS_PART_RESULTS)/views/; \
 	done
 	cp $(ZLS_PART_RESULTS)/zls_part.lef $@
 
@@ -148,8 +152,8 @@ $(ZLS_TOP_RESULTS)/views/zls_top.lef: $(ZLS_TOP_VIEWS_SDC)
 	mkdir -p $(ZLS_TOP_RESULTS)/views
 	for corner in slow fast typical; do \
 		$(ZLS_TOP_FLOW) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner || exit 1; \
-		sed '1,3s/^library (zls_top)/library (zls_top_'$$corner')/' $(ZLS_TOP_RESULTS)/zls_top_$$corner.lib \
-			> $(ZLS_TOP_RESULTS)/views/zls_top_$$corner.lib; \
+		sed -i '1,3s/^library (zls_top)/library (zls_top_'$$corner')/' $(ZLS_TOP_RESULTS)/zls_top_$$corner.lib; \
+		cp $(ZLS_TOP_RESULTS)/zls_top_$$corner.lib $(ZLS_TOP_RESULTS)/views/; \
 	done
 	cp $(ZLS_TOP_RESULTS)/zls_top.lef $@
 

@@ -1,0 +1,111 @@
+# Flat timing across the hierarchy and the plan's clock tree targets, on the routed results
+
+ZLS_TIMING := build/timing
+ZLS_TIMING_STA := sta -no_init -exit -threads 2
+ZLS_TIMING_OPENROAD := openroad -no_init -exit -threads 2
+
+# inputs, to be pointed elsewhere on make's command line
+ZLS_PART_ODB ?= $(ZLS_PART_RESULTS)/6_final.odb
+ZLS_PART_SPEF ?= $(ZLS_PART_RESULTS)/6_final.spef
+ZLS_TOP_ODB ?= $(ZLS_TOP_RESULTS)/6_final.odb
+ZLS_TOP_SPEF ?= $(ZLS_TOP_RESULTS)/6_final.spef
+
+# The final stage writes 6_final.v beside the database. Without it, a netlist is written from the
+# database into our own folder.
+ZLS_NETLIST_OF = $(or $(wildcard $(basename $(1)).v),$(ZLS_TIMING)/netlists/$(2).$(notdir $(basename $(1))).v)
+ZLS_PART_NETLIST ?= $(call ZLS_NETLIST_OF,$(ZLS_PART_ODB),zls_part)
+ZLS_TOP_NETLIST ?= $(call ZLS_NETLIST_OF,$(ZLS_TOP_ODB),zls_top)
+
+$(ZLS_TIMING)/netlists/zls_part.%.v: $(ZLS_PART_ODB)
+	@mkdir -p $(@D)
+	ZLS_ODB=$< ZLS_NETLIST=$@ $(ZLS_TIMING_OPENROAD) scripts/write_netlist.tcl
+$(ZLS_TIMING)/netlists/zls_top.%.v: $(ZLS_TOP_ODB)
+	@mkdir -p $(@D)
+	ZLS_ODB=$< ZLS_NETLIST=$@ $(ZLS_TIMING_OPENROAD) scripts/write_netlist.tcl
+
+# One corner's Liberty: the cell files as the flow's configuration lists them (WC slow, BC fast),
+# then the memories' only view. The cells come first because the first file sets the units.
+ZLS_CELL_LIBERTY = $(shell $(ZLS_PART_FLOW) print-$(1)_NLDM_LIB_FILES 2>/dev/null | sed -n 's/^$(1)_NLDM_LIB_FILES: //p')
+ZLS_MEMORY_LIBERTY = $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(ZLS_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
+ZLS_LIBERTY_slow = $(call ZLS_CELL_LIBERTY,WC) $(ZLS_MEMORY_LIBERTY)
+ZLS_LIBERTY_fast = $(call ZLS_CELL_LIBERTY,BC) $(ZLS_MEMORY_LIBERTY)
+
+ZLS_FLAT_INPUTS = ZLS_TOP_NETLIST=$(ZLS_TOP_NETLIST) ZLS_PART_NETLIST=$(ZLS_PART_NETLIST) \
+	ZLS_TOP_SPEF=$(ZLS_TOP_SPEF) ZLS_PART_SPEF=$(ZLS_PART_SPEF)
+
+# A run's log is printed once it ends, and its status is the script's.
+ZLS_LOGGED = > $(1) 2>&1; status=$$?; cat $(1); exit $$status
+
+# flat timing: one session per mode and corner
+ZLS_FLAT_RUNS := func-slow func-fast shift-slow shift-fast
+.PHONY: flat-timing $(addprefix flat-timing-,$(ZLS_FLAT_RUNS))
+flat-timing:
+	@rm -f $(addprefix $(ZLS_TIMING)/flat/,$(addsuffix .log,$(ZLS_FLAT_RUNS)))
+	@status=0; for run in $(ZLS_FLAT_RUNS); do \
+		$(MAKE) --no-print-directory flat-timing-$$run || status=1; done; \
+	echo; for run in $(ZLS_FLAT_RUNS); do \
+		grep -h '^[A-Z]* flat ' $(ZLS_TIMING)/flat/$$run.log || echo "FAIL flat $$run: no summary"; done; \
+	exit $$status
+
+$(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
+	@mkdir -p $(ZLS_TIMING)/flat
+	@ZLS_MODE=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
+	ZLS_SDC=constraints/zls_top.$(firstword $(subst -, ,$*)).sdc ZLS_REPORTS=$(ZLS_TIMING)/flat/$* \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*)))' $(ZLS_FLAT_INPUTS) \
+	$(ZLS_TIMING_STA) scripts/flat_timing.tcl $(call ZLS_LOGGED,$(ZLS_TIMING)/flat/$*.log)
+
+# clock tree: the partition on its routed database, the top flat
+ZLS_SKEW_RUNS := part-slow part-fast top-slow top-fast
+.PHONY: clock-skew $(addprefix clock-skew-,$(ZLS_SKEW_RUNS))
+clock-skew:
+	@rm -f $(addprefix $(ZLS_TIMING)/skew/,$(addsuffix .log,$(ZLS_SKEW_RUNS)))
+	@status=0; for run in $(ZLS_SKEW_RUNS); do \
+		$(MAKE) --no-print-directory clock-skew-$$run || status=1; done; \
+	echo; for run in $(ZLS_SKEW_RUNS); do \
+		grep -h '^[A-Z]* clock skew ' $(ZLS_TIMING)/skew/$$run.log || echo "FAIL clock skew $$run: no summary"; done; \
+	exit $$status
+
+$(addprefix clock-skew-,$(filter part-%,$(ZLS_SKEW_RUNS))): clock-skew-part-%:
+	@mkdir -p $(ZLS_TIMING)/skew
+	@ZLS_LEVEL=zls_part ZLS_CORNER=$* ZLS_SDC=constraints/zls_part.func.sdc ZLS_REPORTS=$(ZLS_TIMING)/skew/part-$* \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_$*)' ZLS_ODB=$(ZLS_PART_ODB) ZLS_SPEF=$(ZLS_PART_SPEF) \
+	$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl $(call ZLS_LOGGED,$(ZLS_TIMING)/skew/part-$*.log)
+
+$(addprefix clock-skew-,$(filter top-%,$(ZLS_SKEW_RUNS))): clock-skew-top-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
+	@mkdir -p $(ZLS_TIMING)/skew
+	@ZLS_LEVEL=zls_top ZLS_CORNER=$* ZLS_SDC=constraints/zls_top.func.sdc ZLS_REPORTS=$(ZLS_TIMING)/skew/top-$* \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_$*)' $(ZLS_FLAT_INPUTS) \
+	$(ZLS_TIMING_STA) scripts/clock_skew.tcl $(call ZLS_LOGGED,$(ZLS_TIMING)/skew/top-$*.log)
+
+# Each script must reject its bad inputs, each for the reason expected: a missing SPEF, a partition
+# netlist that leaves the copies unlinked, a SPEF cut off after its first net, a missing database,
+# and limits set far below any tree.
+ZLS_TIMING_TEST := $(ZLS_TIMING)/test
+ZLS_EXPECT_FAIL = { $(2) > $(ZLS_TIMING_TEST)/$(1).log 2>&1; } && { echo "FAIL $(1): the script passed"; exit 1; }; \
+	grep -q '$(3)' $(ZLS_TIMING_TEST)/$(1).log || { tail -5 $(ZLS_TIMING_TEST)/$(1).log; \
+		echo "FAIL $(1): no line '$(3)'"; exit 1; }; echo "ok   $(1): $$(grep -m1 '$(3)' $(ZLS_TIMING_TEST)/$(1).log)"
+ZLS_FLAT_TEST = ZLS_MODE=func ZLS_CORNER=slow ZLS_SDC=constraints/zls_top.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
+	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) $(ZLS_FLAT_INPUTS)
+ZLS_SKEW_TOP_TEST = ZLS_LEVEL=zls_top ZLS_CORNER=slow ZLS_SDC=constraints/zls_top.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
+	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) $(ZLS_FLAT_INPUTS)
+ZLS_SKEW_TEST = ZLS_LEVEL=zls_part ZLS_CORNER=slow ZLS_SDC=constraints/zls_part.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
+	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) ZLS_ODB=$(ZLS_PART_ODB) ZLS_SPEF=$(ZLS_PART_SPEF)
+
+.PHONY: timing-scripts-test
+timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZLS_PART_SPEF)
+	@rm -rf $(ZLS_TIMING_TEST) && mkdir -p $(ZLS_TIMING_TEST)
+	@printf 'module zls_part_spare (clk);\n  input clk;\nendmodule\n' > $(ZLS_TIMING_TEST)/unlinked_partition.v
+	@awk '/^\*D_NET/ { nets++ } nets < 2' $(ZLS_PART_SPEF) > $(ZLS_TIMING_TEST)/truncated.spef
+	@$(call ZLS_EXPECT_FAIL,flat_missing_spef,$(ZLS_FLAT_TEST) ZLS_TOP_SPEF=$(ZLS_TIMING_TEST)/missing.spef \
+		$(ZLS_TIMING_STA) scripts/flat_timing.tcl,FAIL ZLS_TOP_SPEF: no file)
+	@$(call ZLS_EXPECT_FAIL,flat_unlinked_partition,$(ZLS_FLAT_TEST) ZLS_PART_NETLIST=$(ZLS_TIMING_TEST)/unlinked_partition.v \
+		$(ZLS_TIMING_STA) scripts/flat_timing.tcl,FAIL link left 4 black boxes)
+	@$(call ZLS_EXPECT_FAIL,flat_truncated_spef,$(ZLS_FLAT_TEST) ZLS_PART_SPEF=$(ZLS_TIMING_TEST)/truncated.spef \
+		$(ZLS_TIMING_STA) scripts/flat_timing.tcl,FAIL the SPEF of u_part0 leaves)
+	@$(call ZLS_EXPECT_FAIL,skew_missing_database,$(ZLS_SKEW_TEST) ZLS_ODB=$(ZLS_TIMING_TEST)/missing.odb \
+		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL ZLS_ODB: no file)
+	@$(call ZLS_EXPECT_FAIL,skew_tight_spread,$(ZLS_SKEW_TOP_TEST) ZLS_PORT_SPREAD_PS=0.01 \
+		$(ZLS_TIMING_STA) scripts/clock_skew.tcl,FAIL port registers of top: .* limit 0 ps)
+	@$(call ZLS_EXPECT_FAIL,skew_tight_insertion,$(ZLS_SKEW_TEST) ZLS_INSERTION_PS=1 \
+		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL insertion delay of zls_part: .* at most 1 ps)
+	@echo "PASS each timing script rejected its bad inputs"

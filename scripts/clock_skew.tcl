@@ -1,0 +1,266 @@
+# Clock insertion delay, port register arrivals and partition clock pins against the plan's clock tree
+
+source [file join [file dirname [info script]] timing_setup.tcl]
+
+set started [clock seconds]
+set level [input ZLS_LEVEL]
+set corner [input ZLS_CORNER]
+set reports [input ZLS_REPORTS]
+file mkdir $reports
+puts "clock skew, $level, corner $corner"
+
+# targets of the plan, in ps
+# The plan gives the insertion delays as targets for the tree builder, and we hold the mean to them
+# as a ceiling. Hop matching is judged at the fast corner, where hold is tight.
+set insertion_plan [dict create zls_part 200 zls_top 450]
+if {![dict exists $insertion_plan $level]} {
+    fail "ZLS_LEVEL is $level, not zls_part or zls_top"
+}
+set insertion_limit [limit ZLS_INSERTION_PS [dict get $insertion_plan $level]]
+set part_insertion_limit [limit ZLS_INSERTION_PS [dict get $insertion_plan zls_part]]
+set spread_limit [limit ZLS_PORT_SPREAD_PS 30]
+set match_limit [limit ZLS_PIN_MATCH_PS 20]
+
+# design
+read_libraries
+if {$level eq "zls_top"} {
+    read_flat_design
+    read_flat_parasitics
+    read_flat_constraints [input_file ZLS_SDC]
+    set scopes [dict create top $env(ZLS_TOP_SPEF)]
+    foreach partition $partitions {
+        dict set scopes $partition $env(ZLS_PART_SPEF)
+    }
+} else {
+    if {[info commands read_db] eq ""} {
+        fail "a level's database needs openroad"
+    }
+    set outer zls_part
+    read_db [input_file ZLS_ODB]
+    read_spef [input_file ZLS_SPEF]
+    set ::clock_tree_built 1
+    read_sdc [input_file ZLS_SDC]
+    set_propagated_clock [all_clocks]
+    open_clock_gates
+
+    # The port loads set after the parasitics are timed wrongly until the SPEF is read again.
+    read_spef $env(ZLS_SPEF)
+    set scopes [dict create zls_part $env(ZLS_SPEF)]
+}
+check_annotation $reports/annotation.rpt $scopes
+set clock [get_clocks -quiet clk]
+if {$clock eq "" || ![$clock is_propagated]} {
+    fail "no propagated clock clk"
+}
+
+# The arrival of a clock pin is taken midway between its early and late arrivals, so the 5% derates
+# don't widen the spread.
+proc arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+        fail "no clock arrival at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc clocked_by_clk {pin} {
+    foreach clock [get_property $pin clocks] {
+        if {[get_name $clock] eq "clk"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc stats {values} {
+    set count [llength $values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / double($count)}]
+    return [list $count [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+}
+
+set root [arrival [sta::find_pin clk]]
+
+# register clock pins of clk by scope; the macros are no sinks of the register tree
+set registers [dict create]
+set macros {}
+foreach pin [all_registers -clock_pins] {
+    if {![clocked_by_clk $pin]} continue
+    set instance [get_cells -of_objects $pin]
+    set name [get_full_name $instance]
+    if {[get_property [get_lib_cells -of_objects $instance] is_memory]} {
+        lappend macros [list $name [expr {[arrival $pin] - $root}]]
+        continue
+    }
+    dict set registers $name [list [scope_of $name] [expr {[arrival $pin] - $root}]]
+}
+if {![dict size $registers]} {
+    fail "no register is clocked by clk"
+}
+
+# partition clock pins, at their loads inside the copy
+set pin_arrival [dict create]
+foreach partition $partitions {
+    set hierarchical [sta::find_pin $partition/clk]
+    if {$hierarchical eq "NULL"} {
+        fail "no pin $partition/clk"
+    }
+    set times {}
+    set others [$hierarchical connected_pin_iterator]
+    while {[$others has_next]} {
+        set other [$others next]
+        if {[$other is_leaf] && [$other is_load] && [scope_of [get_full_name $other]] eq $partition} {
+            lappend times [expr {[arrival $other] - $root}]
+        }
+    }
+    $others finish
+    if {![llength $times]} {
+        fail "$partition/clk reaches no cell inside the copy"
+    }
+    dict set pin_arrival $partition [tcl::mathfunc::min {*}$times]
+}
+
+set faults 0
+proc judge {passed text} {
+    if {$passed} {
+        puts "PASS $text"
+    } else {
+        puts "FAIL $text"
+        incr ::faults
+    }
+}
+proc note {text} {
+    puts "note $text"
+}
+
+# insertion delay
+set by_scope [dict create]
+dict for {name entry} $registers {
+    lassign $entry scope time
+    dict lappend by_scope $scope $time
+}
+set all_times {}
+dict for {scope times} $by_scope {
+    lassign [stats $times] count low mean high
+    puts [format "insertion  %-8s %6d registers, from the clk pin: min %.1f, mean %.1f, max %.1f ps" \
+        $scope $count $low $mean $high]
+    lappend all_times {*}$times
+    dict set scope_mean $scope $mean
+}
+lassign [stats $all_times] count low mean high
+set text [format "insertion delay of %s: mean %.1f ps (min %.1f, max %.1f) over %d registers, plan at most %.0f ps at slow" \
+    $level $mean $low $high $count $insertion_limit]
+if {$corner eq "slow"} {
+    judge [expr {$mean <= $insertion_limit}] $text
+} else {
+    note $text
+}
+foreach partition $partitions {
+    set inside {}
+    foreach time [dict get $by_scope $partition] {
+        lappend inside [expr {$time - [dict get $pin_arrival $partition]}]
+    }
+    lassign [stats $inside] count low mean high
+    set text [format "insertion delay of %s from its clk pin: mean %.1f ps (min %.1f, max %.1f), plan at most %.0f ps at slow" \
+        $partition $mean $low $high $part_insertion_limit]
+    if {$corner eq "slow"} {
+        judge [expr {$mean <= $part_insertion_limit}] $text
+    } else {
+        note $text
+    }
+}
+foreach entry [lsort -real -index 1 $macros] {
+    note [format "macro clock pin %s at %.1f ps" {*}$entry]
+}
+
+# registers on port paths
+# At the top these are the registers on the top's own ports and those at both ends of every chain
+# hop. A port counts when its worst path is an ordinary check, so ports held constant and
+# asynchronous inputs bounded only by set_max_delay are left out.
+proc budgeted {option port} {
+    set end [lindex [find_timing_paths $option $port -path_delay max -group_path_count 1] 0]
+    return [expr {$end ne "" && ![$end is_path_delay]}]
+}
+set sources [lmap port [all_inputs -no_clocks] {expr {[budgeted -from $port] ? $port : [continue]}}]
+set sinks [lmap port [all_outputs] {expr {[budgeted -to $port] ? $port : [continue]}}]
+foreach partition $partitions {
+    foreach pin [get_pins -filter "direction == input" $partition/*] {
+        if {[get_name $pin] ne "clk"} {
+            lappend sources $pin
+        }
+    }
+    lappend sinks {*}[get_pins -filter "direction == output" $partition/*]
+}
+set ends [concat [get_fanout -from $sources -endpoints_only -flat] [get_fanin -to $sinks -startpoints_only -flat]]
+set port_registers [dict create]
+foreach pin $ends {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $registers $name]} {
+        dict set port_registers $name [dict get $registers $name]
+    }
+}
+if {![dict size $port_registers]} {
+    fail "no register found on a port path"
+}
+
+set deviations [dict create]
+dict for {name entry} $port_registers {
+    lassign $entry scope time
+    dict lappend deviations $scope [list $name [expr {$time - [dict get $scope_mean $scope]}]]
+}
+set channel [open $reports/port_registers.rpt w]
+puts $channel [format "%-10s %10s  %s" scope "off mean" register]
+dict for {scope entries} $deviations {
+    set sorted [lsort -real -decreasing -index 2 [lmap entry $entries {
+        lassign $entry name off
+        list $name $off [expr {abs($off)}]
+    }]]
+    foreach entry $sorted {
+        puts $channel [format "%-10s %+10.1f  %s" $scope [lindex $entry 1] [lindex $entry 0]]
+    }
+    lassign [lindex $sorted 0] worst_name worst_off worst_distance
+    set offs [lmap entry $entries {lindex $entry 1}]
+    set text [format "port registers of %s: %d from %+.1f to %+.1f ps off the mean of %.1f ps, worst %s, limit %.0f ps" \
+        $scope [llength $entries] [tcl::mathfunc::min {*}$offs] [tcl::mathfunc::max {*}$offs] \
+        [dict get $scope_mean $scope] $worst_name $spread_limit]
+
+    # A level's own port registers are judged by signoff's clock check, so only the flat top judges here.
+    if {$level eq "zls_top"} {
+        judge [expr {$worst_distance <= $spread_limit}] $text
+    } else {
+        note $text
+    }
+}
+close $channel
+
+# partition clock pins and the hops between them
+if {[llength $partitions]} {
+    set times [dict values $pin_arrival]
+    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+    set listing [join [lmap {partition time} $pin_arrival {format "%s %.1f" $partition $time}] ", "]
+    set text [format "partition clock pins within %.1f ps (%s), plan at most %.0f ps at fast" $spread $listing $match_limit]
+    if {$corner eq "fast"} {
+        judge [expr {$spread <= $match_limit}] $text
+    } else {
+        note $text
+    }
+    foreach {upstream downstream} {u_part1 u_part0 u_part2 u_part3} {
+        set difference [expr {[dict get $pin_arrival $downstream] - [dict get $pin_arrival $upstream]}]
+        set text [format "hop %s > %s: clock pins differ by %+.1f ps, plan at most %.0f ps at fast" \
+            $upstream $downstream $difference $match_limit]
+        if {$corner eq "fast"} {
+            judge [expr {abs($difference) <= $match_limit}] $text
+        } else {
+            note $text
+        }
+    }
+    foreach partition {u_part1 u_part2} {
+        note [format "hop top > %s: mean register arrivals differ by %+.1f ps" $partition \
+            [expr {[dict get $scope_mean $partition] - [dict get $scope_mean top]}]]
+    }
+}
+
+set verdict [expr {$faults ? "FAIL" : "PASS"}]
+puts [format "%s clock skew %s %s: %d registers, %d on port paths, %d misses, %d s" $verdict $level $corner \
+    [dict size $registers] [dict size $port_registers] $faults [expr {[clock seconds] - $started}]]
+exit [expr {$faults ? 1 : 0}]

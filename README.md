@@ -73,7 +73,13 @@ for each, and `signoff run --early` at both levels.
 |---|---|
 | `make ci` | the checks of every landing |
 | `make part-place`, `make part-abstract` | the partition through placement, and its abstract and timing views |
+| `make part-cts`, `part-grt`, `part-route`, `part-final`, `part-views` | the partition's back end to GDS, and its routed views one corner per session |
 | `make top-place` | the top through placement, with the partition as a macro |
+| `make top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top's back end on the routed partition's views |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and scan chain lists of both levels in build/handoff |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own scripts |
+| `make xcheck` | the four-state reset simulation of both levels in Icarus |
+| `make bumps` | the top's bump feed points for IR analysis, written to signoff/zls_top.power.toml |
 | `make model` | the Murphi models of the tile-slot protocol and the partition pipeline (outside CI, needs rumur) |
 | `make picture` | the layout picture above |
 
