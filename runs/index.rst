@@ -163,6 +163,17 @@ database with extracted parasitics, one corner at a time.
      - 3,206
      - 20,084
      - place_3.rst
+   * - part_route_2, sign-off
+     - zls_part
+     - GDS
+     - +2.9
+     - 0
+     - +3.7 (FF)
+     - 0
+     - 0
+     - 4,312
+     - 29,918
+     - part_route_2.rst
 
 Function checks
 ---------------
