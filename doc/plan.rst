@@ -185,9 +185,10 @@ Resets
 The behaviour of ``rst_n`` and ``presetn``, their minimum lengths and what each does to the other domain's traffic
 are given in the Lautaret-ZLS interface, Resets. No ASAP7 scan flop has an asynchronous reset, so the logic has
 synchronous resets, and each clock must run during its reset. Each reset pin goes to a two-flop synchronizer in its
-own domain whose first stage alone clears asynchronously. The top drives each partition's ``rst_n`` from its own
-registered copy of the synchronized core reset, placed in the spine beside that partition's reset pin, and the
-partition registers it again at its port. In test, ``test_mode`` bypasses both synchronizers so that the resets
+own domain whose first stage alone clears asynchronously. The RTL drives each partition's ``rst_n`` from its own
+registered copy of the synchronized core reset, two stages deep, and the partition registers it again at its port.
+Synthesis merges the four equal copies into one register per stage, so one register drives all four partitions
+through the buffers that the flow adds, and the path is timed like any other hop. In test, ``test_mode`` bypasses both synchronizers so that the resets
 come straight from the pins.
 
 Scan

@@ -12,22 +12,22 @@ three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the 
 ![Placed zls_top: four partitions as abstracts, the center region with the three register files along the north
 edge](doc/images/zls_top_placed.png)
 
-The picture is the placed top of run top_place_1 (`make picture`, drawn by `scripts/layout_picture.py`), with the
-power straps above M4 hidden. The partitions are shown as their abstracts.
+The picture is the placed top of run top_route_1 (`make picture`, drawn by `scripts/layout_picture.py`), with
+the power straps above M4 hidden. The partitions are shown as their abstracts.
 
-**Status: not signed off.** Both levels are placed at full size at 1111 ps. The partition is also routed to GDS
-with scan chains stitched, and its first full `signoff run` gave SIGNOFF FAIL: setup misses by 13.1 ps, clock
-slew and cell slew miss on a few pins, and the function checks that need a passing bench could not be judged.
-That run used the bench of its day, which raced the design's clock gates; both benches now pass every run
-on the RTL, and the partition has not been run through sign-off again since. The top has not been taken past
-placement. Every miss is listed in `tb/pending`.
+**Status: not signed off.** The partition is routed to GDS, and its last whole `signoff run` (run part_route_2)
+passed 21 checks, with setup +2.9 ps at SS, hold +3.7 ps at FF and IR drop 0.15%. Its clock-pin slew was
+64.8 ps on 11 pins against 60, on two leaves that also clocked a store macro; the memories now have clock buffers
+of their own and the partition is being routed again. The top is placed on the routed partition's abstract and its
+scan chains are stitched; its clock tree, routing and sign-off are in progress. Every miss is listed in
+`tb/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: WNS -13.1 ps at sign-off (run part_route_1, before the queue change); latest placement: partition +12.9 ps, top -31.5 ps on three unbuffered scan inputs and +37.5 ps between registers (estimates) | runs part_route_1, place_3 |
-| hold, FF corner | no violation | partition +0.8 ps at sign-off; top not measured | run part_route_1 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +2.9 ps at sign-off; top placed on the routed partition's abstract: +33.3 ps (estimate) | runs part_route_2, top_route_1 |
+| hold, FF corner | no violation | partition +3.7 ps at sign-off; top not measured | run part_route_2 |
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,342 placed at `QUEUE_DEPTH` 13 | run place_3 |
 | top cells | about 12,000 | 20,084 placed | run place_3 |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | run place_3 (`make check-floorplan`) |
@@ -35,11 +35,12 @@ placement. Every miss is listed in `tb/pending`.
 | store latency | at most 5 cycles | 5 | partition bench, test=latency (passes) |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload (passes) |
 | throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload (passes) |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | not measured | open |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top not measured | run part_route_2 |
 | setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
 | port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
-| partition routing | no overflow, no DRC marker, M2 to M6 | 0 overflow, 0 router and DRC markers, LVS clean | run part_route_1 |
-| clock slew at registers | at most 60 ps at TT | 82.9 ps on 9 of 5,632 partition pins | run part_route_1 |
+| partition routing | no overflow, no DRC marker, M2 to M6 | 0 overflow, 0 router and DRC markers, LVS clean | run part_route_2 |
+| clock slew at registers | at most 60 ps at TT | partition 64.8 ps on 11 of 5,645 pins | run part_route_2 |
+| partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty | run part_route_2 |
 | withdrawn memory | no netlist references `fakeram_256x128` | both synthesized netlists clean | `make check-withdrawn` in CI |
 
 ## Closed and open
@@ -53,11 +54,13 @@ Closed:
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
 
 Open:
-- Partition sign-off: setup -13.1 ps, clock slew on 9 pins and cell slew on 79 pins in run part_route_1, and the
-  function checks of that run, which used the bench of its day. The partition has not been rerun since.
-- Top: clock tree, routing, GDS and sign-off are not done, and flat timing across the hierarchy has not been
-  run. The top's chains are stitched (run place_3).
-- The project's own scan-shift simulation, four-state reset simulation and IR-drop scripts are not written yet.
+- Partition sign-off: clock-pin slew (64.8 ps on 11 pins, run part_route_2) and the sign-off record. The fix
+  (a clock buffer for each memory) is being routed.
+- Top: clock tree, routing, GDS and sign-off are in progress, and flat timing across the hierarchy has not been
+  run on a routed top. The top's chains are stitched (run place_3).
+- The project's own scripts are written: scan shift simulation (passes on the routed partition and the placed
+  top), four-state reset simulation (passes at both levels, in CI), flat timing and clock skew (run on the
+  routed partition only), IR split and bump feed points. Each is seen to fail on a bad input.
 - The RTL is not frozen.
 - One mutant survives at the top: the APB reset synchronizer's test bypass stuck on, which only moves the release
   of the APB reset earlier, within the delay that the interface allows (run mut_top3).
@@ -66,8 +69,9 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls. It runs the lock and function checks of `signoff` at both
 levels, the reference model's self-test, the partition's flow through global placement, the top's synthesis, the
-project's own checks (withdrawn memory, floorplan and scan targets, cell count and SLVT share) with a bad input
-for each, and `signoff run --early` at both levels.
+project's own checks (withdrawn memory, floorplan and scan targets, cell count and SLVT share, IR split, bump
+feed points, four-state reset simulation) with a bad input for each, coverage at both levels, and
+`signoff run --early` at both levels.
 
 | command | what it does |
 |---|---|
