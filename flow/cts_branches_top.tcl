@@ -1,16 +1,14 @@
-# After the tree: the trunk's central driver, matched branches to the partitions, and the center's delay
+# After the tree: the trunk's central driver, and matched branches to the partitions and the center's trees
 
-# The tree builder gave the center its own tree, with the trunk from the clk port to its root buffer. A
-# central driver on the spine now takes the trunk, and drives both the center's tree and one buffered branch
-# along the spine to each partition's clock pin. A partition's registers are clocked the partition's own insertion delay after its
-# pin, so each branch and the center's root are padded until the partitions' registers and the center's
-# registers see the same mean arrival.
+# The tree builder gave the center its own trees, with the trunk from the clk port to their root buffers. A
+# central driver on the spine now takes the trunk, and drives those roots and one buffered branch along the
+# spine to each partition's clock pin. A partition's registers are clocked its own insertion delay after its
+# pin. Every load of the driver is then padded until all registers see about the same mean arrival.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 set driver_master [$db findMaster BUFx12_ASAP7_75t_R]
 set branch_master [$db findMaster BUFx8_ASAP7_75t_R]
-set pad_master [$db findMaster BUFx4_ASAP7_75t_R]
 set branch_step [expr {round(60.0 * $micron)}]
 set spine_y [expr {round($::env(ZLS_SPINE) / 2.0 * $micron)}]
 set tolerance 12.0
@@ -93,70 +91,122 @@ foreach entry $::zls_block_clocks {
     lappend branch_nets [list $name $pin $start $index]
 }
 
-# mean arrival at the center's registers, and the arrival at each partition's pin
-proc center_mean_arrival {} {
-    set total 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filter "direction == input && is_clock == 1"] {
-        if {[get_property [get_cells -of_objects $pin] ref_name] eq "zls_part"} continue
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF"} continue
-        set total [expr {$total + $arrival}]
-        incr count
-    }
-    if {$count == 0} {
-        utl::error FLW 951 "No clocked register of the center has an arrival"
-    }
-    return [expr {$total / $count}]
+# Every load of the central driver is matched: each partition by its pin's arrival plus its insertion delay,
+# and each tree that the builder rooted there (the clock gates' tree and the free registers' tree) by the mean
+# arrival of the registers below it. The latest sets the target, and each other is padded at its root with
+# small buffers until it is within the tolerance.
+set driver_net [[[$block findInst clk_central_driver] findITerm Y] getNet]
+set items {}
+foreach iterm [$driver_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend items [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
 }
 
-proc pin_arrival {name pin} {
-    return [get_property [get_pins $name/$pin] arrival_max_rise]
+# the item that a register's clock comes through, found by walking up buffers and clock gates
+set item_names [lmap item $items {lindex $item 0}]
+set item_of_net [dict create]
+proc clock_item {net item_names item_of_net_name} {
+    upvar $item_of_net_name item_of_net
+    set walked {}
+    set found ""
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        if {[dict exists $item_of_net [$net getName]]} {
+            set found [dict get $item_of_net [$net getName]]
+            break
+        }
+        lappend walked [$net getName]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} break
+        if {[$driver getName] in $item_names} {
+            set found [$driver getName]
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    foreach name $walked {
+        dict set item_of_net $name $found
+    }
+    return $found
+}
+
+set registers [dict create]
+foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filter "direction == input && is_clock == 1"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "zls_part"} continue
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL"} continue
+    set item [clock_item [$iterm getNet] $item_names item_of_net]
+    if {$item eq ""} {
+        utl::error FLW 954 "The clock of [get_full_name $pin] does not come from the central driver"
+    }
+    dict lappend registers $item $pin
+}
+
+proc item_arrival {item registers part_latency} {
+    lassign $item name pin
+    if {[dict exists $registers $name]} {
+        set total 0.0
+        set count 0
+        foreach register_pin [dict get $registers $name] {
+            set arrival [get_property $register_pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF"} continue
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+        if {$count} {
+            return [expr {$total / $count}]
+        }
+    }
+    if {[string match clk_branch_* $name]} {
+        set partition [regsub {^clk_branch_(.*)_root$} $name {\1}]
+        return [expr {[get_property [get_pins $partition/clk] arrival_max_rise] + $part_latency}]
+    }
+    utl::error FLW 955 "No register arrival below $name"
 }
 
 set_propagated_clock [all_clocks]
-set center_pads 0
-set branch_pads [dict create]
-for {set round 0} {$round < 60} {incr round} {
+set pads [dict create]
+set pad_master [$db findMaster BUFx2_ASAP7_75t_R]
+for {set round 0} {$round < 80} {incr round} {
     estimate_parasitics -placement
-    set center [center_mean_arrival]
-    set changed 0
-    set report {}
-    foreach entry $branch_nets {
-        lassign $entry name pin start
-        set arrival [expr {[pin_arrival $name $pin] + $part_latency}]
-        lappend report [format "%s %.1f" $name [expr {$arrival - $center}]]
-        if {$arrival < $center - $tolerance} {
-            # the branch is early: one more pad at its root
-            dict incr branch_pads $name
-            set pad_net [branch_buffer $block $pad_master "clk_pad_${name}_[dict get $branch_pads $name]" $start \
-                $center_x $spine_y]
-            set changed 1
-        }
+    set arrivals [dict create]
+    foreach item $items {
+        dict set arrivals [lindex $item 0] [item_arrival $item $registers $part_latency]
     }
-    puts [format "Round %d: center mean %.1f ps, partitions against it: %s" $round $center [join $report {, }]]
-    if {$changed} continue
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set report [join [lmap {name arrival} $arrivals {format "%s %.1f" $name [expr {$arrival - $target}]}] ", "]
+    puts [format "Round %d: latest %.1f ps, others against it: %s" $round $target $report]
 
-    # every branch is late or matched: a late one delays the whole center by one pad
-    set late 0
-    foreach entry $branch_nets {
-        lassign $entry name pin
-        if {[pin_arrival $name $pin] + $part_latency > $center + $tolerance} {
-            set late 1
-        }
+    set changed 0
+    foreach item $items {
+        lassign $item name pin
+        if {[dict get $arrivals $name] >= $target - $tolerance} continue
+        dict incr pads $name
+        set root_input [[$block findInst $name] findITerm $pin]
+        set pad [odb::dbInst_create $block $pad_master "clk_pad_${name}_[dict get $pads $name]"]
+        set pad_net [odb::dbNet_create $block "clk_pad_${name}_[dict get $pads $name]"]
+        $pad_net setSigType CLOCK
+        set feed [$root_input getNet]
+        $root_input disconnect
+        [$pad findITerm A] connect $feed
+        [$pad findITerm Y] connect $pad_net
+        $root_input connect $pad_net
+        $pad setLocation $center_x $spine_y
+        $pad setPlacementStatus PLACED
+        set changed 1
     }
-    if {!$late} break
-    incr center_pads
-    set center_net [branch_buffer $block $pad_master "clk_pad_center_$center_pads" $center_net $center_x $spine_y]
-    # the branches' roots stay on the driver's net, ahead of the new pad
-    foreach entry $branch_nets {
-        lassign $entry name
-        set root [[$block findInst "clk_branch_${name}_root"] findITerm A]
-        $root disconnect
-        $root connect [[[$block findInst clk_central_driver] findITerm Y] getNet]
-    }
+    if {!$changed} break
 }
-if {$round == 60} {
-    utl::error FLW 952 "The partition branches did not match the center in 60 rounds"
+if {$round == 80} {
+    utl::error FLW 952 "The loads of the central driver did not match in 80 rounds"
 }
-puts "Clock branches matched: $center_pads pads on the center, [dict size $branch_pads] branches padded ($branch_pads)"
+puts "Clock branches matched within $tolerance ps: pads $pads"

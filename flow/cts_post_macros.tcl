@@ -1,10 +1,13 @@
 # After the tree: the memory macros join the register tree, then the shared repair
 
-# Each memory clock pin gets a buffer of its own beside the pin, fed from the net that feeds the nearest
-# leaf buffer, among leaves that clock scan flops of the same root net. The memory is then clocked one
-# buffer after that net like the leaf's flops, and the leaf's own net keeps its load and slew.
+# Each memory clock pin gets a buffer of its own, fed from the net that feeds the nearest leaf buffer, among
+# leaves that clock scan flops of the same root net. The memory is then clocked one buffer after that net like
+# the leaf's flops, and the leaf's own net keeps its load and slew.
+# At the top, where most registers sit behind clock gates, the feed is instead the nearest net that clocks
+# clock gates (ZLS_MEMORY_FEED = gates), so that the memories are clocked about when the gated registers are.
 set block [ord::get_db_block]
 set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set feed_gates [expr {[info exists ::env(ZLS_MEMORY_FEED)] && $::env(ZLS_MEMORY_FEED) eq "gates"}]
 foreach memory $::zls_macro_clocks {
     lassign $memory name pin root
     set clock_pin [[$block findInst $name] findITerm $pin]
@@ -19,7 +22,9 @@ foreach memory $::zls_macro_clocks {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
-            } elseif {[[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
+            } elseif {$feed_gates && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                set clocks_flops 1
+            } elseif {!$feed_gates && [[[$iterm getInst] getMaster] findMTerm SI] ne "NULL"} {
                 set clocks_flops 1
             }
         }
@@ -48,6 +53,9 @@ foreach memory $::zls_macro_clocks {
         utl::error FLW 930 "No leaf of the $root tree found for $name/$pin"
     }
     set feed [[[lindex $best 2] findITerm A] getNet]
+    if {$feed_gates} {
+        set feed [lindex $best 1]
+    }
     set buffer_name "clkbuf_memory_[string map {/ _ . _} $name]_$pin"
     set buffer [odb::dbInst_create $block $memory_buffer $buffer_name]
     set memory_net [odb::dbNet_create $block "clknet_memory_[string map {/ _ . _} $name]_$pin"]
@@ -55,7 +63,14 @@ foreach memory $::zls_macro_clocks {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $memory_net
     $clock_pin connect $memory_net
-    $buffer setLocation [expr {max(0, $pin_x - [$memory_buffer getWidth])}] [$pin_box yMin]
+    # Beside the leaf, the buffer alone drives the long wire to the memory. Beside the pin, the feed net took
+    # that wire and slowed its other leaves by up to 65 ps (run part_route_3).
+    if {[info exists ::env(ZLS_MEMORY_BUFFER_AT)] && $::env(ZLS_MEMORY_BUFFER_AT) eq "leaf"} {
+        lassign [[lindex $best 2] getLocation] leaf_x leaf_y
+        $buffer setLocation $leaf_x $leaf_y
+    } else {
+        $buffer setLocation [expr {max(0, $pin_x - [$memory_buffer getWidth])}] [$pin_box yMin]
+    }
     $buffer setPlacementStatus PLACED
     puts [format "Memory pin %s/%s clocked by %s from %s, beside the leaf %s %.1f um away" $name $pin $buffer_name \
         [$feed getName] [[lindex $best 2] getName] [expr {[lindex $best 0] / double([$block getDbUnitsPerMicron])}]]

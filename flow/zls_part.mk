@@ -37,6 +37,7 @@ export PRE_RESIZE_TCL = $(ZLS_FLOW)/scan_stitch.tcl
 
 # clock tree: the store macros are hung on the register tree, and repair reads scan enable free
 export ZLS_CTS_MACRO_PINS = fakeram_256x64/clk
+export ZLS_MEMORY_BUFFER_AT = leaf
 export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_macros.tcl
 export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_part.repair.sdc

@@ -49,8 +49,14 @@ export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_macros.tcl
 export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_top.repair.sdc
 export ZLS_CTS_BLOCK_PINS = zls_part/clk
 export ZLS_CTS_BRANCH_TCL = $(ZLS_FLOW)/cts_branches_top.tcl
+export ZLS_MEMORY_BUFFER_AT = leaf
+export ZLS_MEMORY_FEED = gates
 export ZLS_PART_SLOW_LIB = $(ZLS_SLOW_BLOCK_LIBS)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# Smaller clusters keep the center's leaves short: in trials on the placed top the registers' latest arrival fell
+# from 607 to 587 ps and the spread of the middle 90% from 82 to 71 ps.
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
 
 # scan chains through the partitions and the center's flops, stitched once the flops are placed
 export PRE_RESIZE_TCL = $(ZLS_FLOW)/scan_stitch_top.tcl

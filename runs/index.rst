@@ -174,6 +174,17 @@ database with extracted parasitics, one corner at a time.
      - 4,312
      - 29,918
      - part_route_2.rst
+   * - part_route_3, sign-off
+     - zls_part
+     - GDS
+     - +1.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 4,302
+     - 29,742
+     - part_route_3.rst
 
 Function checks
 ---------------
