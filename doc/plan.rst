@@ -498,18 +498,22 @@ register of the block is then reached about 450 ps after the ``clk`` pin at SS. 
 300 ps after the central driver to match. Registers on port paths stay within 30 ps of the mean arrival.
 
 As built, the partition's tree comes from the flow's tree builder, with the store macros taken off the net
-before it runs and hung on the nearest leaf of the register tree afterwards. Its clock gates form the first
-level. A scratch build on the placed partition of run place_3 reached its registers 337 to 414 ps after the pin
-(mean 374 ps) at SS with placement parasitics, well over the 200 ps target.
+before it runs. Each store macro's clock pin then gets a ``BUFx8`` of its own, placed beside the nearest leaf
+buffer of the register tree and fed from that leaf's input net, so the macro is clocked about when the leaf's
+flops are and the leaf keeps its own load. Its clock gates form the first level. The routed partition reaches its
+registers about 333 ps after the pin at SS (sign-off, run part_route_3), well over the 200 ps target.
 
 At the top, the tree builder clocks only the center, with the partitions' pins and the register files taken off
-the net. ``flow/cts_branches_top.tcl`` then puts the central driver on the spine ahead of the builder's root
-buffer, and builds one branch along the spine to each partition's clock pin, with a ``BUFx8`` every 60 um. A
-partition's registers see its pin's arrival plus its insertion delay, which we take as the mean of the shortest
-and longest clock paths in its slow timing view. The script pads an early branch at its root, or the center's
-tree when a branch is late, one ``BUFx4`` at a time, until every partition is within 12 ps of the center's mean
-register arrival. The builder alone, with the partitions on its macro tree, had put 423 delay buffers into the
-tree and reached registers up to 2.5 ns after the pin (run record top_cts_trial).
+the net. It builds one tree for the clock gates and one for the free registers, and delayed the second by about
+230 ps with buffers of its own. ``flow/cts_branches_top.tcl`` then puts the central driver on the spine ahead
+of both roots, and builds one branch along the spine to each partition's clock pin, with a ``BUFx8`` every
+60 um. A partition's registers see its pin's arrival plus its insertion delay, which we take as the mean of the
+shortest and longest clock paths in its slow timing view. Every load of the central driver (both center trees
+and the four branches) is compared with the latest of them, and an early one gets a ``BUFx2`` beside its root,
+one at a time, until none is more than 12 ps early. The register files hang on the nearest net that clocks clock
+gates, each through a ``BUFx8`` of its own, so they are clocked about when the gated registers are. The builder
+alone, with the partitions on its macro tree, had put 423 delay buffers into the tree and reached registers up
+to 2.5 ns after the pin (run record top_cts_trial).
 
 Power and IR drop
 -----------------
@@ -653,47 +657,52 @@ scan targets of this plan.
 Targets and results
 -------------------
 
-All timing is at SS, 0.63 V, 100 C, and hold also at FF.
+All timing is at SS, 0.63 V, 100 C, and hold also at FF. The measured figures, with the run that gave each, are
+kept in the README's table of targets and results and in runs/, and are not repeated here.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - value
-     - measured
+     - measured by
    * - ``clk``
      - 900 MHz (1111 ps)
-     - not yet run
+     - ``signoff run`` (slack) at each level, and our flat timing
    * - ``pclk``, scan shift
      - 100 MHz, ``pclk`` asynchronous
-     - not yet run
+     - ``signoff run`` in modes func and shift
    * - clock uncertainty
      - setup 35 ps, hold 8 ps, with 5% OCV
-     - not yet run
+     - ``signoff run --early`` in CI (sdc)
    * - input delay
      - export 445 ps, allocation 555 ps, tile port 500 ps, APB 4.0 ns
-     - not yet run
+     - ``signoff run --early`` in CI (sdc)
    * - output delay
      - export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns
-     - not yet run
+     - ``signoff run --early`` in CI (sdc)
+   * - clock tree
+     - partition insertion 200 ps at SS; every register about 450 ps after the ``clk`` pin; port registers
+       within 30 ps of the mean; partition clock pins matched within 20 ps at FF
+     - ``make clock-skew`` (``scripts/clock_skew.tcl``), and sign-off's clocks check at each level
    * - starting utilization
      - 54% in the partition and in the top's center region
-     - not yet run
+     - ``make check-floorplan``
    * - SLVT
      - at most 25% of cells
-     - not yet run
+     - ``make count-cells``
    * - static IR drop
      - 0.5% partition, 2.5% top, 3% in all per rail
-     - not yet run
+     - ``signoff run`` (ir) at each level, and ``scripts/ir_split.py`` for the sum
    * - cells and macros
      - about 100,000 placed cells, 11 macros
-     - not yet synthesized
+     - ``make count-cells``, and sign-off's figure placed_cells
    * - latency, partition input port to store write
      - at most 5 cycles
-     - not yet run
+     - the partition testbench
    * - throughput, quads spread over partitions
      - at least 980 quads per 1,000 cycles
-     - not yet run
+     - the top testbench
    * - throughput, quads to one partition
      - at least 490 quads per 1,000 cycles
-     - not yet run
+     - the top testbench

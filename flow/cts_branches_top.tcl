@@ -94,7 +94,7 @@ foreach entry $::zls_block_clocks {
 # Every load of the central driver is matched: each partition by its pin's arrival plus its insertion delay,
 # and each tree that the builder rooted there (the clock gates' tree and the free registers' tree) by the mean
 # arrival of the registers below it. The latest sets the target, and each other is padded at its root with
-# small buffers until it is within the tolerance.
+# small buffers until it is no more than the tolerance early.
 set driver_net [[[$block findInst clk_central_driver] findITerm Y] getNet]
 set items {}
 foreach iterm [$driver_net getITerms] {
@@ -182,9 +182,13 @@ for {set round 0} {$round < 80} {incr round} {
     foreach item $items {
         dict set arrivals [lindex $item 0] [item_arrival $item $registers $part_latency]
     }
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    # The target is the latest load of the first round. A pad can overshoot it, and a target that followed the
+    # latest load would then climb round after round.
+    if {$round == 0} {
+        set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    }
     set report [join [lmap {name arrival} $arrivals {format "%s %.1f" $name [expr {$arrival - $target}]}] ", "]
-    puts [format "Round %d: latest %.1f ps, others against it: %s" $round $target $report]
+    puts [format "Round %d: target %.1f ps, loads against it: %s" $round $target $report]
 
     set changed 0
     foreach item $items {
@@ -200,7 +204,9 @@ for {set round 0} {$round < 80} {incr round} {
         [$pad findITerm A] connect $feed
         [$pad findITerm Y] connect $pad_net
         $root_input connect $pad_net
-        $pad setLocation $center_x $spine_y
+        # beside the root, so that the driver's strong output, not the pad, takes any long wire
+        lassign [[$block findInst $name] getLocation] root_x root_y
+        $pad setLocation $root_x $root_y
         $pad setPlacementStatus PLACED
         set changed 1
     }
