@@ -185,6 +185,17 @@ database with extracted parasitics, one corner at a time.
      - 4,302
      - 29,742
      - part_route_3.rst
+   * - part_route_4, sign-off
+     - zls_part
+     - GDS
+     - -9.0
+     - -22.9
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 4,301
+     - 29,797
+     - part_route_4.rst
 
 Function checks
 ---------------
