@@ -15,19 +15,18 @@ edge](doc/images/zls_top_placed.png)
 The picture is the placed top of run top_route_1 (`make picture`, drawn by `scripts/layout_picture.py`), with
 the power straps above M4 hidden. The partitions are shown as their abstracts.
 
-**Status: not signed off.** The partition is routed to GDS, and its last whole `signoff run` (run part_route_2)
-passed 21 checks, with setup +2.9 ps at SS, hold +3.7 ps at FF and IR drop 0.15%. Its clock-pin slew was
-64.8 ps on 11 pins against 60, on two leaves that also clocked a store macro; the memories now have clock buffers
-of their own and the partition is being routed again. The top is placed on the routed partition's abstract and its
-scan chains are stitched; its clock tree, routing and sign-off are in progress. Every miss is listed in
-`tb/pending`.
+**Status: not signed off.** The partition is routed to GDS, and its last whole `signoff run` (run
+part_route_4) passed every check but one: setup misses by 9.0 ps on four endpoints at SS, from the queue's read
+pointer through the head mux into the pipeline. Hold is +3.6 ps at FF, IR drop 0.15%, and its clock checks pass.
+The top is placed on the routed partition's abstract, with its scan chains stitched and its own clock tree
+matched to the partitions; its routing and sign-off are in progress. Every miss is listed in `tb/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +2.9 ps at sign-off; top placed on the routed partition's abstract: +33.3 ps (estimate) | runs part_route_2, top_route_1 |
-| hold, FF corner | no violation | partition +3.7 ps at sign-off; top not measured | run part_route_2 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: -9.0 ps on 4 endpoints at sign-off; top placed on the routed partition's abstract: +33.3 ps (estimate) | runs part_route_4, top_route_1 |
+| hold, FF corner | no violation | partition +3.6 ps at sign-off; top not measured | run part_route_4 |
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,342 placed at `QUEUE_DEPTH` 13 | run place_3 |
 | top cells | about 12,000 | 20,084 placed | run place_3 |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | run place_3 (`make check-floorplan`) |
@@ -35,12 +34,13 @@ scan chains are stitched; its clock tree, routing and sign-off are in progress. 
 | store latency | at most 5 cycles | 5 | partition bench, test=latency (passes) |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload (passes) |
 | throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload (passes) |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top not measured | run part_route_2 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top not measured | run part_route_4 |
 | setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
 | port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
-| partition routing | no overflow, no DRC marker, M2 to M6 | 0 overflow, 0 router and DRC markers, LVS clean | run part_route_2 |
-| clock slew at registers | at most 60 ps at TT | partition 64.8 ps on 11 of 5,645 pins | run part_route_2 |
-| partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty | run part_route_2 |
+| partition routing | no overflow, no DRC marker, M2 to M6 | 0 overflow, 0 router and DRC markers, LVS clean | run part_route_4 |
+| clock slew at registers | at most 60 ps at TT | partition 35.8 ps | run part_route_4 |
+| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 40.4 ps | run part_route_4 |
+| partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty | run part_route_4 |
 | withdrawn memory | no netlist references `fakeram_256x128` | both synthesized netlists clean | `make check-withdrawn` in CI |
 
 ## Closed and open
@@ -54,8 +54,8 @@ Closed:
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
 
 Open:
-- Partition sign-off: clock-pin slew (64.8 ps on 11 pins, run part_route_2) and the sign-off record. The fix
-  (a clock buffer for each memory) is being routed.
+- Partition sign-off: setup -9.0 ps on four endpoints at SS (run part_route_4). An ECO on the routed
+  database, resizing on those paths, is the fix we have in mind; it was not run.
 - Top: clock tree, routing, GDS and sign-off are in progress, and flat timing across the hierarchy has not been
   run on a routed top. The top's chains are stitched (run place_3).
 - The project's own scripts are written: scan shift simulation (passes on the routed partition and the placed
