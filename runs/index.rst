@@ -196,6 +196,17 @@ database with extracted parasitics, one corner at a time.
      - 4,301
      - 29,797
      - part_route_4.rst
+   * - part_eco_1
+     - zls_part
+     - ECO, stopped in detailed routing (DRT-1231)
+     - +10.2 (estimate after two VT swaps)
+     - 
+     - 
+     - 
+     - 244 after two passes
+     - 
+     - 
+     - part_eco_1.rst
 
 Function checks
 ---------------
