@@ -1,8 +1,8 @@
-# Setup ECO on the routed partition: resizing on the failing paths, then routing of the touched nets only
+# Setup ECO on the routed partition by threshold-voltage swaps, which leave every wire in place
 # usage: ZLS_ECO_IN=6_final.odb ZLS_ECO_SPEF=6_final.spef ZLS_ECO_OUT=folder ZLS_LIBERTY="slow Liberty files"
-#        ZLS_SDC=constraints/zls_part.func.sdc ZLS_FILL_CELLS="..." ZLS_RCX_RULES=... openroad eco_part.tcl
+#        ZLS_SDC=constraints/zls_part.func.sdc ZLS_RCX_RULES=... ZLS_SET_RC=... openroad eco_part.tcl
 
-foreach name {ZLS_ECO_IN ZLS_ECO_SPEF ZLS_ECO_OUT ZLS_LIBERTY ZLS_SDC ZLS_FILL_CELLS ZLS_RCX_RULES ZLS_SET_RC} {
+foreach name {ZLS_ECO_IN ZLS_ECO_SPEF ZLS_ECO_OUT ZLS_LIBERTY ZLS_SDC ZLS_RCX_RULES ZLS_SET_RC} {
     if {![info exists ::env($name)]} {
         puts "FAIL eco: $name is not set"
         exit 1
@@ -23,51 +23,59 @@ puts "Before the ECO:"
 report_worst_slack -max
 report_tns
 
-# where every cell stands now, to find what the repair touched
+# the master of every cell now, to find what the repair touched
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-remove_fillers
+# Only threshold-voltage swaps. ASAP7's RVT and SLVT cells share their layout, so the routed wires stay as they
+# are and only the GDS is written again; a router pass on the routed block stopped on DRT-1231 (run part_eco_1).
+# The global router's bookkeeping must be open, or a swap crashes in its callback; its guides are not used.
 global_route -start_incremental
+repair_timing -setup -setup_margin 6 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -skip_last_gasp -match_cell_footprint
 
-# Only sizes and pin swaps, so that no new net needs a route of its own.
-repair_timing -setup -setup_margin 6 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-detailed_placement
-check_placement -verbose
-
-# nets on the pins of every new, resized or moved cell lose their wires
-set touched {}
+set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match FILLER* [[$inst getMaster] getName]]} continue
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
+    if {![dict exists $before $name]} {
+        utl::error FLW 960 "The ECO added cell $name"
     }
+    set old [dict get $before $name]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new} continue
+    set old_base [regsub {_ASAP7_75t_(R|SL|L)$} $old {}]
+    set new_base [regsub {_ASAP7_75t_(R|SL|L)$} $new {}]
+    if {$old_base ne $new_base} {
+        # Any other size would need routing: swap it back.
+        $inst swapMaster [[ord::get_db] findMaster $old]
+        puts "ECO: $name kept as $old, not $new"
+        continue
+    }
+    puts "ECO: $name from $old to $new"
+    incr swapped
 }
-puts "ECO: [dict size $touched] nets rerouted"
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+if {$swapped == 0} {
+    utl::error FLW 961 "The ECO found no threshold-voltage swap"
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(ZLS_ECO_OUT)/eco_route_drc.rpt -verbose 1
-
-filler_placement $::env(ZLS_FILL_CELLS)
 global_connect
 check_placement
 
 # results under the names of the flow's final stage
 write_db $::env(ZLS_ECO_OUT)/6_final.odb
 write_def $::env(ZLS_ECO_OUT)/6_final.def
-write_verilog $::env(ZLS_ECO_OUT)/6_final.v -remove_cells [find_physical_only_masters]
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]] \
+                || [string match DECAP* [$master getName]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog $::env(ZLS_ECO_OUT)/6_final.v -remove_cells $physical_only
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(ZLS_RCX_RULES)
 write_spef $::env(ZLS_ECO_OUT)/6_final.spef

@@ -58,6 +58,10 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 
+# Detailed routing stopped improving at 24 markers, on chain pins at u_part0's east edge next to the top's
+# supply straps, after six passes (run top_route_1), so it is cut off at eight.
+export DETAILED_ROUTE_END_ITERATION = 8
+
 # scan chains through the partitions and the center's flops, stitched once the flops are placed
 export PRE_RESIZE_TCL = $(ZLS_FLOW)/scan_stitch_top.tcl
 

@@ -133,10 +133,9 @@ $(ZLS_ECO_RESULTS)/6_final.gds: $(ZLS_PART_RESULTS)/6_final.odb flow/eco_part.tc
 	mkdir -p $(ZLS_ECO_RESULTS)
 	ZLS_ECO_IN=$(ZLS_PART_RESULTS)/6_final.odb ZLS_ECO_SPEF=$(ZLS_PART_RESULTS)/6_final.spef ZLS_ECO_OUT=$(ZLS_ECO_RESULTS) \
 	ZLS_LIBERTY='$(call ZLS_CELL_LIBERTY,WC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' ZLS_SDC=constraints/zls_part.func.sdc \
-	ZLS_FILL_CELLS='$(shell $(ZLS_PART_FLOW) print-FILL_CELLS 2>/dev/null | sed -n "s/^FILL_CELLS: //p")' \
 	ZLS_RCX_RULES=$(ZLS_PLATFORM)/rcx_patterns.rules ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl \
 	openroad -exit -no_init -threads $(ZLS_CORES) flow/eco_part.tcl > $(ZLS_ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ZLS_ECO_RESULTS)/eco.log; exit 1; }
-	cd $(ZLS_ECO_RESULTS) && GDS_ALLOW_EMPTY='fakeram.*' $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=zls_part -rd in_def=6_final.def \
+	cd $(ZLS_ECO_RESULTS) && GDS_ALLOW_EMPTY='fakeram.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=zls_part -rd in_def=6_final.def \
 		-rd in_files="$(CURDIR)/$(ZLS_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(CURDIR)/$(ZLS_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=$(ZLS_WORK)/objects/asap7/zls_part/base/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > merge.log 2>&1 || { tail -20 merge.log; exit 1; }

@@ -7,8 +7,9 @@ model = ["tb/macros/fakeram_256x64.sv"]
 
 [files]
 synth = "build/flow/results/asap7/zls_part/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/zls_part/base/6_final.odb"
-gds = "build/flow/results/asap7/zls_part/base/6_final.gds"
+# the routed partition after its setup ECO (make part-eco)
+odb = "build/flow/results/asap7/zls_part/eco/6_final.odb"
+gds = "build/flow/results/asap7/zls_part/eco/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -91,5 +91,5 @@ output_ns = [0.0, 4.0]
 [[macro]]
 name = "zls_part"
 lef = "build/flow/results/asap7/zls_part/base/views/zls_part.lef"
-gds = "build/flow/results/asap7/zls_part/base/6_final.gds"
+gds = "build/flow/results/asap7/zls_part/eco/6_final.gds"
 lib = { slow = "build/flow/results/asap7/zls_part/base/views/zls_part_slow.lib", fast = "build/flow/results/asap7/zls_part/base/views/zls_part_fast.lib", typical = "build/flow/results/asap7/zls_part/base/views/zls_part_typical.lib" }
