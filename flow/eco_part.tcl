@@ -1,8 +1,8 @@
-# Setup ECO on the routed partition by threshold-voltage swaps, which leave every wire in place
+# Setup ECO on the routed partition, first half: the threshold-voltage swaps that close setup
 # usage: ZLS_ECO_IN=6_final.odb ZLS_ECO_SPEF=6_final.spef ZLS_ECO_OUT=folder ZLS_LIBERTY="slow Liberty files"
-#        ZLS_SDC=constraints/zls_part.func.sdc ZLS_RCX_RULES=... ZLS_SET_RC=... openroad eco_part.tcl
+#        ZLS_SDC=constraints/zls_part.func.sdc ZLS_SET_RC=... openroad eco_part.tcl
 
-foreach name {ZLS_ECO_IN ZLS_ECO_SPEF ZLS_ECO_OUT ZLS_LIBERTY ZLS_SDC ZLS_RCX_RULES ZLS_SET_RC} {
+foreach name {ZLS_ECO_IN ZLS_ECO_SPEF ZLS_ECO_OUT ZLS_LIBERTY ZLS_SDC ZLS_SET_RC} {
     if {![info exists ::env($name)]} {
         puts "FAIL eco: $name is not set"
         exit 1
@@ -31,12 +31,14 @@ foreach inst [$block getInsts] {
 
 # Only threshold-voltage swaps. ASAP7's RVT and SLVT cells share their layout, so the routed wires stay as they
 # are and only the GDS is written again; a router pass on the routed block stopped on DRT-1231 (run part_eco_1).
-# The global router's bookkeeping must be open, or a swap crashes in its callback; its guides are not used.
+# The global router's bookkeeping must be open, or a swap crashes in its callback. Swaps made in this session
+# lost the wires of four nets, so this session only finds them, and eco_apply.tcl makes them in the DEF.
 global_route -start_incremental
 repair_timing -setup -setup_margin 6 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp -match_cell_footprint
 
 set swapped 0
+set swaps [open $::env(ZLS_ECO_OUT)/swaps.tsv w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -45,43 +47,16 @@ foreach inst [$block getInsts] {
     set old [dict get $before $name]
     set new [[$inst getMaster] getName]
     if {$old eq $new} continue
-    set old_base [regsub {_ASAP7_75t_(R|SL|L)$} $old {}]
-    set new_base [regsub {_ASAP7_75t_(R|SL|L)$} $new {}]
-    if {$old_base ne $new_base} {
-        # Any other size would need routing: swap it back.
-        $inst swapMaster [[ord::get_db] findMaster $old]
-        puts "ECO: $name kept as $old, not $new"
+    if {[regsub {_ASAP7_75t_(R|SL|L)$} $old {}] ne [regsub {_ASAP7_75t_(R|SL|L)$} $new {}]} {
+        puts "ECO: $name left as $old, not $new, which would need routing"
         continue
     }
     puts "ECO: $name from $old to $new"
+    puts $swaps "$name\t$old\t$new"
     incr swapped
 }
+close $swaps
 if {$swapped == 0} {
     utl::error FLW 961 "The ECO found no threshold-voltage swap"
 }
-global_route -end_incremental
-global_connect
-check_placement
-
-# results under the names of the flow's final stage
-write_db $::env(ZLS_ECO_OUT)/6_final.odb
-write_def $::env(ZLS_ECO_OUT)/6_final.def
-set physical_only {}
-foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-        if {[string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]] \
-                || [string match DECAP* [$master getName]]} {
-            lappend physical_only [$master getName]
-        }
-    }
-}
-write_verilog $::env(ZLS_ECO_OUT)/6_final.v -remove_cells $physical_only
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(ZLS_RCX_RULES)
-write_spef $::env(ZLS_ECO_OUT)/6_final.spef
-read_spef $::env(ZLS_ECO_OUT)/6_final.spef
-
-puts "After the ECO:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+puts "ECO: $swapped swaps written to $::env(ZLS_ECO_OUT)/swaps.tsv"

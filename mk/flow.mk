@@ -129,12 +129,19 @@ ZLS_ECO_RESULTS := $(ZLS_WORK)/results/asap7/zls_part/eco
 .PHONY: part-eco
 part-eco: $(ZLS_ECO_RESULTS)/6_final.gds
 
-$(ZLS_ECO_RESULTS)/6_final.gds: $(ZLS_PART_RESULTS)/6_final.odb flow/eco_part.tcl
-	mkdir -p $(ZLS_ECO_RESULTS)
+$(ZLS_ECO_RESULTS)/6_final.gds: $(ZLS_PART_RESULTS)/6_final.odb flow/eco_part.tcl flow/eco_apply.tcl
+	rm -rf $(ZLS_ECO_RESULTS) && mkdir -p $(ZLS_ECO_RESULTS)
 	ZLS_ECO_IN=$(ZLS_PART_RESULTS)/6_final.odb ZLS_ECO_SPEF=$(ZLS_PART_RESULTS)/6_final.spef ZLS_ECO_OUT=$(ZLS_ECO_RESULTS) \
 	ZLS_LIBERTY='$(call ZLS_CELL_LIBERTY,WC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' ZLS_SDC=constraints/zls_part.func.sdc \
-	ZLS_RCX_RULES=$(ZLS_PLATFORM)/rcx_patterns.rules ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl \
+	ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl \
 	openroad -exit -no_init -threads $(ZLS_CORES) flow/eco_part.tcl > $(ZLS_ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ZLS_ECO_RESULTS)/eco.log; exit 1; }
+	awk -F'\t' '{ printf "s|^    - %s %s |    - %s %s |\n", $$1, $$2, $$1, $$3 }' $(ZLS_ECO_RESULTS)/swaps.tsv > $(ZLS_ECO_RESULTS)/swaps.sed
+	sed -f $(ZLS_ECO_RESULTS)/swaps.sed $(ZLS_PART_RESULTS)/6_final.def > $(ZLS_ECO_RESULTS)/6_final.def
+	test $$(diff $(ZLS_PART_RESULTS)/6_final.def $(ZLS_ECO_RESULTS)/6_final.def | grep -c '^>') -eq $$(wc -l < $(ZLS_ECO_RESULTS)/swaps.tsv)
+	ZLS_ECO_OUT=$(ZLS_ECO_RESULTS) ZLS_LIBERTY='$(call ZLS_CELL_LIBERTY,WC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' \
+	ZLS_LEFS='$(addprefix $(CURDIR)/$(ZLS_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)' \
+	ZLS_SDC=constraints/zls_part.func.sdc ZLS_RCX_RULES=$(ZLS_PLATFORM)/rcx_patterns.rules ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl \
+	openroad -exit -no_init -threads $(ZLS_CORES) flow/eco_apply.tcl > $(ZLS_ECO_RESULTS)/apply.log 2>&1 || { tail -20 $(ZLS_ECO_RESULTS)/apply.log; exit 1; }
 	cd $(ZLS_ECO_RESULTS) && GDS_ALLOW_EMPTY='fakeram.*' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz -rd design_name=zls_part -rd in_def=6_final.def \
 		-rd in_files="$(CURDIR)/$(ZLS_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(CURDIR)/$(ZLS_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 		-rd seal_file="" -rd out_file=6_final.gds -rd tech_file=$(ZLS_WORK)/objects/asap7/zls_part/base/klayout.lyt \

@@ -207,6 +207,17 @@ database with extracted parasitics, one corner at a time.
      - 
      - 
      - part_eco_1.rst
+   * - part_eco_2, sign-off
+     - zls_part
+     - GDS, two VT swaps on run part_route_4
+     - +5.7
+     - 0
+     - +3.6 (FF)
+     - 0
+     - 0
+     - 4,301
+     - 29,797
+     - part_eco_2.rst
 
 Function checks
 ---------------

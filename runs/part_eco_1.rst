@@ -22,6 +22,5 @@ after its second, and then stopped on a pin of a net that the ECO had not touche
 
    [ERROR DRT-1231] Pin u_issue.u_queue/g_entry\[12\].word\[139\]$_DFF_P_/SI does not have access point
 
-Nothing of this run was used: the partition's sign-off figures stay those of run part_route_4. The next try
-should make the four touched nets the only ones that the router sees, or remove the wires of the nets whose pins
-lose their access points as well and route again.
+Nothing of this run was used. Since both swaps were between threshold voltages, whose cells share their
+layout in ASAP7, the next tries kept every wire instead (run record part_eco_2).

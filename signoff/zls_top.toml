@@ -1,5 +1,6 @@
 include = ["signoff/zls_top.limits.toml", "signoff/zls_top.power.toml"]
 design = "designs/zls_top.json"
+patience = 3
 
 [[macro]]
 name = "fakeregfile_128x64"
