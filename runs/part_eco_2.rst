@@ -28,3 +28,6 @@ row of the setup miss, which no longer failed, so the row was removed:
    figures: ... setup_slack_ns=0.005704 hold_slack_ns=0.003616 ...
 
 Sign-off reads +5.7 ps of setup at SS and +3.6 ps of hold at FF.
+
+A last ``signoff run signoff/zls_part.toml``, with the row removed and without ``--record``, ended with
+``SIGNOFF PASS zls_part: 29 passed``. Its check lines are in runs/zls_part_signoff.txt.

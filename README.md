@@ -15,18 +15,18 @@ edge](doc/images/zls_top_placed.png)
 The picture is the placed top of run top_route_1 (`make picture`, drawn by `scripts/layout_picture.py`), with
 the power straps above M4 hidden. The partitions are shown as their abstracts.
 
-**Status: not signed off.** The partition is routed to GDS, and its last whole `signoff run` (run
-part_route_4) passed every check but one: setup misses by 9.0 ps on four endpoints at SS, from the queue's read
-pointer through the head mux into the pipeline. Hold is +3.6 ps at FF, IR drop 0.15%, and its clock checks pass.
-The top is placed on the routed partition's abstract, with its scan chains stitched and its own clock tree
-matched to the partitions; its routing and sign-off are in progress. Every miss is listed in `tb/pending`.
+**Status: not signed off.** The partition is routed to GDS with a setup ECO of two threshold-voltage swaps (run
+part_eco_2), and its `signoff run` passes every check: setup +5.7 ps at SS, hold +3.6 ps at FF, IR drop 0.15%,
+clock slew and port-register skew within their limits. The top is placed on the routed partition's abstract,
+with its scan chains stitched and its own clock tree matched to the partitions, and its routing and sign-off are
+in progress. The top has no sign-off figures yet.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: -9.0 ps on 4 endpoints at sign-off; top placed on the routed partition's abstract: +33.3 ps (estimate) | runs part_route_4, top_route_1 |
-| hold, FF corner | no violation | partition +3.6 ps at sign-off; top not measured | run part_route_4 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +5.7 ps at sign-off; top placed on the routed partition's abstract: +33.3 ps (estimate) | runs part_eco_2, top_route_1 |
+| hold, FF corner | no violation | partition +3.6 ps at sign-off; top not measured | run part_eco_2 |
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,342 placed at `QUEUE_DEPTH` 13 | run place_3 |
 | top cells | about 12,000 | 20,084 placed | run place_3 |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | run place_3 (`make check-floorplan`) |
@@ -46,6 +46,8 @@ matched to the partitions; its routing and sign-off are in progress. Every miss 
 ## Closed and open
 
 Closed:
+- Partition sign-off: `signoff run signoff/zls_part.toml` on the ECO database of run part_eco_2 (see the
+  partition rows above).
 - RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
 - Both benches pass every run on the RTL, with the figures above, and mutants pass at both levels (100% and 97%).
 - Both levels placed at full size at 1111 ps at SS with scan flops, stitched chains, clock gates, 5% OCV and
@@ -54,8 +56,6 @@ Closed:
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
 
 Open:
-- Partition sign-off: setup -9.0 ps on four endpoints at SS (run part_route_4). An ECO on the routed
-  database, resizing on those paths, is the fix we have in mind; it was not run.
 - Top: clock tree, routing, GDS and sign-off are in progress, and flat timing across the hierarchy has not been
   run on a routed top. The top's chains are stitched (run place_3).
 - The project's own scripts are written: scan shift simulation (passes on the routed partition and the placed
