@@ -184,14 +184,16 @@ $(ZLS_TOP_RESULTS)/views/zls_top.lef: $(ZLS_TOP_VIEWS_SDC)
 # hand-off views of both levels: GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode
 ZLS_HANDOFF := build/handoff
 .PHONY: handoff
-handoff: part-views top-views
+handoff: part-views part-eco top-views
 	rm -rf $(ZLS_HANDOFF) && mkdir -p $(ZLS_HANDOFF)/zls_part $(ZLS_HANDOFF)/zls_top
 	for level in zls_part zls_top; do \
 		results=$(ZLS_WORK)/results/asap7/$$level/$(ZLS_VARIANT); \
+		if [ $$level = zls_part ]; then results=$(ZLS_ECO_RESULTS); fi; \
 		cp $$results/6_final.gds $(ZLS_HANDOFF)/$$level/$$level.gds || exit 1; \
 		cp $$results/6_final.v $(ZLS_HANDOFF)/$$level/$$level.v || exit 1; \
 		cp $$results/6_final.spef $(ZLS_HANDOFF)/$$level/$$level.spef || exit 1; \
-		cp $$results/views/$$level.lef $$results/views/$${level}_*.lib $(ZLS_HANDOFF)/$$level/ || exit 1; \
+		views=$(ZLS_WORK)/results/asap7/$$level/$(ZLS_VARIANT)/views; \
+		cp $$views/$$level.lef $$views/$${level}_*.lib $(ZLS_HANDOFF)/$$level/ || exit 1; \
 		cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(ZLS_HANDOFF)/$$level/ || exit 1; \
 	done
 	cp $(ZLS_PART_RESULTS)/scan_chains.tsv $(ZLS_HANDOFF)/zls_part/

@@ -5,8 +5,8 @@ ZLS_TIMING_STA := sta -no_init -exit -threads 2
 ZLS_TIMING_OPENROAD := openroad -no_init -exit -threads 2
 
 # inputs, to be pointed elsewhere on make's command line
-ZLS_PART_ODB ?= $(ZLS_PART_RESULTS)/6_final.odb
-ZLS_PART_SPEF ?= $(ZLS_PART_RESULTS)/6_final.spef
+ZLS_PART_ODB ?= $(ZLS_ECO_RESULTS)/6_final.odb
+ZLS_PART_SPEF ?= $(ZLS_ECO_RESULTS)/6_final.spef
 ZLS_TOP_ODB ?= $(ZLS_TOP_RESULTS)/6_final.odb
 ZLS_TOP_SPEF ?= $(ZLS_TOP_RESULTS)/6_final.spef
 
