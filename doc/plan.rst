@@ -654,6 +654,28 @@ ends. Our own scripts cover a scan shift simulation through every chain, a four-
 control output is unknown after reset, flat timing of the chain hops across the hierarchy, and the floorplan and
 scan targets of this plan.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 83ed19e, whose last change took the queue's kind bits off the head mux's select
+tree. The partition was signed off on it (run part_eco_2), and the top's runs since then have called for no RTL
+change. A later RTL change needs a reason from a report, a review or a failing test.
+
+At the starting utilization of 54%, the outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - core (um)
+   * - ``zls_part``
+     - 108.864 x 86.400
+     - 1.080 to 107.784 in x, 1.080 to 85.320 in y
+   * - ``zls_top``
+     - 552.960 x 97.200
+     - 1.080 to 551.880 in x, 1.080 to 96.120 in y
+
 Targets and results
 -------------------
 

@@ -5,8 +5,11 @@ ZLS_TIMING_STA := sta -no_init -exit -threads 2
 ZLS_TIMING_OPENROAD := openroad -no_init -exit -threads 2
 
 # inputs, to be pointed elsewhere on make's command line
-ZLS_PART_ODB ?= $(ZLS_ECO_RESULTS)/6_final.odb
-ZLS_PART_SPEF ?= $(ZLS_ECO_RESULTS)/6_final.spef
+# The partition's ECO database, rebuilt from its DEF, keeps the DEF's escaped names, which its own SPEF does
+# not match here. Its clock tree and all but two cells (VT swaps on data paths) equal the routed database's, so
+# that one is read.
+ZLS_PART_ODB ?= $(ZLS_PART_RESULTS)/6_final.odb
+ZLS_PART_SPEF ?= $(ZLS_PART_RESULTS)/6_final.spef
 ZLS_TOP_ODB ?= $(ZLS_TOP_RESULTS)/6_final.odb
 ZLS_TOP_SPEF ?= $(ZLS_TOP_RESULTS)/6_final.spef
 

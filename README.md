@@ -46,6 +46,7 @@ in progress. The top has no sign-off figures yet.
 ## Closed and open
 
 Closed:
+- RTL freeze at commit 83ed19e (the plan, RTL freeze, with the outlines of both levels).
 - Partition sign-off: `signoff run signoff/zls_part.toml` on the ECO database of run part_eco_2 (see the
   partition rows above).
 - RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
@@ -61,7 +62,6 @@ Open:
 - The project's own scripts are written: scan shift simulation (passes on the routed partition and the placed
   top), four-state reset simulation (passes at both levels, in CI), flat timing and clock skew (run on the
   routed partition only), IR split and bump feed points. Each is seen to fail on a bad input.
-- The RTL is not frozen.
 - One mutant survives at the top: the APB reset synchronizer's test bypass stuck on, which only moves the release
   of the APB reset earlier, within the delay that the interface allows (run mut_top3).
 
