@@ -62,6 +62,13 @@ export CTS_CLUSTER_DIAMETER = 40
 # supply straps, after six passes (run top_route_1), so it is cut off at eight.
 export DETAILED_ROUTE_END_ITERATION = 8
 
+# GDS: the partition's layout after its ECO; the register files have no layout of their own
+export ADDITIONAL_GDS = $(WORK_HOME)/results/$(PLATFORM)/zls_part/eco/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# final report: resistance of the supply layers M8 and M9
+export PRE_FINAL_REPORT_TCL = $(ZLS_FLOW)/final_pre_top.tcl
+
 # scan chains through the partitions and the center's flops, stitched once the flops are placed
 export PRE_RESIZE_TCL = $(ZLS_FLOW)/scan_stitch_top.tcl
 
