@@ -73,7 +73,7 @@ foreach entry $::zls_block_clocks {
     while {abs($pin_x - $x) > $branch_step / 2} {
         set x [expr {$x + $direction * min($branch_step, abs($pin_x - $x))}]
         set buffer [odb::dbInst_create $block $branch_master "clk_branch_${name}_$index"]
-        set next [odb::dbNet_create $block "clk_branch_${name}_$index"]
+        set next [odb::dbNet_create $block "clk_branch_${name}_${index}_net"]
         $next setSigType CLOCK
         [$buffer findITerm A] connect $tail
         [$buffer findITerm Y] connect $next
@@ -197,7 +197,7 @@ for {set round 0} {$round < 80} {incr round} {
         dict incr pads $name
         set root_input [[$block findInst $name] findITerm $pin]
         set pad [odb::dbInst_create $block $pad_master "clk_pad_${name}_[dict get $pads $name]"]
-        set pad_net [odb::dbNet_create $block "clk_pad_${name}_[dict get $pads $name]"]
+        set pad_net [odb::dbNet_create $block "clk_pad_${name}_[dict get $pads $name]_net"]
         $pad_net setSigType CLOCK
         set feed [$root_input getNet]
         $root_input disconnect

@@ -218,6 +218,17 @@ database with extracted parasitics, one corner at a time.
      - 4,301
      - 29,797
      - part_eco_2.rst
+   * - top_route_1, sign-off
+     - zls_top
+     - GDS
+     - -21.5
+     - -59.1
+     - -38.7 (FF)
+     - 0
+     - 24 router markers, 1 short
+     - 3,833
+     - 
+     - top_route_1.rst
 
 Function checks
 ---------------
