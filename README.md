@@ -16,17 +16,19 @@ The picture is the placed top of run top_route_1 (`make picture`, drawn by `scri
 the power straps above M4 hidden. The partitions are shown as their abstracts.
 
 **Status: not signed off.** The partition is routed to GDS with a setup ECO of two threshold-voltage swaps (run
-part_eco_2), and its `signoff run` passes every check: setup +5.7 ps at SS, hold +3.6 ps at FF, IR drop 0.15%,
-clock slew and port-register skew within their limits. The top is placed on the routed partition's abstract,
-with its scan chains stitched and its own clock tree matched to the partitions, and its routing and sign-off are
-in progress. The top has no sign-off figures yet.
+part_eco_2), and `signoff run signoff/zls_part.toml` passes every check (SIGNOFF PASS, 29 checks): setup +5.7 ps
+at SS, hold +3.6 ps at FF, IR drop 0.15%, clock slew and port-register skew within their limits. The top is
+routed to GDS with its scan chains and its own clock tree (run top_route_1), and its first `signoff run` failed
+15 checks, most because its final netlist does not read (a clock buffer and its net shared a name); the others
+are setup -21.5 ps, hold -38.7 ps at FF, 24 router markers at one partition's chain pins and the `pclk` tree's
+slew. Every miss is listed in `tb/pending`.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +5.7 ps at sign-off; top placed on the routed partition's abstract: +33.3 ps (estimate) | runs part_eco_2, top_route_1 |
-| hold, FF corner | no violation | partition +3.6 ps at sign-off; top not measured | run part_eco_2 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +5.7 ps at sign-off; top routed: -21.5 ps on 5 endpoints at sign-off | runs part_eco_2, top_route_1 |
+| hold, FF corner | no violation | partition +3.6 ps at sign-off; top -38.7 ps on 248 endpoints | runs part_eco_2, top_route_1 |
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,342 placed at `QUEUE_DEPTH` 13 | run place_3 |
 | top cells | about 12,000 | 20,084 placed | run place_3 |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | run place_3 (`make check-floorplan`) |
@@ -34,13 +36,13 @@ in progress. The top has no sign-off figures yet.
 | store latency | at most 5 cycles | 5 | partition bench, test=latency (passes) |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload (passes) |
 | throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload (passes) |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top not measured | run part_route_4 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top not measured (its netlist did not read) | runs part_eco_2, top_route_1 |
 | setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
 | port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
-| partition routing | no overflow, no DRC marker, M2 to M6 | 0 overflow, 0 router and DRC markers, LVS clean | run part_route_4 |
-| clock slew at registers | at most 60 ps at TT | partition 35.8 ps | run part_route_4 |
-| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 40.4 ps | run part_route_4 |
-| partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty | run part_route_4 |
+| routing | no overflow, no DRC marker; partition M2 to M6, top to M7 | partition: 0 overflow, 0 markers, LVS clean; top: 0 overflow in global route, 24 router markers and 1 short at u_part0's chain pins | runs part_eco_2, top_route_1 |
+| clock slew at registers | at most 60 ps at TT | partition 35.8 ps; top 406.5 ps on 84 `pclk` pins | runs part_eco_2, top_route_1 |
+| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 40.4 ps; top 76.2 ps at FF on 15 of 501 | runs part_eco_2, top_route_1 |
+| partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty | run part_eco_2 |
 | withdrawn memory | no netlist references `fakeram_256x128` | both synthesized netlists clean | `make check-withdrawn` in CI |
 
 ## Closed and open
@@ -57,11 +59,17 @@ Closed:
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
 
 Open:
-- Top: clock tree, routing, GDS and sign-off are in progress, and flat timing across the hierarchy has not been
-  run on a routed top. The top's chains are stitched (run place_3).
+- Top sign-off (run top_route_1): the netlist does not read until the renamed clock nets are rebuilt; setup,
+  hold at FF, removal of `presetn` in shift mode, the `pclk` tree's slew, port-register skew, cell slew, 24 router
+  markers and one short where the top's supply straps meet `u_part0`'s chain pins, IR drop not measured, and no
+  sign-off record. Flat timing refused the top's SPEF (33 unannotated pins) and has no figures yet.
+- Clock insertion delay: the partition's 334 ps against the plan's 200 ps (`make clock-skew` on the routed
+  partition), and the top's registers about 863 ps after the `clk` pin against 450 ps (the clock tree stage of
+  run top_route_1).
 - The project's own scripts are written: scan shift simulation (passes on the routed partition and the placed
-  top), four-state reset simulation (passes at both levels, in CI), flat timing and clock skew (run on the
-  routed partition only), IR split and bump feed points. Each is seen to fail on a bad input.
+  top), four-state reset simulation (passes at both levels, in CI), flat timing (refused the routed top's SPEF),
+  clock skew (run on the routed partition), IR split (not yet run, no top drop) and bump feed points. Each is
+  seen to fail on a bad input. The scan shift of the routed top has not been run.
 - One mutant survives at the top: the APB reset synchronizer's test bypass stuck on, which only moves the release
   of the APB reset earlier, within the delay that the interface allows (run mut_top3).
 
