@@ -74,7 +74,8 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - 0.5% for the partition and 2.5% for the top, bumps at most 40 um apart on each rail, modelled as pad-sized
        feed areas on M9.
      - IR analysis of both levels in their ``signoff run`` with the bump feeds of ``scripts/bump_sources.tcl``,
-       and ``scripts/ir_split.py`` for the sum; not yet run on the top
+       and ``scripts/ir_split.py`` for the sum; not yet measured on the top, whose routed netlist did not read
+       in run top_route_1
    * - DR10
      - With the forwarding register at one edge only, the hop from ``u_part1`` to ``u_part0`` crosses about 120 um
        of wire, not a short channel.
@@ -82,7 +83,8 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - Partition ports are registered at both edges. The credit round trip is about 11 cycles, within the credits
        at half rate.
      - placed timing of the chain hops at the top on the partition's abstract (runs place_2, place_3); the flat
-       timing check is not yet run
+       timing check ran on run top_route_1 and refused the top's parasitics (the clock branch nets), so it has no
+       figures yet
    * - DR11
      - A commit is posted, and its handshake takes several ``pclk`` cycles. The first quads of the new draw are
        allocated before the mark is recorded and retire with the new state.
@@ -165,7 +167,9 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
        grid.
      - low
      - West pins are placed in the lowest 12 um of the west edge, on M4 and M6, and enter the spine directly.
-     - ``make check-floorplan`` on pin sides, which passes on run place_3; the top's global route is not yet run
+     - ``make check-floorplan`` on pin sides, which passes on run place_3. The pins were not kept to the lowest
+       12 um, since two track pitches between neighbours on each layer need about 18 um. They are spread over the
+       lower half of the west edge (2 to 48.6 um), and the top's global route had no overflow (run top_route_1).
 
    * - DR22
      - A clear's last write still waits in the tile port's write queue when a resolve of the same slot arrives

@@ -26,8 +26,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: their M6 straps are pins, joined from the M7 straps above
-define_pdn_grid -name partition -macro -cells zls_part -voltage_domains CORE
+# partitions: their M6 straps are pins, joined from the M7 straps above. The top's own rails and M5 and M6
+# straps stop 2.16 um short of the partitions' east and west edges, where the chain pins stand on M4 and M6:
+# ended right at the edge, M6 straps left the router no room to reach those pins (24 markers and two
+# shorts at u_part0's east edge in run top_route_1). No cell stands there anyway (the rows are cut 2 um
+# around macros).
+define_pdn_grid -name partition -macro -cells zls_part -voltage_domains CORE -halo {2.16 0 2.16 0}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # payload register files: their supply pins run on M4 across the whole macro

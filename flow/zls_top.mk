@@ -39,12 +39,19 @@ export PDN_TCL = $(ZLS_FLOW)/pdn_top.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# placement
+# placement: soft blockages keep the top's own logic out of the spine beside the partitions and the channels
 export PLACE_DENSITY = 0.62
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ZLS_FLOW)/place_blockages_top.tcl
+# repeaters that the resizer puts over the partitions are moved beside them before each legalization
+export PRE_DETAIL_PLACE_TCL = $(ZLS_FLOW)/off_blocks_top.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ZLS_FLOW)/off_blocks_top.tcl
+
+# setup margin for repair: in run top_route_1 the routed top read 20 ps worse in setup than at global route
+export SETUP_SLACK_MARGIN = 20
 
 # clock tree: the register files are hung on the register tree, and repair reads scan enable free
 export ZLS_CTS_MACRO_PINS = fakeregfile_128x64/rclk fakeregfile_128x64/wclk
-export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre.tcl
+export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre_top.tcl
 export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_macros.tcl
 export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_top.repair.sdc
 export ZLS_CTS_BLOCK_PINS = zls_part/clk
@@ -59,8 +66,9 @@ export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 40
 
 # Detailed routing stopped improving at 24 markers, on chain pins at u_part0's east edge next to the top's
-# supply straps, after six passes (run top_route_1), so it is cut off at eight.
-export DETAILED_ROUTE_END_ITERATION = 8
+# supply straps, after six passes (run top_route_1); the straps now stop short of the partitions' edges
+# (flow/pdn_top.tcl), and a run that has not converged by pass 20 is cut off.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # GDS: the partition's layout after its ECO; the register files have no layout of their own
 export ADDITIONAL_GDS = $(WORK_HOME)/results/$(PLATFORM)/zls_part/eco/6_final.gds
@@ -75,7 +83,11 @@ export PRE_RESIZE_TCL = $(ZLS_FLOW)/scan_stitch_top.tcl
 $(ZLS_RESULTS)/1_1_yosys_canonicalize.rtlil: $(ZLS_FLOW)/synth.tcl $(ZLS_FLOW)/synth_blackbox.tcl
 $(ZLS_RESULTS)/2_1_floorplan.odb: $(ZLS_FLOW)/floorplan_top.tcl $(ZLS_FLOW)/scan_swap.tcl $(ZLS_FLOW)/pins_top.tcl $(ZLS_FLOW)/pin_util.tcl $(ZLS_FLOW)/top_layout.tcl
 $(ZLS_RESULTS)/2_2_floorplan_macro.odb: $(ZLS_FLOW)/top_layout.tcl
+$(ZLS_RESULTS)/2_4_floorplan_pdn.odb: $(ZLS_FLOW)/pdn_top.tcl
+$(ZLS_RESULTS)/3_1_place_gp_skip_io.odb: $(ZLS_FLOW)/place_blockages_top.tcl
 $(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl
 $(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch_top.tcl
-$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
+$(ZLS_RESULTS)/3_5_place_dp.odb: $(ZLS_FLOW)/off_blocks_top.tcl
+$(ZLS_RESULTS)/5_1_grt.odb: $(ZLS_FLOW)/off_blocks_top.tcl
+$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_pre_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
 	$(ZLS_FLOW)/zls_top.repair.sdc $(ZLS_FLOW)/cts_branches_top.tcl

@@ -229,6 +229,17 @@ database with extracted parasitics, one corner at a time.
      - 3,833
      - 
      - top_route_1.rst
+   * - top_place_2
+     - zls_top
+     - detailed placement
+     - +41.7
+     - 0
+     - not built
+     - not run
+     - not routed
+     - 3,212
+     - 20,102
+     - top_place_2.rst
 
 Function checks
 ---------------

@@ -1,0 +1,56 @@
+Top placement kept in the center
+================================
+
+Run top_route_1 left most of the top's own logic in the center, but 952 cells (163 um2) west of it: the APB
+registers, the reset synchronizers and 227 context registers sat along the spine under ``u_part1`` and in the
+channel between ``u_part0`` and ``u_part1``, drawn by the APB pins on the west edge. The clock trees then had to
+reach them. The ``pclk`` tree was rooted in that channel at x = 121 um, with leaf nets 150 um long, and the
+``clk`` register tree had a repeater at x = 121 um driving eleven leaf buffers at x = 237 to 252 um (155 ps of
+wire delay at FF). The same cause explains several sign-off misses of that run:
+
+.. code-block:: text
+
+   slew/func/TT: 406.51 ps (at most 60), u_state_regs.u_apb.prdata[13]$_SDFFE_PN0P_/CLK
+   port_skew/func/FF/clk: 0.076205 ns (at most 0.05555), u_invalidate.inv_valid$_SDFF_PN0_/CLK at 0.5546, mean 0.4784
+   hold/func/FF: -0.038701 ns, alloc_valid to u_rob.port_count[1]$_SDFFE_PN0P_/D (its clock 0.5635 ns, the mean 0.4482)
+   removal/shift/SS: -0.14721 ns, presetn to u_apb_reset_sync.stage1$_DFF_PN0_/RESETN (the synchronizer at x = 1.7 um)
+
+Changes
+-------
+
+- ``flow/place_blockages_top.tcl`` puts soft placement blockages over the spine beside the partitions and over
+  both channels before global placement. Global placement keeps out of them, and legalization may still put
+  repeaters and clock buffers there. The end strips stay open for the tie cells of the partitions' unused pins.
+- ``flow/off_blocks_top.tcl`` moves every cell that the resizer left over a partition to just outside the
+  nearest partition edge with rows, before each legalization at the top (placement, clock tree, global route).
+  Without it 37 repeaters of the long nets from the west pins and the north edge were left unplaced, more than
+  27 um from any row.
+- ``flow/pdn_top.tcl`` stops the top's rails and M5 and M6 straps 2.16 um short of the partitions' east and west
+  edges, where the router found no room to reach the chain pins in run top_route_1 (24 markers, two shorts).
+- The top's repair gets a 20 ps setup margin (``SETUP_SLACK_MARGIN``), since the routed top read about 20 ps
+  worse than global route in run top_route_1.
+
+Two other ways were tried first and dropped. A placement fence (``odb::dbRegion``) around the center held the
+logic there in global placement, but the placer treated it as one rectangle and put about 3,700 cells over the
+register files inside it, and the buffers that timing-driven placement keeps joined no fence and drifted 200 um
+east (-1411 ps after placement). Repair margins of 20% on slew and capacitance buffered the partition reset's
+fanout as a chain of about 30 buffers (-810 ps after placement), so they were taken out again.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run top_route_1
+     - this run
+   * - top cells west or east of the center (ties in the end strips included)
+     - 960
+     - 513
+   * - worst setup slack after placement (SS, estimated parasitics)
+     - +33.3 ps
+     - +41.7 ps
+
+The cells left outside the center are the 298 tie cells of ``u_part0`` and ``u_part3`` in the end strips and
+the repeaters of the west pins' nets along the spine.

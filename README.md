@@ -12,8 +12,9 @@ three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the 
 ![Placed zls_top: four partitions as abstracts, the center region with the three register files along the north
 edge](doc/images/zls_top_placed.png)
 
-The picture is the placed top of run top_route_1 (`make picture`, drawn by `scripts/layout_picture.py`), with
-the power straps above M4 hidden. The partitions are shown as their abstracts.
+The picture is the placed top of run top_place_2 (`make picture`, drawn by `scripts/layout_picture.py`), with
+the power straps above M4 hidden. The partitions are shown as their abstracts, and the top's own logic stands in
+the center between them.
 
 **Status: not signed off.** The partition is routed to GDS with a setup ECO of two threshold-voltage swaps (run
 part_eco_2), and `signoff run signoff/zls_part.toml` passes every check (SIGNOFF PASS, 29 checks): setup +5.7 ps
@@ -21,7 +22,10 @@ at SS, hold +3.6 ps at FF, IR drop 0.15%, clock slew and port-register skew with
 routed to GDS with its scan chains and its own clock tree (run top_route_1), and its first `signoff run` failed
 15 checks, most because its final netlist does not read (a clock buffer and its net shared a name); the others
 are setup -21.5 ps, hold -38.7 ps at FF, 24 router markers at one partition's chain pins and the `pclk` tree's
-slew. Every miss is listed in `tb/pending`.
+slew. Every miss is listed in `tb/pending`. Several of those misses came from top logic that the placer had
+drawn west toward the APB pins, so that the clock trees spanned the die. The top was placed again with that logic
+kept in the center (run top_place_2, +41.7 ps after placement), but it has not yet been routed or signed off
+again.
 
 ## Targets and measured results
 
@@ -62,7 +66,10 @@ Open:
 - Top sign-off (run top_route_1): the netlist does not read until the renamed clock nets are rebuilt; setup,
   hold at FF, removal of `presetn` in shift mode, the `pclk` tree's slew, port-register skew, cell slew, 24 router
   markers and one short where the top's supply straps meet `u_part0`'s chain pins, IR drop not measured, and no
-  sign-off record. Flat timing refused the top's SPEF (33 unannotated pins) and has no figures yet.
+  sign-off record. Flat timing refused the top's SPEF (33 unannotated pins, every one on the clock branch nets
+  whose names equal their buffers') and has no figures yet. Run top_place_2 holds the fixes for placement, the
+  supply straps at the partitions' edges and the setup margin; its clock tree, routing and sign-off are not run
+  yet, so none of these items is closed.
 - Clock insertion delay: the partition's 334 ps against the plan's 200 ps (`make clock-skew` on the routed
   partition), and the top's registers about 863 ps after the `clk` pin against 450 ps (the clock tree stage of
   run top_route_1).
