@@ -240,6 +240,17 @@ database with extracted parasitics, one corner at a time.
      - 3,212
      - 20,102
      - top_place_2.rst
+   * - top_place_2, global route
+     - zls_top
+     - global route after repair
+     - +20.1
+     - 0
+     - -59.5
+     - 0
+     - not routed
+     - 
+     - 
+     - top_place_2.rst
 
 Function checks
 ---------------

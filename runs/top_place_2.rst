@@ -54,3 +54,27 @@ Result
 
 The cells left outside the center are the 298 tie cells of ``u_part0`` and ``u_part3`` in the end strips and
 the repeaters of the west pins' nets along the spine.
+
+Clock tree (first look)
+-----------------------
+
+``make top-grt`` then built the clock tree on this placement. The branches were matched as before (target
+874.3 ps at SS, every load of the central driver within 6 ps of it), but the free registers' tree still reaches
+the core reset synchronizer, which the placer left at the west end strip beside the ``rst_n`` pin (x = 1.5 um).
+Its level-one buffer therefore sits at x = 163 um and drives 15 leaf buffers over 336 um, and two leaf nets in
+the center span 86 and 97 um. At FF with placement parasitics that leaf took 284 ps, against about 20 ps for the
+others:
+
+.. code-block:: text
+
+   63.85  632.67 ^ clkbuf_1_0_1_clk_regs/Y (BUFx12_ASAP7_75t_R)
+  283.57  916.25 ^ clkbuf_leaf_6_clk_regs/Y (BUFx8_ASAP7_75t_R)
+   4.43  920.68 ^ u_rob.alloc_index[5]$_SDFFE_PN0P_/CLK (SDFHx1_ASAP7_75t_R)
+ -269.96   slack (VIOLATED)   (hold, scan input, before repair)
+
+Hold repair after the tree found 1,627 failing endpoints and stopped at -82.9 ps on that scan input
+(``RSZ-0064``). Global route had no overflow (16.8% of the resource used) and ended, after its repair, at
++20.1 ps setup and -59.5 ps hold (460 endpoints before that repair), against -1.2 ps and -9.5 ps in run
+top_route_1, so detailed routing was not started. The next change is to keep both reset synchronizers in the center as well, since their inputs are
+asynchronous and bounded to a whole period, and to build the tree again. Routing, the final stage and sign-off
+were not run on this placement.

@@ -24,8 +24,9 @@ routed to GDS with its scan chains and its own clock tree (run top_route_1), and
 are setup -21.5 ps, hold -38.7 ps at FF, 24 router markers at one partition's chain pins and the `pclk` tree's
 slew. Every miss is listed in `tb/pending`. Several of those misses came from top logic that the placer had
 drawn west toward the APB pins, so that the clock trees spanned the die. The top was placed again with that logic
-kept in the center (run top_place_2, +41.7 ps after placement), but it has not yet been routed or signed off
-again.
+kept in the center (run top_place_2, +41.7 ps after placement, +20.1 ps and no overflow at global route), but
+its free registers' clock tree still reaches a reset synchronizer at the west edge, which left -59.5 ps of hold
+at global route, so it has not yet been routed or signed off again.
 
 ## Targets and measured results
 
