@@ -6,7 +6,8 @@ registers, the reset synchronizers and 227 context registers sat along the spine
 channel between ``u_part0`` and ``u_part1``, drawn by the APB pins on the west edge. The clock trees then had to
 reach them. The ``pclk`` tree was rooted in that channel at x = 121 um, with leaf nets 150 um long, and the
 ``clk`` register tree had a repeater at x = 121 um driving eleven leaf buffers at x = 237 to 252 um (155 ps of
-wire delay at FF). The same cause explains several sign-off misses of that run:
+wire delay at FF). The worst paths of several sign-off misses of that run lead back to this spread (the hold
+path's capture clock came through that leaf, and the synchronizer of the removal miss stood at the west edge):
 
 .. code-block:: text
 
