@@ -42,6 +42,7 @@ export MAX_ROUTING_LAYER = M7
 # placement: soft blockages keep the top's own logic out of the spine beside the partitions and the channels
 export PLACE_DENSITY = 0.62
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ZLS_FLOW)/place_blockages_top.tcl
+export POST_GLOBAL_PLACE_TCL = $(ZLS_FLOW)/place_post_top.tcl
 # repeaters that the resizer puts over the partitions are moved beside them before each legalization
 export PRE_DETAIL_PLACE_TCL = $(ZLS_FLOW)/off_blocks_top.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ZLS_FLOW)/off_blocks_top.tcl
@@ -85,7 +86,7 @@ $(ZLS_RESULTS)/2_1_floorplan.odb: $(ZLS_FLOW)/floorplan_top.tcl $(ZLS_FLOW)/scan
 $(ZLS_RESULTS)/2_2_floorplan_macro.odb: $(ZLS_FLOW)/top_layout.tcl
 $(ZLS_RESULTS)/2_4_floorplan_pdn.odb: $(ZLS_FLOW)/pdn_top.tcl
 $(ZLS_RESULTS)/3_1_place_gp_skip_io.odb: $(ZLS_FLOW)/place_blockages_top.tcl
-$(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl
+$(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl $(ZLS_FLOW)/place_post_top.tcl
 $(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch_top.tcl
 $(ZLS_RESULTS)/3_5_place_dp.odb: $(ZLS_FLOW)/off_blocks_top.tcl
 $(ZLS_RESULTS)/5_1_grt.odb: $(ZLS_FLOW)/off_blocks_top.tcl

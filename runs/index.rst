@@ -251,6 +251,17 @@ database with extracted parasitics, one corner at a time.
      - 
      - 
      - top_place_2.rst
+   * - top_place_2, synchronizers in the center
+     - zls_top
+     - global route after repair
+     - +20.6
+     - 0
+     - +10.0
+     - 0
+     - not routed
+     - 
+     - 
+     - top_place_2.rst
 
 Function checks
 ---------------

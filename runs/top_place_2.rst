@@ -76,6 +76,39 @@ others:
 Hold repair after the tree found 1,627 failing endpoints and stopped at -82.9 ps on that scan input
 (``RSZ-0064``). Global route had no overflow (16.8% of the resource used) and ended, after its repair, at
 +20.1 ps setup and -59.5 ps hold (460 endpoints before that repair), against -1.2 ps and -9.5 ps in run
-top_route_1, so detailed routing was not started. The next change is to keep both reset synchronizers in the center as well, since their inputs are
-asynchronous and bounded to a whole period, and to build the tree again. Routing, the final stage and sign-off
-were not run on this placement.
+top_route_1, so detailed routing was not started on it.
+
+Reset synchronizers in the center
+---------------------------------
+
+Both reset synchronizers now move to the center's south-west corner after global placement
+(``flow/place_post_top.tcl``), since their inputs are asynchronous and bounded to a whole period; the eight
+flops are then legalized with the rest. Placement, the tree and global route were run again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - synchronizers at the west edge
+     - synchronizers in the center
+   * - setup after placement (SS, estimated)
+     - +41.7 ps
+     - +40.6 ps
+   * - clock tree target (SS, every load of the central driver within 7 ps of it)
+     - 874.3 ps
+     - 804.1 ps
+   * - hold after repair at the tree (placement parasitics)
+     - -82.9 ps
+     - -8.1 ps
+   * - global route overflow
+     - 0
+     - 0
+   * - setup after repair at global route
+     - +20.1 ps
+     - +20.6 ps
+   * - hold after repair at global route
+     - -59.5 ps
+     - +10.0 ps (295 endpoints before repair)
+
+With setup and hold both met at global route, detailed routing was started on this database. Its result, the
+final stage and sign-off are not part of this record.

@@ -24,9 +24,9 @@ routed to GDS with its scan chains and its own clock tree (run top_route_1), and
 are setup -21.5 ps, hold -38.7 ps at FF, 24 router markers at one partition's chain pins and the `pclk` tree's
 slew. Every miss is listed in `tb/pending`. Several of those misses came from top logic that the placer had
 drawn west toward the APB pins, so that the clock trees spanned the die. The top was placed again with that logic
-kept in the center (run top_place_2, +41.7 ps after placement, +20.1 ps and no overflow at global route), but
-its free registers' clock tree still reaches a reset synchronizer at the west edge, which left -59.5 ps of hold
-at global route, so it has not yet been routed or signed off again.
+kept in the center, the reset synchronizers too (run top_place_2). Its clock tree now targets 804 ps, and after
+global route it has no overflow, +20.6 ps setup and +10.0 ps hold. It has not yet been routed or signed off
+again.
 
 ## Targets and measured results
 
@@ -69,8 +69,8 @@ Open:
   markers and one short where the top's supply straps meet `u_part0`'s chain pins, IR drop not measured, and no
   sign-off record. Flat timing refused the top's SPEF (33 unannotated pins, every one on the clock branch nets
   whose names equal their buffers') and has no figures yet. Run top_place_2 holds the fixes for placement, the
-  supply straps at the partitions' edges and the setup margin; its clock tree, routing and sign-off are not run
-  yet, so none of these items is closed.
+  supply straps at the partitions' edges and the setup margin, and meets setup and hold at global route; its
+  detailed routing and sign-off are not done yet, so none of these items is closed.
 - Clock insertion delay: the partition's 334 ps against the plan's 200 ps (`make clock-skew` on the routed
   partition), and the top's registers about 863 ps after the `clk` pin against 450 ps (the clock tree stage of
   run top_route_1).
