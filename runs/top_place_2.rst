@@ -110,5 +110,19 @@ flops are then legalized with the rest. Placement, the tree and global route wer
      - -59.5 ps
      - +10.0 ps (295 endpoints before repair)
 
-With setup and hold both met at global route, detailed routing was started on this database. Its result, the
-final stage and sign-off are not part of this record.
+With setup and hold both met at global route, detailed routing was started on this database (``make
+top-route``, 8 threads). Its passes left 10,027, 1,513, 1,174, 49, 10 and 10 markers. None is at the
+partitions' edges any more, where all 24 of run top_route_1 were. The ten left after the sixth pass lie in the
+center on M3, next to the M2 to M5 supply vias:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+        srcs: net:_14857_ net:VDD
+        bbox = (280.2570, 32.1130) - (280.2600, 32.1470) on Layer M3
+   violation type: Short
+        srcs: net:VDD net:net5162
+        bbox = (265.0470, 15.9130) - (265.0500, 15.9470) on Layer M3
+
+The router was still running when this record was written, so its final count, the final stage and sign-off
+are not part of it.
