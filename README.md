@@ -25,8 +25,9 @@ are setup -21.5 ps, hold -38.7 ps at FF, 24 router markers at one partition's ch
 slew. Every miss is listed in `tb/pending`. Several of those misses came from top logic that the placer had
 drawn west toward the APB pins, so that the clock trees spanned the die. The top was placed again with that logic
 kept in the center, the reset synchronizers too (run top_place_2). Its clock tree now targets 804 ps, and after
-global route it has no overflow, +20.6 ps setup and +10.0 ps hold. It has not yet been routed or signed off
-again.
+global route it has no overflow, +20.6 ps setup and +10.0 ps hold. Its detailed routing reached 10 markers
+after six passes, none at the partitions' edges, and was still running when this was written; it has not been
+through the final stage or sign-off.
 
 ## Targets and measured results
 
