@@ -262,6 +262,17 @@ database with extracted parasitics, one corner at a time.
      - 
      - 
      - top_place_2.rst
+   * - top_place_2, detailed route
+     - zls_top
+     - detailed routing, stopped in the seventh pass
+     - not timed
+     - 
+     - not timed
+     - 0
+     - 10 router markers after six passes
+     - 
+     - 
+     - top_place_2.rst
 
 Function checks
 ---------------

@@ -124,5 +124,5 @@ center on M3, next to the M2 to M5 supply vias:
         srcs: net:VDD net:net5162
         bbox = (265.0470, 15.9130) - (265.0500, 15.9470) on Layer M3
 
-The router was still running when this record was written, so its final count, the final stage and sign-off
-are not part of it.
+The seventh pass had not ended after ten minutes, and the router was stopped there, since the final stage and
+sign-off could not follow within the session. The final stage and sign-off were not run on this database.

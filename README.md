@@ -26,15 +26,15 @@ slew. Every miss is listed in `tb/pending`. Several of those misses came from to
 drawn west toward the APB pins, so that the clock trees spanned the die. The top was placed again with that logic
 kept in the center, the reset synchronizers too (run top_place_2). Its clock tree now targets 804 ps, and after
 global route it has no overflow, +20.6 ps setup and +10.0 ps hold. Its detailed routing reached 10 markers
-after six passes, none at the partitions' edges, and was still running when this was written; it has not been
-through the final stage or sign-off.
+after six passes, none at the partitions' edges, and was stopped in the seventh; it has not been through the
+final stage or sign-off.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +5.7 ps at sign-off; top routed: -21.5 ps on 5 endpoints at sign-off | runs part_eco_2, top_route_1 |
-| hold, FF corner | no violation | partition +3.6 ps at sign-off; top -38.7 ps on 248 endpoints | runs part_eco_2, top_route_1 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +5.7 ps at sign-off; top routed: -21.5 ps on 5 endpoints at sign-off; top placed again: +20.6 ps at global route (estimate) | runs part_eco_2, top_route_1, top_place_2 |
+| hold, FF corner | no violation | partition +3.6 ps at sign-off; top -38.7 ps on 248 endpoints; top placed again: +10.0 ps at global route (estimate) | runs part_eco_2, top_route_1, top_place_2 |
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,342 placed at `QUEUE_DEPTH` 13 | run place_3 |
 | top cells | about 12,000 | 20,084 placed | run place_3 |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | run place_3 (`make check-floorplan`) |
@@ -45,7 +45,7 @@ through the final stage or sign-off.
 | static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top not measured (its netlist did not read) | runs part_eco_2, top_route_1 |
 | setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
 | port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
-| routing | no overflow, no DRC marker; partition M2 to M6, top to M7 | partition: 0 overflow, 0 markers, LVS clean; top: 0 overflow in global route, 24 router markers and 1 short at u_part0's chain pins | runs part_eco_2, top_route_1 |
+| routing | no overflow, no DRC marker; partition M2 to M6, top to M7 | partition: 0 overflow, 0 markers, LVS clean; top: 0 overflow in global route, 24 router markers and 1 short at u_part0's chain pins; top placed again: 0 overflow, 10 router markers in the center after six passes (stopped) | runs part_eco_2, top_route_1, top_place_2 |
 | clock slew at registers | at most 60 ps at TT | partition 35.8 ps; top 406.5 ps on 84 `pclk` pins | runs part_eco_2, top_route_1 |
 | port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 40.4 ps; top 76.2 ps at FF on 15 of 501 | runs part_eco_2, top_route_1 |
 | partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty | run part_eco_2 |
