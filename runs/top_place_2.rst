@@ -126,3 +126,12 @@ center on M3, next to the M2 to M5 supply vias:
 
 The seventh pass had not ended after ten minutes, and the router was stopped there, since the final stage and
 sign-off could not follow within the session. The final stage and sign-off were not run on this database.
+
+Not yet checked
+---------------
+
+The rows beside the partitions' east and west edges end 2 um from them, and the rails now end 2.16 um from
+them, so the last cell of such a row (in the channels and the end strips) overlaps its rail only in part. The
+placed database has such cells (for example ``wire1915`` at x = 121.446 to 122.310 um, rail to 122.28 um). No
+cell can lie wholly past the rail's end, since the narrowest cell is wider than the 0.14 um left, but whether
+sign-off's grid and LVS checks accept the partial overlap has not been seen yet.
