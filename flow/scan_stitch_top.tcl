@@ -177,7 +177,13 @@ proc scan_output_buffer {block buffer_master chain shift_net last_inst micron} {
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$buffer findITerm A] connect $shift_net
     [$buffer findITerm Y] connect $out_net
-    scan_place $buffer [$last_inst getBBox] $micron
+    # At the pin, like the input buffers: the chains end in the center, up to 315 um from the west edge, and a
+    # buffer beside its last flop drove that whole way to the pin (0.494 ns of slew at SS in run top_route_1,
+    # and the resizer had left the port nets unbuffered). From the pin, the long net is an inner one, which the
+    # resizer buffers after this.
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
 }
 
 # clk chains: partition chain, lockup latch, top flops
@@ -227,6 +233,64 @@ foreach chain {16 17} strip [scan_strips [dict get $flops pclk] 2] {
 }
 close $chain_file
 close $segment_file
+
+# test_mode: repeaters from its pin to each partition. The flow's port buffers leave out inputs under case
+# analysis, and the resizer does not repair a net that the constraints hold constant, so the pin drove the
+# four partitions' test_mode pins across the die itself (363 ps of slew at the pin at SS at global route of run
+# top_place_2), and a single buffer at the pin 747 ps. Here a BUFx4 at the pin and one at each partition's
+# test_mode pin form a chain from west to east, each stage about 120 to 190 um long.
+set test_master [$db findMaster BUFx4_ASAP7_75t_R]
+set test_bterm [$block findBTerm test_mode]
+set test_net [$test_bterm getNet]
+set test_box [[lindex [$test_bterm getBPins] 0] getBBox]
+set partition_pins {}
+set local_loads {}
+foreach iterm [$test_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "zls_part"} {
+        lappend partition_pins [list [[$iterm getBBox] xMin] $iterm]
+    } else {
+        lappend local_loads $iterm
+    }
+}
+if {[llength $partition_pins] != 4} {
+    utl::error FLW 945 "test_mode reaches [llength $partition_pins] partitions, not 4"
+}
+set stage_net $test_net
+set stage 0
+set stage_loads $local_loads
+set stage_x [$test_box xMin]
+set stage_y [$test_box yMin]
+foreach entry [lsort -integer -index 0 $partition_pins] {
+    set iterm [lindex $entry 1]
+    set buffer [odb::dbInst_create $block $test_master "test_mode_buffer_$stage"]
+    set out_net [odb::dbNet_create $block "test_mode_buffered_$stage"]
+    foreach load $stage_loads {
+        $load disconnect
+        $load connect $out_net
+    }
+    [$buffer findITerm A] connect $stage_net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation $stage_x $stage_y
+    $buffer setPlacementStatus PLACED
+    # the next stage stands at this partition's pin and drives it
+    set pin_box [$iterm getBBox]
+    set stage_x [$pin_box xMin]
+    set stage_y [$pin_box yMin]
+    set stage_net $out_net
+    set stage_loads [list $iterm]
+    incr stage
+}
+set buffer [odb::dbInst_create $block $test_master "test_mode_buffer_$stage"]
+set out_net [odb::dbNet_create $block "test_mode_buffered_$stage"]
+foreach load $stage_loads {
+    $load disconnect
+    $load connect $out_net
+}
+[$buffer findITerm A] connect $stage_net
+[$buffer findITerm Y] connect $out_net
+$buffer setLocation $stage_x $stage_y
+$buffer setPlacementStatus PLACED
+puts "test_mode: [expr {$stage + 1}] repeaters from the pin to the four partitions and [llength $local_loads] local loads"
 global_connect
 
 foreach group [list $lengths $pclk_lengths] {

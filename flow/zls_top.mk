@@ -45,7 +45,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(ZLS_FLOW)/place_blockages_top.tcl
 export POST_GLOBAL_PLACE_TCL = $(ZLS_FLOW)/place_post_top.tcl
 # repeaters that the resizer puts over the partitions are moved beside them before each legalization
 export PRE_DETAIL_PLACE_TCL = $(ZLS_FLOW)/off_blocks_top.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(ZLS_FLOW)/off_blocks_top.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(ZLS_FLOW)/grt_pre_top.tcl
 
 # setup margin for repair: in run top_route_1 the routed top read 20 ps worse in setup than at global route
 export SETUP_SLACK_MARGIN = 20
@@ -91,4 +91,4 @@ $(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch_top.tcl
 $(ZLS_RESULTS)/3_5_place_dp.odb: $(ZLS_FLOW)/off_blocks_top.tcl
 $(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_pre_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
 	$(ZLS_FLOW)/zls_top.repair.sdc $(ZLS_FLOW)/cts_branches_top.tcl
-$(ZLS_RESULTS)/5_1_grt.odb: $(ZLS_FLOW)/off_blocks_top.tcl
+$(ZLS_RESULTS)/5_1_grt.odb: $(ZLS_FLOW)/grt_pre_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl
