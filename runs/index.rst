@@ -273,6 +273,28 @@ database with extracted parasitics, one corner at a time.
      - 
      - 
      - top_place_2.rst
+   * - top_route_2, global route
+     - zls_top
+     - global route after repair (own sessions, sign-off constraints)
+     - +20.5
+     - 0
+     - +8.5 (FF, shift)
+     - 0
+     - not routed
+     - 
+     - 
+     - top_route_2.rst
+   * - top_route_2, sign-off
+     - zls_top
+     - GDS
+     - +27.5
+     - 0
+     - -2.3 (FF)
+     - 0
+     - 0 router markers, 0 shorts, DRC deck clean
+     - 3,807
+     - 25,471
+     - top_route_2.rst
 
 Function checks
 ---------------

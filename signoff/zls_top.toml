@@ -22,6 +22,11 @@ stage = "layout"
 reason = "the chains are stitched by location after global placement, and scan_out is tied low in the RTL"
 
 [[allow]]
+what = "unread_input"
+names = ["exp_data[175]", "exp_data[176]", "exp_data[177]", "exp_data[178]", "exp_data[179]", "exp_data[180]", "exp_data[181]", "exp_data[182]", "exp_data[183]", "exp_data[184]", "exp_data[185]", "exp_data[186]", "exp_data[187]", "exp_data[188]", "exp_data[189]", "exp_data[190]", "exp_data[191]"]
+reason = "exp_data[191:175] are reserved and ignored by the interface (interface description, Export)"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain leaves a partition's clock tree through a lockup latch, open while clk is low"
