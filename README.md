@@ -12,43 +12,40 @@ three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the 
 ![Placed zls_top: four partitions as abstracts, the center region with the three register files along the north
 edge](doc/images/zls_top_placed.png)
 
-The picture is the placed top of run top_place_2 (`make picture`, drawn by `scripts/layout_picture.py`), with
+The picture is the placed top of run top_route_2 (`make picture`, drawn by `scripts/layout_picture.py`), with
 the power straps above M4 hidden. The partitions are shown as their abstracts, and the top's own logic stands in
 the center between them.
 
 **Status: not signed off.** The partition is routed to GDS with a setup ECO of two threshold-voltage swaps (run
 part_eco_2), and `signoff run signoff/zls_part.toml` passes every check (SIGNOFF PASS, 29 checks): setup +5.7 ps
-at SS, hold +3.6 ps at FF, IR drop 0.15%, clock slew and port-register skew within their limits. The top is
-routed to GDS with its scan chains and its own clock tree (run top_route_1), and its first `signoff run` failed
-15 checks, most because its final netlist does not read (a clock buffer and its net shared a name); the others
-are setup -21.5 ps, hold -38.7 ps at FF, 24 router markers at one partition's chain pins and the `pclk` tree's
-slew. Every miss is listed in `tb/pending`. Several of those misses came from top logic that the placer had
-drawn west toward the APB pins, so that the clock trees spanned the die. The top was placed again with that logic
-kept in the center, the reset synchronizers too (run top_place_2). Its clock tree now targets 804 ps, and after
-global route it has no overflow, +20.6 ps setup and +10.0 ps hold. Its detailed routing reached 10 markers
-after six passes, none at the partitions' edges, and was stopped in the seventh; it has not been through the
-final stage or sign-off.
+at SS, hold +3.6 ps at FF, IR drop 0.15%, clock slew and port-register skew within their limits. The top, with
+its four partition instances, is routed to GDS with no router marker and through `signoff run` in both modes
+(run top_route_2): setup +27.5 ps at SS, no short, LVS, DRC deck, equivalence, crossings, gate-level simulation
+and IR drop (1.92%) pass. Four items stay open there, each in `tb/pending`: 9 pins over the slew limit at SS,
+hold 2.3 ps short at FF on two scan inputs, 25 port registers up to 63.8 ps early against the mean clock arrival
+at SS (limit 55.5 ps), and the sign-off record. Flat timing across both levels reads -6.2 ps of setup inside
+`u_part3`.
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +5.7 ps at sign-off; top routed: -21.5 ps on 5 endpoints at sign-off; top placed again: +20.6 ps at global route (estimate) | runs part_eco_2, top_route_1, top_place_2 |
-| hold, FF corner | no violation | partition +3.6 ps at sign-off; top -38.7 ps on 248 endpoints; top placed again: +10.0 ps at global route (estimate) | runs part_eco_2, top_route_1, top_place_2 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +5.7 ps at sign-off; top routed: +27.5 ps at sign-off (levels timed by the partition's Liberty view); flat across both levels: -6.2 ps on 16 endpoints inside `u_part3` | runs part_eco_2, top_route_2 |
+| hold, FF corner | no violation | partition +3.6 ps at sign-off; top -2.3 ps on 2 scan inputs at sign-off; flat -2.3 ps | runs part_eco_2, top_route_2 |
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,342 placed at `QUEUE_DEPTH` 13 | run place_3 |
-| top cells | about 12,000 | 20,084 placed | run place_3 |
+| top cells | about 12,000 | 20,084 placed; 25,471 at sign-off with the clock trees and repair | runs place_3, top_route_2 |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | run place_3 (`make check-floorplan`) |
 | SLVT share | at most 25% of cells | 0% at both levels | `make count-cells` on the same runs |
 | store latency | at most 5 cycles | 5 | partition bench, test=latency (passes) |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload (passes) |
 | throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload (passes) |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top not measured (its netlist did not read) | runs part_eco_2, top_route_1 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top 1.92% (13.4 mV); together 2.07% (`scripts/ir_split.py`) | runs part_eco_2, top_route_2 |
 | setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
 | port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
-| routing | no overflow, no DRC marker; partition M2 to M6, top to M7 | partition: 0 overflow, 0 markers, LVS clean; top: 0 overflow in global route, 24 router markers and 1 short at u_part0's chain pins; top placed again: 0 overflow, 10 router markers in the center after six passes (stopped) | runs part_eco_2, top_route_1, top_place_2 |
-| clock slew at registers | at most 60 ps at TT | partition 35.8 ps; top 406.5 ps on 84 `pclk` pins | runs part_eco_2, top_route_1 |
-| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 40.4 ps; top 76.2 ps at FF on 15 of 501 | runs part_eco_2, top_route_1 |
-| partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty | run part_eco_2 |
+| routing | no overflow, no DRC marker; partition M2 to M6, top to M7 | partition: 0 overflow, 0 markers, LVS clean; top: 0 overflow, 0 router markers, no short, DRC deck clean | runs part_eco_2, top_route_2 |
+| clock slew at registers | at most 60 ps at TT | partition 35.8 ps; top 44.4 ps | runs part_eco_2, top_route_2 |
+| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 40.4 ps; top 63.8 ps at SS on 25 of 498 (early), met at TT and FF | runs part_eco_2, top_route_2 |
+| partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty; whole top 88.2 mW at TT, partitions and register files by their Liberty | runs part_eco_2, top_route_2 |
 | withdrawn memory | no netlist references `fakeram_256x128` | both synthesized netlists clean | `make check-withdrawn` in CI |
 
 ## Closed and open
@@ -65,20 +62,19 @@ Closed:
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
 
 Open:
-- Top sign-off (run top_route_1): the netlist does not read until the renamed clock nets are rebuilt; setup,
-  hold at FF, removal of `presetn` in shift mode, the `pclk` tree's slew, port-register skew, cell slew, 24 router
-  markers and one short where the top's supply straps meet `u_part0`'s chain pins, IR drop not measured, and no
-  sign-off record. Flat timing refused the top's SPEF (33 unannotated pins, every one on the clock branch nets
-  whose names equal their buffers') and has no figures yet. Run top_place_2 holds the fixes for placement, the
-  supply straps at the partitions' edges and the setup margin, and meets setup and hold at global route; its
-  detailed routing and sign-off are not done yet, so none of these items is closed.
-- Clock insertion delay: the partition's 334 ps against the plan's 200 ps (`make clock-skew` on the routed
-  partition), and the top's registers about 863 ps after the `clk` pin against 450 ps (the clock tree stage of
-  run top_route_1).
-- The project's own scripts are written: scan shift simulation (passes on the routed partition and the placed
-  top), four-state reset simulation (passes at both levels, in CI), flat timing (refused the routed top's SPEF),
-  clock skew (run on the routed partition), IR split (not yet run, no top drop) and bump feed points. Each is
-  seen to fail on a bad input. The scan shift of the routed top has not been run.
+- Top sign-off (run top_route_2, `tb/pending`): 9 pins over the 320 ps slew limit at SS (repeaters of long nets
+  from the west pins along the spine, and two scan input buffers), hold 2.3 ps short at FF on two scan inputs, 25
+  port registers up to 63.8 ps before the mean clock arrival at SS (the free registers' tree, matched to the gated
+  trees on placement parasitics, comes about 60 ps early on the routed wires), and no sign-off record.
+- Flat timing across both levels (`make flat-timing` on run top_route_2): setup -6.2 ps at SS on 16 endpoints
+  inside `u_part3`, which passes alone at +5.7 ps; hold -2.0 ps at SS and -2.3 ps at FF, on the top's scan
+  inputs as at sign-off.
+- Clock insertion delay over the plan (`make clock-skew` on run top_route_2): the top's registers at 726 ps
+  against 450 ps, each partition's at 316 ps against 200 ps, and the partitions' clock pins within 35.3 ps of each
+  other at FF against 20 ps.
+- The project's own scripts run on the routed levels: scan shift through all 18 chains of the routed top
+  (27,762 flops, passes), four-state reset simulation (passes at both levels, in CI), flat timing and clock skew
+  (figures above), IR split (passes) and bump feed points. Each is seen to fail on a bad input.
 - One mutant survives at the top: the APB reset synchronizer's test bypass stuck on, which only moves the release
   of the APB reset earlier, within the delay that the interface allows (run mut_top3).
 
