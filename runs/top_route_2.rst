@@ -156,3 +156,17 @@ Own scripts on this database
   (PASS).
 - IR split (``scripts/ir_split.py`` on both levels' sign-off reports): partition 0.15% of its 0.5%, top 1.92% of
   its 2.5%, together 2.07% of 3% (PASS).
+
+ECO on the routed database (stopped)
+------------------------------------
+
+``make top-eco`` (``flow/eco_top.tcl``) read the routed database with its extracted parasitics at SS and FF and
+the flow's repair constraints. The resizer found 22 slew violations there (9 at sign-off, which reads its own
+extraction) and repaired them with 16 buffers and 3 resized scan input buffers; hold repair then put 15 buffers
+on the 15 endpoints under a 6 ps target and reached +6.2 ps in its estimate. The 31 new cells were legalized with
+every other cell locked, after fill and decaps were taken out (with the decaps left in, no site was free for
+them), and the wires of the 68 changed nets were removed. The detailed router then took up the whole die rather
+than those nets (track assignment of every wire, 15 minutes a pass), with 1,929 markers after its first pass and
+1,005 after its second. It was stopped there, since the final stage and sign-off could not follow within the
+session, and none of its figures stands. A next round should route only the changed nets, with the rest of the
+wiring kept as it is.
