@@ -69,6 +69,8 @@ Open:
 - Flat timing across both levels (`make flat-timing` on run top_route_2): setup -6.2 ps at SS on 16 endpoints
   inside `u_part3`, which passes alone at +5.7 ps; hold -2.0 ps at SS and -2.3 ps at FF, on the top's scan
   inputs as at sign-off.
+- The ECO stage for the routed top (`make top-eco`) repairs the slew and hold misses in its estimate, but its
+  detailed router took up the whole die and was stopped after two passes (1,005 markers); it has no result yet.
 - Clock insertion delay over the plan (`make clock-skew` on run top_route_2): the top's registers at 726 ps
   against 450 ps, each partition's at 316 ps against 200 ps, and the partitions' clock pins within 35.3 ps of each
   other at FF against 20 ps.
@@ -93,6 +95,7 @@ feed points, four-state reset simulation) with a bad input for each, coverage at
 | `make part-cts`, `part-grt`, `part-route`, `part-final`, `part-views` | the partition's back end to GDS, and its routed views one corner per session |
 | `make top-place` | the top through placement, with the partition as a macro |
 | `make top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top's back end on the routed partition's views |
+| `make top-eco` | slew and hold ECO on the routed top, in the results' variant eco (its detailed routing took up the whole die and was stopped in run top_route_2) |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode and scan chain lists of both levels in build/handoff |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at each level and the project's own scripts |
 | `make xcheck` | the four-state reset simulation of both levels in Icarus |
