@@ -139,7 +139,9 @@ What failed:
   tree stage matched to the gated registers' trees within 12 ps on placement parasitics; on the routed wires it
   is about 60 ps earlier at SS. The fix belongs to the tree stage (matching on global-route parasitics), and is
   not made in this run.
-- record: no row for the top in ``runs/signoff.csv`` yet.
+- record: no row for the top in ``runs/signoff.csv`` yet. A second full run with ``--record`` wrote it (26 checks
+  pass; structure passes with the reserved inputs listed), and the excerpt in ``runs/zls_top_signoff.txt`` is
+  that run.
 
 Own scripts on this database
 ----------------------------

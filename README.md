@@ -21,9 +21,10 @@ part_eco_2), and `signoff run signoff/zls_part.toml` passes every check (SIGNOFF
 at SS, hold +3.6 ps at FF, IR drop 0.15%, clock slew and port-register skew within their limits. The top, with
 its four partition instances, is routed to GDS with no router marker and through `signoff run` in both modes
 (run top_route_2): setup +27.5 ps at SS, no short, LVS, DRC deck, equivalence, crossings, gate-level simulation
-and IR drop (1.92%) pass. Four items stay open there, each in `tb/pending`: 9 pins over the slew limit at SS,
-hold 2.3 ps short at FF on two scan inputs, 25 port registers up to 63.8 ps early against the mean clock arrival
-at SS (limit 55.5 ps), and the sign-off record. Flat timing across both levels reads -6.2 ps of setup inside
+and IR drop (1.92%) pass. Its figures are recorded in `runs/signoff.csv` (`signoff run --record`, 26 checks
+pass). Three items stay open there, each in `tb/pending`: 9 pins over the slew limit at SS, hold 2.3 ps short at
+FF on two scan inputs, and 25 port registers up to 63.8 ps early against the mean clock arrival at SS (limit
+55.5 ps). Flat timing across both levels reads -6.2 ps of setup inside
 `u_part3`.
 
 ## Targets and measured results
@@ -65,7 +66,7 @@ Open:
 - Top sign-off (run top_route_2, `tb/pending`): 9 pins over the 320 ps slew limit at SS (repeaters of long nets
   from the west pins along the spine, and two scan input buffers), hold 2.3 ps short at FF on two scan inputs, 25
   port registers up to 63.8 ps before the mean clock arrival at SS (the free registers' tree, matched to the gated
-  trees on placement parasitics, comes about 60 ps early on the routed wires), and no sign-off record.
+  trees on placement parasitics, comes about 60 ps early on the routed wires). The figures are recorded (`runs/signoff.csv`).
 - Flat timing across both levels (`make flat-timing` on run top_route_2): setup -6.2 ps at SS on 16 endpoints
   inside `u_part3`, which passes alone at +5.7 ps; hold -2.0 ps at SS and -2.3 ps at FF, on the top's scan
   inputs as at sign-off.
