@@ -255,6 +255,20 @@ foreach iterm [$test_net getITerms] {
 if {[llength $partition_pins] != 4} {
     utl::error FLW 945 "test_mode reaches [llength $partition_pins] partitions, not 4"
 }
+# one repeater of the chain: it takes over the loads and is driven from the previous stage's net
+proc test_mode_stage {block master stage in_net loads x y} {
+    set buffer [odb::dbInst_create $block $master "test_mode_buffer_$stage"]
+    set out_net [odb::dbNet_create $block "test_mode_buffered_$stage"]
+    foreach load $loads {
+        $load disconnect
+        $load connect $out_net
+    }
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $out_net
+}
 set stage_net $test_net
 set stage 0
 set stage_loads $local_loads
@@ -262,34 +276,15 @@ set stage_x [$test_box xMin]
 set stage_y [$test_box yMin]
 foreach entry [lsort -integer -index 0 $partition_pins] {
     set iterm [lindex $entry 1]
-    set buffer [odb::dbInst_create $block $test_master "test_mode_buffer_$stage"]
-    set out_net [odb::dbNet_create $block "test_mode_buffered_$stage"]
-    foreach load $stage_loads {
-        $load disconnect
-        $load connect $out_net
-    }
-    [$buffer findITerm A] connect $stage_net
-    [$buffer findITerm Y] connect $out_net
-    $buffer setLocation $stage_x $stage_y
-    $buffer setPlacementStatus PLACED
+    set stage_net [test_mode_stage $block $test_master $stage $stage_net $stage_loads $stage_x $stage_y]
     # the next stage stands at this partition's pin and drives it
     set pin_box [$iterm getBBox]
     set stage_x [$pin_box xMin]
     set stage_y [$pin_box yMin]
-    set stage_net $out_net
     set stage_loads [list $iterm]
     incr stage
 }
-set buffer [odb::dbInst_create $block $test_master "test_mode_buffer_$stage"]
-set out_net [odb::dbNet_create $block "test_mode_buffered_$stage"]
-foreach load $stage_loads {
-    $load disconnect
-    $load connect $out_net
-}
-[$buffer findITerm A] connect $stage_net
-[$buffer findITerm Y] connect $out_net
-$buffer setLocation $stage_x $stage_y
-$buffer setPlacementStatus PLACED
+test_mode_stage $block $test_master $stage $stage_net $stage_loads $stage_x $stage_y
 puts "test_mode: [expr {$stage + 1}] repeaters from the pin to the four partitions and [llength $local_loads] local loads"
 global_connect
 
