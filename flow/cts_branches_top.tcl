@@ -142,8 +142,12 @@ proc clock_item {net item_names item_of_net_name} {
 set registers [dict create]
 foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filter "direction == input && is_clock == 1"] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "zls_part"} continue
-    set iterm [$block findITerm [get_full_name $pin]]
-    if {$iterm eq "NULL"} continue
+    # The database escapes the brackets of bus-bit names, so the pin is looked up by object, not by name;
+    # a lookup by name had left out every register with a bracket in its name (all but 65 of 4,240).
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+        utl::error FLW 956 "No database pin for [get_full_name $pin]"
+    }
     set item [clock_item [$iterm getNet] $item_names item_of_net]
     if {$item eq ""} {
         utl::error FLW 954 "The clock of [get_full_name $pin] does not come from the central driver"
@@ -173,46 +177,110 @@ proc item_arrival {item registers part_latency} {
     utl::error FLW 955 "No register arrival below $name"
 }
 
-set_propagated_clock [all_clocks]
-set pads [dict create]
-set pad_master [$db findMaster BUFx2_ASAP7_75t_R]
-for {set round 0} {$round < 80} {incr round} {
-    estimate_parasitics -placement
+# Arrivals of every load of the central driver, on placement or on global-route parasitics. Run top_route_2
+# matched the loads on placement parasitics alone; global routing then read the free registers' tree 59 ps
+# before the gated registers' trees at SS, and the routed top 66 ps, and the sign-off's port-register skew
+# failed on it. The global route is therefore the judge, and the placement estimate,
+# corrected by each load's offset to it, only steers the padding between two global routes.
+proc load_arrivals {items registers part_latency parasitics} {
+    estimate_parasitics -$parasitics
     set arrivals [dict create]
     foreach item $items {
         dict set arrivals [lindex $item 0] [item_arrival $item $registers $part_latency]
     }
-    # The target is the latest load of the first round. A pad can overshoot it, and a target that followed the
-    # latest load would then climb round after round.
-    if {$round == 0} {
-        set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-    }
-    set report [join [lmap {name arrival} $arrivals {format "%s %.1f" $name [expr {$arrival - $target}]}] ", "]
-    puts [format "Round %d: target %.1f ps, loads against it: %s" $round $target $report]
+    return $arrivals
+}
 
-    set changed 0
-    foreach item $items {
-        lassign $item name pin
-        if {[dict get $arrivals $name] >= $target - $tolerance} continue
-        dict incr pads $name
-        set root_input [[$block findInst $name] findITerm $pin]
-        set pad [odb::dbInst_create $block $pad_master "clk_pad_${name}_[dict get $pads $name]"]
-        set pad_net [odb::dbNet_create $block "clk_pad_${name}_[dict get $pads $name]_net"]
-        $pad_net setSigType CLOCK
-        set feed [$root_input getNet]
-        $root_input disconnect
-        [$pad findITerm A] connect $feed
-        [$pad findITerm Y] connect $pad_net
-        $root_input connect $pad_net
-        # beside the root, so that the driver's strong output, not the pad, takes any long wire
-        lassign [[$block findInst $name] getLocation] root_x root_y
-        $pad setLocation $root_x $root_y
-        $pad setPlacementStatus PLACED
-        set changed 1
+set_propagated_clock [all_clocks]
+set pads [dict create]
+set pad_master [$db findMaster BUFx2_ASAP7_75t_R]
+set offsets [dict create]
+foreach item $items {
+    dict set offsets [lindex $item 0] 0.0
+}
+# Pads are about 24 ps each at SS, so a padded load can end up to 12 ps after the target. The estimate pads
+# a load to within the tolerance of the target; the global route then accepts every load within the wider
+# judge_tolerance on either side of it. The target is the latest load at the first global route, and moves
+# up only when a load ends later than that band: a target that followed the latest load moved up with each
+# overshooting pad and padded the others after it, four calibrations in a row.
+set judge_tolerance 20.0
+set target ""
+set matched 0
+set round 0
+for {set calibration 0} {$calibration < 4} {incr calibration} {
+    # After the first global route, the router follows the pads and routes only the nets that they change.
+    if {$calibration > 0} {
+        global_route -start_incremental
     }
-    if {!$changed} break
+    set pad_target $target
+    for {set step 0} {$step < 40} {incr step} {
+        set estimate [load_arrivals $items $registers $part_latency placement]
+        set arrivals [dict create]
+        dict for {name arrival} $estimate {
+            dict set arrivals $name [expr {$arrival + [dict get $offsets $name]}]
+        }
+        # Before the first global route, the latest load of the first round. It stays fixed: a pad can
+        # overshoot it, and a target that followed the latest load would then climb round after round.
+        if {$pad_target eq ""} {
+            set pad_target [tcl::mathfunc::max {*}[dict values $arrivals]]
+        }
+        set report [join [lmap {name arrival} $arrivals {format "%s %.1f" $name [expr {$arrival - $pad_target}]}] ", "]
+        puts [format "Round %d: target %.1f ps, loads against it: %s" $round $pad_target $report]
+        incr round
+
+        set changed 0
+        foreach item $items {
+            lassign $item name pin
+            if {[dict get $arrivals $name] >= $pad_target - $tolerance} continue
+            dict incr pads $name
+            set root_input [[$block findInst $name] findITerm $pin]
+            set pad [odb::dbInst_create $block $pad_master "clk_pad_${name}_[dict get $pads $name]"]
+            set pad_net [odb::dbNet_create $block "clk_pad_${name}_[dict get $pads $name]_net"]
+            $pad_net setSigType CLOCK
+            set feed [$root_input getNet]
+            $root_input disconnect
+            [$pad findITerm A] connect $feed
+            [$pad findITerm Y] connect $pad_net
+            $root_input connect $pad_net
+            # beside the root, so that the driver's strong output, not the pad, takes any long wire
+            lassign [[$block findInst $name] getLocation] root_x root_y
+            $pad setLocation $root_x $root_y
+            $pad setPlacementStatus PLACED
+            set changed 1
+        }
+        if {!$changed} break
+    }
+    if {$step == 40} {
+        utl::error FLW 952 "The loads of the central driver did not match in 40 rounds"
+    }
+
+    # the judge: global-route parasitics
+    if {$calibration > 0} {
+        global_route -end_incremental
+    } else {
+        global_route -allow_congestion
+    }
+    set routed [load_arrivals $items $registers $part_latency global_routing]
+    set latest [tcl::mathfunc::max {*}[dict values $routed]]
+    if {$target eq ""} {
+        set target $latest
+    } elseif {$latest > $target + $judge_tolerance} {
+        set target [expr {$latest - $judge_tolerance}]
+    }
+    set report [join [lmap {name arrival} $routed {format "%s %.1f" $name [expr {$arrival - $target}]}] ", "]
+    puts [format "Calibration %d at global route: target %.1f ps, loads against it: %s" $calibration $target $report]
+    set matched 1
+    dict for {name arrival} $routed {
+        if {abs($arrival - $target) > $judge_tolerance} {
+            set matched 0
+        }
+        dict set offsets $name [expr {$arrival - [dict get $estimate $name]}]
+    }
+    if {$matched} break
 }
-if {$round == 80} {
-    utl::error FLW 952 "The loads of the central driver did not match in 80 rounds"
+# The global route only judged the tree; the flow's own global routing comes after placement is legal.
+grt::clear_route_guides
+if {!$matched} {
+    utl::error FLW 957 "The loads of the central driver did not match at global route after 4 calibrations"
 }
-puts "Clock branches matched within $tolerance ps: pads $pads"
+puts "Clock branches matched within $judge_tolerance ps at global route: pads $pads"

@@ -46,6 +46,8 @@ export POST_GLOBAL_PLACE_TCL = $(ZLS_FLOW)/place_post_top.tcl
 # repeaters that the resizer puts over the partitions are moved beside them before each legalization
 export PRE_DETAIL_PLACE_TCL = $(ZLS_FLOW)/off_blocks_top.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(ZLS_FLOW)/grt_pre_top.tcl
+# a second hold repair once the first repair's buffers are legal and their nets routed again
+export POST_GLOBAL_ROUTE_TCL = $(ZLS_FLOW)/grt_post_top.tcl
 
 # setup margin for repair: in run top_route_1 the routed top read 20 ps worse in setup than at global route
 export SETUP_SLACK_MARGIN = 20
@@ -78,8 +80,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # final report: resistance of the supply layers M8 and M9
 export PRE_FINAL_REPORT_TCL = $(ZLS_FLOW)/final_pre_top.tcl
 
-# scan chains through the partitions and the center's flops, stitched once the flops are placed
-export PRE_RESIZE_TCL = $(ZLS_FLOW)/scan_stitch_top.tcl
+# scan chains through the partitions and the center's flops, stitched once the flops are placed; port buffers
+# moved beside their pins
+export PRE_RESIZE_TCL = $(ZLS_FLOW)/resize_pre_top.tcl
 
 $(ZLS_RESULTS)/1_1_yosys_canonicalize.rtlil: $(ZLS_FLOW)/synth.tcl $(ZLS_FLOW)/synth_blackbox.tcl
 $(ZLS_RESULTS)/2_1_floorplan.odb: $(ZLS_FLOW)/floorplan_top.tcl $(ZLS_FLOW)/scan_swap.tcl $(ZLS_FLOW)/pins_top.tcl $(ZLS_FLOW)/pin_util.tcl $(ZLS_FLOW)/top_layout.tcl
@@ -87,8 +90,8 @@ $(ZLS_RESULTS)/2_2_floorplan_macro.odb: $(ZLS_FLOW)/top_layout.tcl
 $(ZLS_RESULTS)/2_4_floorplan_pdn.odb: $(ZLS_FLOW)/pdn_top.tcl
 $(ZLS_RESULTS)/3_1_place_gp_skip_io.odb: $(ZLS_FLOW)/place_blockages_top.tcl
 $(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl $(ZLS_FLOW)/place_post_top.tcl
-$(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch_top.tcl
+$(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/resize_pre_top.tcl $(ZLS_FLOW)/scan_stitch_top.tcl $(ZLS_FLOW)/port_buffers_top.tcl
 $(ZLS_RESULTS)/3_5_place_dp.odb: $(ZLS_FLOW)/off_blocks_top.tcl
 $(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_pre_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
 	$(ZLS_FLOW)/zls_top.repair.sdc $(ZLS_FLOW)/cts_branches_top.tcl
-$(ZLS_RESULTS)/5_1_grt.odb: $(ZLS_FLOW)/grt_pre_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl
+$(ZLS_RESULTS)/5_1_grt.odb: $(ZLS_FLOW)/grt_pre_top.tcl $(ZLS_FLOW)/grt_post_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl
