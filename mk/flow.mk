@@ -271,6 +271,9 @@ check-tests:
 	@if ZLS_ODB=$(ZLS_PART_PLACED) ZLS_OUT=build/checks/part_bumps.toml $(ZLS_OPENROAD) scripts/bump_sources.tcl \
 		> build/checks/part_bumps.log 2>&1 || ! grep -q '^FAIL bump_sources' build/checks/part_bumps.log; then \
 		echo "FAIL bump_sources accepted a grid without M9 straps"; exit 1; fi
+	@mkdir -p build/checks
+	@if python3 scripts/apply_swaps.py tests/cases/withdrawn_netlist.v tests/cases/swaps_unknown.tsv \
+		build/checks/swapped.v; then echo "FAIL apply_swaps passed a swap of an instance that the netlist lacks"; exit 1; fi
 	@echo "PASS each check rejected its bad input"
 
 # signoff's early run: the partition on its placed database, the top on its synthesized netlist

@@ -7,7 +7,9 @@ ZLS_TIMING_OPENROAD := openroad -no_init -exit -threads 2
 # inputs, to be pointed elsewhere on make's command line
 # The partition's ECO database, rebuilt from its DEF, keeps the DEF's escaped names, which its own SPEF does
 # not match here. Its clock tree and all but two cells (VT swaps on data paths) equal the routed database's, so
-# that one is read.
+# that one is read, and the flat netlist of the partition is the routed one with the ECO's two master swaps
+# (scripts/apply_swaps.py). Without them, flat timing read the routed partition's setup miss, -6.2 ps on
+# stage2_reference[31] in every copy, which the ECO had closed.
 ZLS_PART_ODB ?= $(ZLS_PART_RESULTS)/6_final.odb
 ZLS_PART_SPEF ?= $(ZLS_PART_RESULTS)/6_final.spef
 ZLS_TOP_ODB ?= $(ZLS_TOP_RESULTS)/6_final.odb
@@ -16,8 +18,13 @@ ZLS_TOP_SPEF ?= $(ZLS_TOP_RESULTS)/6_final.spef
 # The final stage writes 6_final.v beside the database. Without it, a netlist is written from the
 # database into our own folder.
 ZLS_NETLIST_OF = $(or $(wildcard $(basename $(1)).v),$(ZLS_TIMING)/netlists/$(2).$(notdir $(basename $(1))).v)
-ZLS_PART_NETLIST ?= $(call ZLS_NETLIST_OF,$(ZLS_PART_ODB),zls_part)
+ZLS_PART_SWAPS ?= $(ZLS_ECO_RESULTS)/swaps.tsv
+ZLS_PART_NETLIST ?= $(ZLS_TIMING)/netlists/zls_part.eco.v
 ZLS_TOP_NETLIST ?= $(call ZLS_NETLIST_OF,$(ZLS_TOP_ODB),zls_top)
+
+$(ZLS_TIMING)/netlists/zls_part.eco.v: $(call ZLS_NETLIST_OF,$(ZLS_PART_ODB),zls_part) $(ZLS_PART_SWAPS) scripts/apply_swaps.py
+	@mkdir -p $(@D)
+	python3 scripts/apply_swaps.py $< $(ZLS_PART_SWAPS) $@
 
 $(ZLS_TIMING)/netlists/zls_part.%.v: $(ZLS_PART_ODB)
 	@mkdir -p $(@D)
