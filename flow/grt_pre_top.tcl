@@ -20,3 +20,16 @@ set ::env(SLEW_MARGIN) 25
 # stopped at 2,225 buffers, most on scan paths.
 set ::env(HOLD_SLACK_MARGIN) 15
 source [file join [file dirname [info script]] off_blocks_top.tcl]
+
+# Long wires get a repeater at least every 100 um before global routing, legalized at once. The margins above
+# did not reach all of the spine's long nets: in run top_route_3 six pins read 329 to 413 ps at sign-off at
+# SS, each at the end of a net 123 to 210 um long (repeaters of nets from the west pins along the spine, the
+# scan input buffers that drive a partition's chain input, and a port buffer left on a former scan feed).
+# Routed, such nets read 1.3 to 1.7 times the slew that global route had estimated (run top_route_2), so the
+# repair is bounded by length here rather than by the estimate; 100 um is four fifths of the shortest of them.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design -max_wire_length 100 -verbose
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement

@@ -186,7 +186,39 @@ proc scan_output_buffer {block buffer_master chain shift_net last_inst micron} {
     $buffer setPlacementStatus PLACED
 }
 
+# The RTL feeds each partition's scan_in from its port, and the flow's port buffer and the repeaters of global
+# placement stood on that feed. Once the partition pin takes its new buffer, they drive nothing: in run
+# top_route_3 they were left in, and one of them (input792, 173 um from scan_in[5]) loaded its port beyond the
+# slew limit at sign-off. Each buffer that drives nothing is removed, back to the port.
+proc scan_prune_feed {net} {
+    set removed 0
+    while {$net ne "NULL"} {
+        set loads 0
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] ne "INPUT"} {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+    }
+    return $removed
+}
+
 # clk chains: partition chain, lockup latch, top flops
+set fed_nets {}
 set clk_strips [scan_strips [dict get $flops clk] 16]
 foreach entry $partition_chains strip $clk_strips {
     set chain [lindex $entry 0]
@@ -195,6 +227,7 @@ foreach entry $partition_chains strip $clk_strips {
     set part_out [$partition findITerm "scan_out\[[expr {$chain % 4}]\]"]
 
     # scan_in through a buffer at the pin into the partition
+    lappend fed_nets [$part_in getNet]
     $part_in disconnect
     $part_in connect [scan_input_buffer $block $buffer_master $chain $micron]
 
@@ -221,6 +254,14 @@ foreach entry $partition_chains strip $clk_strips {
     puts $segment_file "$chain\tflops\t[lindex $order 0]\t[llength $order]"
     lappend lengths [llength $order]
 }
+
+set pruned 0
+foreach net $fed_nets {
+    if {$net ne "NULL"} {
+        incr pruned [scan_prune_feed $net]
+    }
+}
+puts "Scan inputs: $pruned buffers of the partitions' former scan_in feeds removed"
 
 # pclk chains
 set pclk_lengths {}
