@@ -295,6 +295,28 @@ database with extracted parasitics, one corner at a time.
      - 3,807
      - 25,471
      - top_route_2.rst
+   * - top_route_3, global route
+     - zls_top
+     - global route after repair (own sessions, sign-off constraints)
+     - +17.2
+     - 0
+     - +15.0 (FF, func)
+     - 0
+     - not routed
+     - 
+     - 
+     - top_route_3.rst
+   * - top_route_3, sign-off
+     - zls_top
+     - GDS
+     - +24.7
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers, 0 shorts, DRC deck clean
+     - 3,928
+     - 26,883
+     - top_route_3.rst
 
 Function checks
 ---------------
