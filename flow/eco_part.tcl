@@ -33,9 +33,20 @@ foreach inst [$block getInsts] {
 # are and only the GDS is written again; a router pass on the routed block stopped on DRT-1231 (run part_eco_1).
 # The global router's bookkeeping must be open, or a swap crashes in its callback. Swaps made in this session
 # lost the wires of four nets, so this session only finds them, and eco_apply.tcl makes them in the DEF.
+# Registers keep their threshold voltage: a register's clock-to-output feeds its chain neighbour's scan input
+# with no logic between. In run part_eco_3 a swapped register (u_resolve/u_out.read_pointer) took that hold
+# path to -0.8 ps at SS in both modes at sign-off.
+set_dont_touch [get_cells -of_objects [get_pins -of_objects [all_registers] -filter "is_clock == 1"]]
 global_route -start_incremental
 repair_timing -setup -setup_margin 6 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp -match_cell_footprint
+
+# hold at this corner after the swaps: no path may miss it
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: worst hold slack at this corner after the swaps %.1f ps" $hold]
+if {$hold < 0} {
+    utl::error FLW 965 "The ECO's swaps leave hold at [format %.1f $hold] ps"
+}
 
 set swapped 0
 set swaps [open $::env(ZLS_ECO_OUT)/swaps.tsv w]

@@ -87,20 +87,25 @@ part-final: $(ZLS_FLOW_INPUTS)
 	$(ZLS_PART_FLOW) finish
 
 # The routed views come from an SDC whose clock port has no driving cell, because write_timing_model
-# would count that cell into every arc. The stage 6_views stands for 6_final with that SDC. The views
-# replace the placed abstract in the results, where the top's back end reads them.
+# would count that cell into every arc. The stage 6_views stands for the routed database with the setup
+# ECO's swaps (flow/views_swaps.tcl; the layout that the top's GDS holds), its extracted parasitics, which
+# a swap does not change, and that SDC. The swaps can include output port buffers, whose arcs the views
+# carry. The views replace the placed abstract in the results, where the top's back end reads them.
 ZLS_VIEWS_SDC := $(ZLS_PART_RESULTS)/6_views.sdc
+ZLS_ECO_RESULTS := $(ZLS_WORK)/results/asap7/zls_part/eco
 part-views: $(ZLS_PART_RESULTS)/views/zls_part.lef
 
 # The top's back end needs a routed partition but does not redo it: make part-final does that.
 $(ZLS_PART_RESULTS)/6_final.odb:
 	$(ZLS_PART_FLOW) finish
 
-$(ZLS_VIEWS_SDC): constraints/zls_part.func.sdc $(ZLS_PART_RESULTS)/6_final.odb
+$(ZLS_VIEWS_SDC): constraints/zls_part.func.sdc $(ZLS_ECO_RESULTS)/6_final.gds flow/views_swaps.tcl
 	{ echo 'set ::clock_tree_built 1'; \
 	  sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/zls_part.func.sdc; } > $@
 	grep -q 'all_inputs -no_clocks' $@
-	ln -sf 6_final.odb $(ZLS_PART_RESULTS)/6_views.odb
+	rm -f $(ZLS_PART_RESULTS)/6_views.odb
+	ZLS_IN=$(ZLS_PART_RESULTS)/6_final.odb ZLS_SWAPS=$(ZLS_ECO_RESULTS)/swaps.tsv ZLS_OUT=$(ZLS_PART_RESULTS)/6_views.odb \
+		$(ZLS_OPENROAD) flow/views_swaps.tcl > $(ZLS_PART_RESULTS)/views_swaps.log 2>&1 || { tail -5 $(ZLS_PART_RESULTS)/views_swaps.log; exit 1; }
 	ln -sf 6_final.spef $(ZLS_PART_RESULTS)/6_views.spef
 
 $(ZLS_PART_RESULTS)/views/zls_part.lef: $(ZLS_VIEWS_SDC)
@@ -124,8 +129,7 @@ top-place: part-abstract
 	$(ZLS_TOP_FLOW) place
 
 # Setup ECO on the routed partition, a stage of its own after the flow's final one. Its results keep the final
-# stage's names in the folder of the variant eco. Sign-off does not read them yet (run record part_eco_1).
-ZLS_ECO_RESULTS := $(ZLS_WORK)/results/asap7/zls_part/eco
+# stage's names in the folder of the variant eco (ZLS_ECO_RESULTS, defined with the partition's views).
 .PHONY: part-eco
 part-eco: $(ZLS_ECO_RESULTS)/6_final.gds
 
