@@ -207,11 +207,59 @@ set judge_tolerance 20.0
 set target ""
 set matched 0
 set round 0
-for {set calibration 0} {$calibration < 4} {incr calibration} {
+# Clock-pin slew: the tree builder sizes its leaf buffers on placement parasitics. Run top_route_4's tree had
+# one pclk leaf at 79.0 ps at SS on the global-route parasitics of the next stage (15 pins of one BUFx8; limit
+# 60 ps at TT at sign-off, about 0.8 of the SS figure in run top_route_3). There each driver over 60 ps became a
+# BUFx16f after the hold repair, which cost 9.7 ps of hold at FF that nothing repaired. Here the first global
+# route judges the leaves: each driver of a register clock pin over the limit below, at SS, becomes a BUFx16f
+# inside the next calibration's incremental route, so the branches are matched and the flow's repairs run
+# with the stronger leaves. The limit lies 5 ps under the one of the global-route stage, which stays as a
+# backstop. In run top_route_5 this made 24 drivers BUFx16f, and one register that the builder had hung on a
+# branch net 73 um from its BUFx16f driver still read 85 ps at SS: a register over split_slew_limit behind a
+# BUFx16f gets a buffer of its own beside it. The leaves are judged on the first two global routes, so that a
+# driver made stronger on the first is seen again.
+source [file join [file dirname [info script]] clock_pin_drivers.tcl]
+set leaf_slew_limit 55.0
+set split_slew_limit 65.0
+set split_master [$db findMaster BUFx8_ASAP7_75t_R]
+set leaf_drivers {}
+set split_pins {}
+set splits 0
+set leaves_judged 0
+for {set calibration 0} {$calibration < 6} {incr calibration} {
     # After the first global route, the router follows the pads and routes only the nets that they change.
     if {$calibration > 0} {
         global_route -start_incremental
     }
+    set upsized 0
+    foreach cell $leaf_drivers {
+        if {[get_property $cell ref_name] ne "BUFx16f_ASAP7_75t_R"} {
+            replace_cell $cell BUFx16f_ASAP7_75t_R
+            incr upsized
+        }
+    }
+    if {[llength $leaf_drivers]} {
+        utl::info FLW 964 "Clock drivers of pins over $leaf_slew_limit ps at SS: [llength $leaf_drivers], $upsized made BUFx16f"
+        set leaf_drivers {}
+    }
+    foreach pin $split_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set register [$iterm getInst]
+        set feed [$iterm getNet]
+        incr splits
+        set buffer [odb::dbInst_create $block $split_master "clkbuf_split_$splits"]
+        set split_net [odb::dbNet_create $block "clknet_split_$splits"]
+        $split_net setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $split_net
+        $iterm connect $split_net
+        lassign [$register getLocation] register_x register_y
+        $buffer setLocation $register_x $register_y
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 966 "Clock pin [get_full_name $pin] split from [$feed getName] by clkbuf_split_$splits"
+    }
+    set split_pins {}
     set pad_target $target
     for {set step 0} {$step < 40} {incr step} {
         set estimate [load_arrivals $items $registers $part_latency placement]
@@ -276,11 +324,27 @@ for {set calibration 0} {$calibration < 4} {incr calibration} {
         }
         dict set offsets $name [expr {$arrival - [dict get $estimate $name]}]
     }
+    # the leaves, judged on the first two global routes; any change is matched again in a further calibration
+    if {$leaves_judged < 2} {
+        incr leaves_judged
+        set split_pins [zls_slow_clock_pins_behind_strong_drivers $split_slew_limit]
+        set leaf_drivers {}
+        dict for {name cell} [zls_slow_clock_pin_drivers $leaf_slew_limit] {
+            if {[get_property $cell ref_name] ne "BUFx16f_ASAP7_75t_R"} {
+                lappend leaf_drivers $cell
+            }
+        }
+        puts [format "Leaves at global route %d: %d drivers to make BUFx16f, %d register clock pins to split" \
+            $leaves_judged [llength $leaf_drivers] [llength $split_pins]]
+        if {[llength $leaf_drivers] || [llength $split_pins]} {
+            set matched 0
+        }
+    }
     if {$matched} break
 }
 # The global route only judged the tree; the flow's own global routing comes after placement is legal.
 grt::clear_route_guides
 if {!$matched} {
-    utl::error FLW 957 "The loads of the central driver did not match at global route after 4 calibrations"
+    utl::error FLW 957 "The loads of the central driver did not match at global route after 6 calibrations"
 }
 puts "Clock branches matched within $judge_tolerance ps at global route: pads $pads"

@@ -14,6 +14,18 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# Setup once more on the final routes. In run top_route_5 the flow's repair left setup at +20.4 ps (margin
+# 20 ps); after its hold repair (720 buffers), their legalization, the incremental routes and the second hold
+# repair, the flow read -9.0 ps (u_tile_port.u_write_fifo.ready, captured on the free registers' tree, whose
+# branch nets have the slowest slews of the center). Buffers stay: most on such paths are hold buffers.
+repair_timing_helper -setup -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+report_worst_slack -max -digits 1
+
 # Clock-pin slew: the tree stage sizes its leaf buffers on placement parasitics. In run top_route_3 the
 # slowest register clock pin read 63.7 ps at SS here and 51.1 ps at TT at sign-off (limit 60 ps at TT); the
 # next placement's tree read 79.0 ps at SS here, on 15 pins of one BUFx8 leaf of a pclk context register
@@ -24,17 +36,9 @@ estimate_parasitics -global_routing
 # +5.3 ps (scan inputs of u_state_regs.u_core's context registers, whose leaves were among those made stronger),
 # and setup at SS from +18.6 to +10.1 ps (the register file u_payload1, whose clock buffer was one of them).
 # Swapping through the database instead of the timer (swapMaster) gave the same EST-0104 in a trial session.
+source [file join [file dirname [info script]] clock_pin_drivers.tcl]
 set clock_slew_limit 60.0
-set drivers [dict create]
-foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
-    set slew [get_property $pin slew_max_rise]
-    if {$slew eq "" || $slew <= $clock_slew_limit} continue
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {$driver eq ""} continue
-    set cell [get_cells -of_objects $driver]
-    if {![string match BUF* [get_property $cell ref_name]]} continue
-    dict set drivers [get_full_name $cell] $cell
-}
+set drivers [zls_slow_clock_pin_drivers $clock_slew_limit]
 global_route -start_incremental
 set upsized 0
 dict for {name cell} $drivers {
