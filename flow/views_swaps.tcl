@@ -2,8 +2,9 @@
 # usage: ZLS_IN=6_final.odb ZLS_SWAPS=swaps.tsv ZLS_OUT=6_views.odb openroad -exit -no_init views_swaps.tcl
 #
 # A swap keeps the cell's footprint and pins, so the routed wiring and its extracted parasitics stand as they
-# are. The ECO's own database is read back from its DEF, and views written from it differed from the routed
-# database's beyond the swapped arcs (supply pins in the Liberty view), so the swaps are made here instead.
+# are. The ECO's own database is read back from its DEF, and the fast view written from it differed from the
+# routed database's in 3,019 lines, against 610 with the swaps made here (run part_eco_3), so the swaps are
+# made here instead.
 foreach name {ZLS_IN ZLS_SWAPS ZLS_OUT} {
     if {![info exists ::env($name)]} {
         puts "FAIL views_swaps: $name is not set"
