@@ -658,8 +658,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 83ed19e, whose last change took the queue's kind bits off the head mux's select
-tree. The partition was signed off on it (run part_eco_2), and the top's runs since then have called for no RTL
-change. A later RTL change needs a reason from a report, a review or a failing test.
+tree. The partition was signed off on it (run part_eco_2, and again when rebuilt in run part_eco_3), the top
+was signed off on it in run top_route_5, and no run since the freeze has called for an RTL change. A later RTL change needs a reason from a report, a review or a failing test.
 
 At the starting utilization of 54%, the outlines are:
 

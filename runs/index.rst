@@ -218,6 +218,17 @@ database with extracted parasitics, one corner at a time.
      - 4,301
      - 29,797
      - part_eco_2.rst
+   * - part_eco_3, sign-off
+     - zls_part
+     - GDS, the partition rebuilt on a new machine, 24 VT swaps, registers held
+     - +9.3
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 4,279
+     - 
+     - part_eco_3.rst
    * - top_route_1, sign-off
      - zls_top
      - GDS
@@ -317,6 +328,50 @@ database with extracted parasitics, one corner at a time.
      - 3,928
      - 26,883
      - top_route_3.rst
+   * - top_route_4, global route
+     - zls_top
+     - global route after repair (own sessions, sign-off constraints); detailed routing stopped by the machine's restart
+     - +10.1
+     - 0
+     - +5.3 (FF, func)
+     - 0
+     - not routed
+     - 
+     - 
+     - top_route_4.rst
+   * - top_route_5a, global route
+     - zls_top
+     - global route after repair (own sessions, sign-off constraints), on the rebuilt partition
+     - -8.9
+     - -8.9
+     - +12.6 (FF, func)
+     - 0
+     - not routed
+     - 
+     - 
+     - top_route_5.rst
+   * - top_route_5, global route
+     - zls_top
+     - global route after repair (own sessions, sign-off constraints)
+     - +7.8
+     - 0
+     - +12.7 (FF, func)
+     - 0
+     - not routed
+     - 
+     - 
+     - top_route_5.rst
+   * - top_route_5, sign-off
+     - zls_top
+     - GDS, SIGNOFF PASS
+     - +21.6
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 router markers, 0 shorts, DRC deck clean
+     - 3,930
+     - 26,737
+     - top_route_5.rst
 
 Function checks
 ---------------

@@ -12,74 +12,75 @@ three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the 
 ![Placed zls_top: four partitions as abstracts, the center region with the three register files along the north
 edge](doc/images/zls_top_placed.png)
 
-The picture is the placed top of run top_route_3 (`make picture`, drawn by `scripts/layout_picture.py`), with
+The picture is the placed top of run top_route_5 (`make picture`, drawn by `scripts/layout_picture.py`), with
 the power straps above M4 hidden. The partitions are shown as their abstracts, and the top's own logic stands in
 the center between them.
 
-**Status: not signed off.** The partition is routed to GDS with a setup ECO of two threshold-voltage swaps (run
-part_eco_2), and `signoff run signoff/zls_part.toml` passes every check (SIGNOFF PASS, 29 checks): setup +5.7 ps
-at SS, hold +3.6 ps at FF, IR drop 0.15%, clock slew and port-register skew within their limits. The top, with
-its four partition instances, is routed to GDS with no router marker and through `signoff run` in both modes
-(run top_route_3, recorded in `runs/signoff.csv`): 28 checks pass, among them setup +24.7 ps at SS, hold
-+6.7 ps at FF, port registers within 35.1 ps of the mean clock arrival, no short, LVS, the DRC deck,
-equivalence, crossings, gate-level simulation and IR drop (1.92%). One check fails, listed in `tb/pending`: six
-pins over the 320 ps slew limit at SS, at the ends of long nets along the spine. Flat timing across both levels
-passes in both modes (setup +24.7 ps, hold +4.5 ps).
+**Status: both levels signed off.** `signoff run signoff/zls_part.toml` passes every check on the partition
+(SIGNOFF PASS, 29 checks, run part_eco_3): setup +9.3 ps at SS, hold +2.0 ps at FF, IR drop 0.15%, with a setup
+ECO of 24 threshold-voltage swaps. `signoff run signoff/zls_top.toml` passes every check on the top with its
+four partition instances (SIGNOFF PASS, 29 checks, run top_route_5, recorded in `runs/signoff.csv`): setup
++21.6 ps at SS, hold +7.9 ps at FF, no pin over the slew limit, clock-pin slew 55.2 ps at TT, port registers
+within 28.5 ps of the mean clock arrival, no router marker or short, LVS, the DRC deck, equivalence, crossings,
+gate-level simulation, mutants and IR drop (1.92%). Nothing is pending. Flat timing across both levels passes in
+both modes (setup +4.1 ps, hold +0.7 ps). The clock trees are longer than the plan's targets (see Open).
 
 ## Targets and measured results
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +5.7 ps at sign-off; top routed: +24.7 ps at sign-off (levels timed by the partition's Liberty view); flat across both levels: +24.7 ps | runs part_eco_2, top_route_3 |
-| hold, FF corner | no violation | partition +3.6 ps at sign-off; top +6.7 ps at sign-off; flat +4.5 ps | runs part_eco_2, top_route_3 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +9.3 ps at sign-off; top routed: +21.6 ps at sign-off (levels timed by the partition's Liberty view); flat across both levels: +4.1 ps | runs part_eco_3, top_route_5 |
+| hold, FF corner | no violation | partition +2.0 ps at sign-off; top +7.9 ps at sign-off; flat +0.7 ps | runs part_eco_3, top_route_5 |
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,342 placed at `QUEUE_DEPTH` 13 | run place_3 |
-| top cells | about 12,000 | 20,084 placed; 26,883 at sign-off with the clock trees and repair | runs place_3, top_route_3 |
+| top cells | about 12,000 | 20,084 placed; 26,737 at sign-off with the clock trees and repair; 97,028 with the four partitions | runs place_3, top_route_5 |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | run place_3 (`make check-floorplan`) |
 | SLVT share | at most 25% of cells | 0% at both levels | `make count-cells` on the same runs |
 | store latency | at most 5 cycles | 5 | partition bench, test=latency (passes) |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload (passes) |
 | throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload (passes) |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top 1.92% (13.5 mV); together 2.07% (`scripts/ir_split.py`) | runs part_eco_2, top_route_3 |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top 1.92% (13.5 mV); together 2.07% (`scripts/ir_split.py`) | runs part_eco_3, top_route_5 |
 | setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
 | port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
-| routing | no overflow, no DRC marker; partition M2 to M6, top to M7 | partition: 0 overflow, 0 markers, LVS clean; top: 0 overflow, 0 router markers, no short, DRC deck clean | runs part_eco_2, top_route_3 |
-| clock slew at registers | at most 60 ps at TT | partition 35.8 ps; top 51.1 ps | runs part_eco_2, top_route_3 |
-| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 40.4 ps; top 35.1 ps at SS, 25.2 ps at TT, 19.7 ps at FF | runs part_eco_2, top_route_3 |
-| partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty; whole top 88.2 mW at TT, partitions and register files by their Liberty | runs part_eco_2, top_route_3 |
+| routing | no overflow, no DRC marker; partition M2 to M6, top to M7 | partition: 0 overflow, 0 markers, LVS clean; top: 0 overflow, 0 router markers, no short, DRC deck clean | runs part_eco_3, top_route_5 |
+| clock slew at registers | at most 60 ps at TT | partition 32.5 ps; top 55.2 ps | runs part_eco_3, top_route_5 |
+| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 34.9 ps at SS; top 28.5 ps at SS, 19.8 ps at TT, 16.1 ps at FF | runs part_eco_3, top_route_5 |
+| partition power | (figure only) | 15.8 mW in the workload at TT, store macros by their Liberty; whole top 88.3 mW at TT, partitions and register files by their Liberty | runs part_eco_3, top_route_5 |
 | withdrawn memory | no netlist references `fakeram_256x128` | both synthesized netlists clean | `make check-withdrawn` in CI |
 
 ## Closed and open
 
 Closed:
 - RTL freeze at commit 83ed19e (the plan, RTL freeze, with the outlines of both levels).
-- Partition sign-off: `signoff run signoff/zls_part.toml` on the ECO database of run part_eco_2 (see the
-  partition rows above).
+- Partition sign-off: `signoff run signoff/zls_part.toml` passes (SIGNOFF PASS) on the ECO database of run
+  part_eco_3, the partition rebuilt from the committed files on a new machine (see the partition rows above).
+- Top sign-off: `signoff run signoff/zls_top.toml` passes (SIGNOFF PASS) on run top_route_5, in both modes at
+  SS, TT and FF, with its 'levels' check reading the partition's passing report. Nothing is pending.
 - RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
 - Both benches pass every run on the RTL, with the figures above, and mutants pass at both levels (100% and 97%).
 - Both levels placed at full size at 1111 ps at SS with scan flops, stitched chains, clock gates, 5% OCV and
   uncertainty, within 56 ps of the period: partition +12.9 ps, top -31.5 ps (run place_3).
 - The restricted memory set, and the check that no netlist names `fakeram_256x128`.
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
-- Flat timing across both levels (`make flat-timing` on run top_route_3, the partition with its ECO's swaps):
-  passes in both modes at SS and FF, setup +24.7 ps, hold +4.5 ps.
+- Flat timing across both levels (`make flat-timing` on run top_route_5, the partition with its ECO's swaps):
+  passes in both modes at SS and FF, setup +4.1 ps, hold +0.7 ps.
+- The project's own scripts on the routed levels (run top_route_5): scan shift through all 18 chains of the
+  routed top (27,762 flops) and the 4 of the partition (5,645 flops), four-state reset simulation (both levels,
+  in CI), flat timing, IR split (2.07% of 3%) and bump feed points pass. Each is seen to fail on a bad input.
 
 Open:
-- Top sign-off (run top_route_3, `tb/pending`): six pins over the 320 ps slew limit at SS, up to 0.413 ns: the
-  scan input buffers of `scan_in[5]` and `scan_in[6]`, which drive 123 um to `u_part1`, three repeaters at the
-  ends of 198 to 210 um nets along the spine, and a port buffer left driving nothing on the former feed of a
-  partition's `scan_in`. The figures are recorded (`runs/signoff.csv`).
+- Clock tree against the plan (`make clock-skew` on run top_route_5, fails): the top's registers at 750.2 ps of
+  insertion delay at SS against 450 ps, each partition's at 319.5 ps from its pin against 200 ps, the
+  partitions' clock pins within 22.7 ps of each other at FF against 20 ps, and the partitions' port registers
+  up to 34.5 ps off their mean at SS against the plan's 30 ps. Sign-off's bars (55.5 ps for port registers,
+  60 ps clock-pin slew) are met; these are the plan's own, tighter targets.
+- Margins: the clock-pin slew at TT is 55.2 ps of 60, and flat hold at FF +0.7 ps, while sign-off, which times
+  the partitions by their Liberty views, reads +7.9 ps.
 - The ECO stage for the routed top (`make top-eco`) repairs slew and hold in its estimate, but its detailed
   router took up the whole die and was stopped after two passes on run top_route_2 (1,005 markers); it has no
-  result.
-- Clock tree against the plan (`make clock-skew` on run top_route_3): the top's registers at 736.7 ps of
-  insertion delay at SS against 450 ps, each partition's at 315.7 ps against 200 ps, the partitions' clock pins
-  within 31.1 ps of each other at FF against 20 ps, and the top's port registers -34.9 ps from their mean at SS
-  against the plan's 30 ps (sign-off's 55.5 ps is met).
-- The project's own scripts run on the routed levels (run top_route_3): scan shift through all 18 chains of the routed top
-  (27,762 flops, passes), four-state reset simulation (passes at both levels, in CI), flat timing and clock skew
-  (figures above), IR split (passes) and bump feed points. Each is seen to fail on a bad input.
+  result, and run top_route_5 did not need it.
 - One mutant survives at the top: the APB reset synchronizer's test bypass stuck on, which only moves the release
   of the APB reset earlier, within the delay that the interface allows (run mut_top3).
+- `signoff run --release` has not been run on either level.
 
 ## Using the repository
 
