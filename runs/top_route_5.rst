@@ -172,3 +172,10 @@ Own scripts on this database
 - ``make scan-shift-top``: passes, 18 chains, 27,762 flops. ``make scan-shift-part``: passes, 4 chains, 5,645
   flops.
 - ``scripts/ir_split.py``: passes, partition 0.15% of 0.5%, top 1.92% of 2.5%, together 2.07% of 3%.
+
+Release bars
+------------
+
+``signoff run signoff/zls_part.toml --release`` and ``signoff run signoff/zls_top.toml --release`` (each with an
+``--out`` of its own) on the same databases: ``SIGNOFF PASS zls_part: 29 passed`` and ``SIGNOFF PASS zls_top:
+30 passed``, the record check of each finding its figures equal to those in ``runs/signoff.csv``.

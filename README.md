@@ -55,6 +55,8 @@ Closed:
   part_eco_3, the partition rebuilt from the committed files on a new machine (see the partition rows above).
 - Top sign-off: `signoff run signoff/zls_top.toml` passes (SIGNOFF PASS) on run top_route_5, in both modes at
   SS, TT and FF, with its 'levels' check reading the partition's passing report. Nothing is pending.
+- The release bars: `signoff run --release` passes at both levels on the same databases (SIGNOFF PASS zls_part,
+  29 checks; SIGNOFF PASS zls_top, 30 checks, with its figures matching runs/signoff.csv).
 - RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
 - Both benches pass every run on the RTL, with the figures above, and mutants pass at both levels (100% and 97%).
 - Both levels placed at full size at 1111 ps at SS with scan flops, stitched chains, clock gates, 5% OCV and
@@ -80,7 +82,6 @@ Open:
   result, and run top_route_5 did not need it.
 - One mutant survives at the top: the APB reset synchronizer's test bypass stuck on, which only moves the release
   of the APB reset earlier, within the delay that the interface allows (run mut_top3).
-- `signoff run --release` has not been run on either level.
 
 ## Using the repository
 
