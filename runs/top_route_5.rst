@@ -178,4 +178,4 @@ Release bars
 
 ``signoff run signoff/zls_part.toml --release`` and ``signoff run signoff/zls_top.toml --release`` (each with an
 ``--out`` of its own) on the same databases: ``SIGNOFF PASS zls_part: 29 passed`` and ``SIGNOFF PASS zls_top:
-30 passed``, the record check of each finding its figures equal to those in ``runs/signoff.csv``.
+30 passed``; the record check of each passes against ``runs/signoff.csv`` (15 and 17 items).

@@ -56,7 +56,7 @@ Closed:
 - Top sign-off: `signoff run signoff/zls_top.toml` passes (SIGNOFF PASS) on run top_route_5, in both modes at
   SS, TT and FF, with its 'levels' check reading the partition's passing report. Nothing is pending.
 - The release bars: `signoff run --release` passes at both levels on the same databases (SIGNOFF PASS zls_part,
-  29 checks; SIGNOFF PASS zls_top, 30 checks, with its figures matching runs/signoff.csv).
+  29 checks; SIGNOFF PASS zls_top, 30 checks; the record check of each passes against runs/signoff.csv).
 - RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
 - Both benches pass every run on the RTL, with the figures above, and mutants pass at both levels (100% and 97%).
 - Both levels placed at full size at 1111 ps at SS with scan flops, stitched chains, clock gates, 5% OCV and
