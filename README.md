@@ -34,7 +34,7 @@ both modes (setup +4.1 ps, hold +0.7 ps). The clock trees are longer than the pl
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,342 placed at `QUEUE_DEPTH` 13 | run place_3 |
 | top cells | about 12,000 | 20,084 placed; 26,737 at sign-off with the clock trees and repair; 97,028 with the four partitions | runs place_3, top_route_5 |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | run place_3 (`make check-floorplan`) |
-| SLVT share | at most 25% of cells | 0% at both levels | `make count-cells` on the same runs |
+| SLVT share | at most 25% of cells | placed: 0% at both levels (run place_3); signed off: partition 0.8% (232 of 29,572 cells), top 0.4% (113 of 26,737) | `make count-cells` on runs place_3, part_eco_3 and top_route_5 |
 | store latency | at most 5 cycles | 5 | partition bench, test=latency (passes) |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload (passes) |
 | throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload (passes) |
