@@ -1,4 +1,4 @@
-# After global routing at the top: clock-pin slew and a second hold repair on the final global routes
+# After global routing at the top: a second hold repair, a setup repair and clock-pin slew on the final global routes
 #
 # The flow's repair after global routing is followed by legalization of its buffers and an incremental global
 # route of the nets that they moved. In run top_route_3's first global route, 19 endpoints came out of that
@@ -30,8 +30,9 @@ report_worst_slack -max -digits 1
 # slowest register clock pin read 63.7 ps at SS here and 51.1 ps at TT at sign-off (limit 60 ps at TT); the
 # next placement's tree read 79.0 ps at SS here, on 15 pins of one BUFx8 leaf of a pclk context register
 # tree. Each driver of a register clock pin over 60 ps at SS on these parasitics becomes a BUFx16f (a first
-# version went one size up at a time, and 4 of its 8 drivers needed a second step). The new cells are legalized and their nets routed again. This comes
-# after the hold repair: the resizer stopped on inconsistent parasitics (EST-0104) when it ran after the swap.
+# version went one size up at a time, and 4 of its 8 drivers needed a second step). The new cells are
+# legalized and their nets routed again. This comes after the repairs: the resizer stopped on inconsistent
+# parasitics (EST-0104) when it ran after the swap.
 # The cost is hold: in run top_route_4 the swap took the worst hold at FF on these parasitics from +15.0 to
 # +5.3 ps (scan inputs of u_state_regs.u_core's context registers, whose leaves were among those made stronger),
 # and setup at SS from +18.6 to +10.1 ps (the register file u_payload1, whose clock buffer was one of them).
