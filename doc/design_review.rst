@@ -74,7 +74,8 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - 0.5% for the partition and 2.5% for the top, bumps at most 40 um apart on each rail, modelled as pad-sized
        feed areas on M9.
      - IR analysis of both levels in their ``signoff run`` with the bump feeds of ``scripts/bump_sources.tcl``,
-       and ``scripts/ir_split.py`` for the sum: partition 0.15%, top 1.92%, together 2.07% (run top_route_2)
+       and ``scripts/ir_split.py`` for the sum: partition 0.15%, top 1.92%, together 2.07% (runs part_eco_3,
+       top_route_5)
    * - DR10
      - With the forwarding register at one edge only, the hop from ``u_part1`` to ``u_part0`` crosses about 120 um
        of wire, not a short channel.
@@ -82,7 +83,8 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - Partition ports are registered at both edges. The credit round trip is about 11 cycles, within the credits
        at half rate.
      - placed timing of the chain hops at the top on the partition's abstract (runs place_2, place_3); flat timing
-       on the routed levels of run top_route_2: the hops meet setup by 164.8 ps and hold by 19.4 ps or more
+       on the routed levels of run top_route_5: the hops meet setup by 119.7 ps (SS) and hold by 0.7 ps (FF),
+       the worst flat hold of the design
    * - DR11
      - A commit is posted, and its handshake takes several ``pclk`` cycles. The first quads of the new draw are
        allocated before the mark is recorded and retire with the new state.

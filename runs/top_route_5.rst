@@ -106,7 +106,8 @@ Sign-off
 --------
 
 ``signoff run signoff/zls_top.toml -j 8 --record`` on that database, with the pending row of run top_route_3
-taken off (``tb/pending`` then held no row and was removed), 15 minutes:
+taken off, 15 minutes (``tb/pending`` then held no row and was removed; it was added again afterwards with
+one row of the project's own, ``own:clock_skew``, for the clock tree's miss against the plan below):
 
 .. code-block:: text
 
@@ -179,3 +180,6 @@ Release bars
 ``signoff run signoff/zls_part.toml --release`` and ``signoff run signoff/zls_top.toml --release`` (each with an
 ``--out`` of its own) on the same databases: ``SIGNOFF PASS zls_part: 29 passed`` and ``SIGNOFF PASS zls_top:
 30 passed``; the record check of each passes against ``runs/signoff.csv`` (15 and 17 items).
+
+With the row ``own:clock_skew`` in ``tb/pending``, a second ``signoff run signoff/zls_top.toml --release`` gave
+``SIGNOFF PASS zls_top: 30 passed`` again: the command judges only rows keyed by its own checks.

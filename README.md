@@ -22,7 +22,8 @@ ECO of 24 threshold-voltage swaps. `signoff run signoff/zls_top.toml` passes eve
 four partition instances (SIGNOFF PASS, 29 checks, run top_route_5, recorded in `runs/signoff.csv`): setup
 +21.6 ps at SS, hold +7.9 ps at FF, no pin over the slew limit, clock-pin slew 55.2 ps at TT, port registers
 within 28.5 ps of the mean clock arrival, no router marker or short, LVS, the DRC deck, equivalence, crossings,
-gate-level simulation, mutants and IR drop (1.92%). Nothing is pending. Flat timing across both levels passes in
+gate-level simulation, mutants and IR drop (1.92%). No sign-off check is pending; `tb/pending` holds one row of
+the project's own, the clock tree's miss against the plan. Flat timing across both levels passes in
 both modes (setup +4.1 ps, hold +0.7 ps). The clock trees are longer than the plan's targets (see Open).
 
 ## Targets and measured results
@@ -54,7 +55,7 @@ Closed:
 - Partition sign-off: `signoff run signoff/zls_part.toml` passes (SIGNOFF PASS) on the ECO database of run
   part_eco_3, the partition rebuilt from the committed files on a new machine (see the partition rows above).
 - Top sign-off: `signoff run signoff/zls_top.toml` passes (SIGNOFF PASS) on run top_route_5, in both modes at
-  SS, TT and FF, with its 'levels' check reading the partition's passing report. Nothing is pending.
+  SS, TT and FF, with its 'levels' check reading the partition's passing report. No sign-off check is pending.
 - The release bars: `signoff run --release` passes at both levels on the same databases (SIGNOFF PASS zls_part,
   29 checks; SIGNOFF PASS zls_top, 30 checks; the record check of each passes against runs/signoff.csv).
 - RTL of both levels at full size, with the partition queue at 13 entries (21,450 placed cells).
@@ -70,7 +71,7 @@ Closed:
   in CI), flat timing, IR split (2.07% of 3%) and bump feed points pass. Each is seen to fail on a bad input.
 
 Open:
-- Clock tree against the plan (`make clock-skew` on run top_route_5, fails): the top's registers at 750.2 ps of
+- Clock tree against the plan (`make clock-skew` on run top_route_5, fails; row `own:clock_skew` in `tb/pending`): the top's registers at 750.2 ps of
   insertion delay at SS against 450 ps, each partition's at 319.5 ps from its pin against 200 ps, the
   partitions' clock pins within 22.7 ps of each other at FF against 20 ps, and the partitions' port registers
   up to 34.5 ps off their mean at SS against the plan's 30 ps. Sign-off's bars (55.5 ps for port registers,
