@@ -95,8 +95,9 @@ ZLS_VIEWS_SDC := $(ZLS_PART_RESULTS)/6_views.sdc
 ZLS_ECO_RESULTS := $(ZLS_WORK)/results/asap7/zls_part/eco
 part-views: $(ZLS_PART_RESULTS)/views/zls_part.lef
 
-# The top's back end needs a routed partition but does not redo it: make part-final does that.
-$(ZLS_PART_RESULTS)/6_final.odb:
+# The top's back end needs a routed partition but does not redo it: make part-final does that. The
+# restricted platform comes first, since a clean build reaches the flow through this rule.
+$(ZLS_PART_RESULTS)/6_final.odb: | $(ZLS_FLOW_INPUTS)
 	$(ZLS_PART_FLOW) finish
 
 $(ZLS_VIEWS_SDC): constraints/zls_part.func.sdc $(ZLS_ECO_RESULTS)/6_final.gds flow/views_swaps.tcl
@@ -189,6 +190,11 @@ top-route: part-views
 top-final: part-views
 	$(ZLS_TOP_FLOW) finish
 
+# The top's ECO needs a routed top but does not redo it: make top-final does that. In a clean build the
+# top is built here, after the partition's routed views, which its clock tree and later stages read.
+$(ZLS_TOP_RESULTS)/6_final.odb: | $(ZLS_FLOW_INPUTS) part-views
+	$(ZLS_TOP_FLOW) finish
+
 # Hold ECO on the routed top (flow/eco_top.tcl), then the flow's final report and GDS in the folder of the
 # variant eco. The partition's views stay those of the base variant.
 ZLS_TOP_ECO_RESULTS := $(ZLS_WORK)/results/asap7/zls_top/eco
@@ -234,7 +240,9 @@ $(ZLS_TOP_RESULTS)/views/zls_top.lef: $(ZLS_TOP_VIEWS_SDC)
 # has one extraction corner, so the slow, typical and fast parasitics are one file under three names.
 ZLS_HANDOFF := build/handoff
 .PHONY: handoff
-handoff: part-views part-eco top-eco top-views
+# The top is placed on the partition's placed abstract before the partition's routed views replace it,
+# as in a build stage by stage, so that a clean build repeats that order.
+handoff: top-place part-views part-eco top-eco top-views
 	rm -rf $(ZLS_HANDOFF) && mkdir -p $(ZLS_HANDOFF)/zls_part $(ZLS_HANDOFF)/zls_top
 	for level in zls_part zls_top; do \
 		results=$(ZLS_WORK)/results/asap7/$$level/$(ZLS_VARIANT); \
