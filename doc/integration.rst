@@ -254,10 +254,24 @@ fail, so ``make port-timing`` fails and stays in ``tb/pending`` as ``port_timing
      - ``u_part0/scan_in[0]``
      - 798.33 ps, 794.95 ps
 
-The differences at FF are small against the slack on those pins, and the largest one at SS lies on the scan
-inputs of ``u_part0``, which read more than 88 ps of hold flat. Elsewhere the views are pessimistic, by up to
-99.8 ps of setup and 77.5 ps of hold at SS on the ready pins of the return chain. The shift mode and the typical
-view were not compared.
+The cause was traced on the worst pins (run port_timing_trace). The views are not optimistic there: the two
+sessions launch the top's inputs at different times. The scan inputs' input delays are set against
+``at_mean_arrival clk``, the register nearest the session's mean clock arrival. ``scripts/port_timing.tcl`` reads
+the constraints of its flat session before any parasitics, so flat timing picks that register from unannotated
+wires: at SS ``u_dispatch.east_data[21]``, clocked 50.75 ps before the views session's
+``u_rob.g_position[105].stored[7]``. Hold through ``u_part0/scan_in[2]`` then reads 50.07 ps better on the views,
+while the view's own hold requirement at the pin (466.37 ps after the clock edge) is 0.98 ps above the flat one
+(465.39 ps: the first chain element ``u_issue.u_queue/g_entry[4].word[184]`` is clocked at 575.27 ps through the
+gate of ``g_entry[4]``, and the pin reaches its scan input in 140.07 ps). At FF the views session's reference is
+clocked 13.48 ps before the flat one's, and the view's setup requirement on ``u_part0/scan_in[0]`` is about 9 ps
+pessimistic, which leaves the 3.38 ps. Reading the parasitics first does not mend the comparison, since the flat
+session's mean then counts the partitions' registers too and picks a register 18.36 ps after the views' at SS.
+The comparison needs both sessions to launch the top's inputs from the register that the views session picks, as
+the top's sign-off does; that change was not made yet. The 174 pins at FF are the views' own error: on
+``u_part1/dispatch_in_data[161]`` the top's wire reaches the view's lumped pin capacitance 0.42 ps later than flat
+timing's first load inside, against 0.27 ps of pessimism in the view's hold requirement. Elsewhere the views are
+pessimistic, by up to 99.8 ps of setup and 77.5 ps of hold at SS on the ready pins of the return chain. The shift
+mode and the typical view were not compared.
 
 The hop with the least hold margin on that layout runs from the top into ``u_part2``
 (``u_dispatch.east_data[151]`` to ``u_part2/port_data[151]``). Flat timing reads +12.0 ps at FF there, and the
@@ -357,10 +371,13 @@ Open items
   branches to reach 200 ps, and the top's center trees were not rebuilt.
 - The partition's views read better than flat timing on some pins of the rebuilt top (``make port-timing``, row
   ``port_timing`` in ``tb/pending``): hold on 174 pins at FF by at most 0.16 ps and on 91 pins at SS by up to
-  50.1 ps, and setup on 7 scan inputs at FF by at most 3.4 ps. The cause was not traced, and the table is under
-  Timing views.
+  50.1 ps, and setup on 7 scan inputs at FF by at most 3.4 ps. The SS and scan-input differences come from the
+  comparison, whose flat session launches the top's inputs from another reference register than the views
+  session; the 174 pins at FF, up to 0.16 ps, are the views' own error (Timing views).
 - The margins are small. Hold at FF is +0.3 ps in the partition, on a scan hop out of a clock leaf that the ECO
-  swapped to SLVT, and flat timing across both levels reads the same +0.3 ps. Sign-off reads +3.4 ps of hold at
+  swapped to SLVT, and flat timing across both levels reads the same +0.3 ps. The ECO swapped the leaf for its
+  slew at SS (78.6 ps against its 72 ps threshold), which took the hop from 11.17 to 0.29 ps of hold at FF and from
+  41.22 to 7.19 ps at SS; the ECO judges hold only at SS, where it read 7.2 ps (run port_timing_trace). Sign-off reads +3.4 ps of hold at
   FF at the top, and the top's ``clk`` port registers lie 55.0 ps from their mean against sign-off's 55.5 ps.
 - Every memory model is typical-only, so all timing and power figures that involve the memories are estimates,
   and the memory cells of the GDS are empty.

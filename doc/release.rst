@@ -78,7 +78,8 @@ Known limits
 - Views against flat timing. ``make port-timing`` fails on run top_eco_2 and stays in ``tb/pending`` as
   ``port_timing``. The partition's views read hold better than flat timing on 174 pins at FF, by at most 0.16 ps,
   and on 91 pins at SS, by up to 50.1 ps on the scan inputs of ``u_part0``, and setup better on 7 scan inputs at
-  FF, by at most 3.4 ps. The cause was not traced. The Lautaret-ZLS integration notes, Timing views, give the
+  FF, by at most 3.4 ps. On the scan inputs the comparison's flat session launches the top's inputs from another
+  reference register than the views session; the 0.16 ps at FF is the views' own error (run port_timing_trace). The Lautaret-ZLS integration notes, Timing views, give the
   worst pins.
 - Small margins. Hold at FF is +0.3 ps in the partition (run part_eco_5), on a scan hop out of a clock leaf that
   the ECO swapped to SLVT, and flat timing across both levels reads the same. At the top sign-off reads +3.4 ps

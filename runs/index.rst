@@ -615,6 +615,29 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,924
      - 26,615
      - top_route_6.rst
+   * - port_timing_trace
+     - both
+     - timing sessions on runs part_eco_5 and top_eco_2 (no database changed): the views' remaining miss and the
+       partition's hold at FF traced
+     - 
+     - 
+     - +0.29 (FF), +7.19 (SS) on the ECO's scan hop; 11.17 and 41.22 before its clock step
+     - 
+     - 
+     - 
+     - 
+     - port_timing_trace.rst
+   * - release_1_0_try1
+     - both
+     - ``make signoff`` from a clean checkout, stopped before any stage (no rule for the platform copy)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1_0_try1.rst
 
 Function checks
 ---------------

@@ -109,12 +109,16 @@ Open:
 - Views against flat timing (`make port-timing` on run top_eco_2, fails; row `port_timing` in `tb/pending`): the
   rewritten views read no pin better than flat timing at SS in setup, but hold better on 91 pins at SS by up to
   50.1 ps (`u_part0/scan_in[2]`, which still has 104.9 ps of hold flat) and on 174 pins at FF by up to 0.16 ps, and
-  setup better on 7 scan inputs at FF by up to 3.4 ps. The cause was not traced. On the earlier layout (run part_views_1)
-  only two scan inputs read better, by up to 0.45 ps.
-- Release 1.0: no `make signoff` run from a clean checkout has been made, so there is no release run record, no
-  release figures and no tag, and `doc/release.rst` is a draft. The hand-off views (`make handoff`), the
+  setup better on 7 scan inputs at FF by up to 3.4 ps. Traced in run port_timing_trace: on the scan inputs the
+  flat session launches the top's inputs from another reference register than the views session (its constraints
+  are read before the parasitics), and the views' own error is the 0.16 ps at FF; the comparison is not yet
+  mended. On the earlier layout (run part_views_1) only two scan inputs read better, by up to 0.45 ps.
+- Release 1.0: the `make signoff` run from a clean checkout (commit 736e5ec) is under way; its first try stopped
+  at once on a make rule (run release_1_0_try1). Until it ends there is no release run record, no release
+  figures and no tag, and `doc/release.rst` is a draft. The hand-off views (`make handoff`), the
   rebanking note and the integration notes with their manifest are written from runs part_eco_5 and top_eco_2.
-- Thin margins: partition hold at FF +0.3 ps on a scan hop out of a clock leaf that the ECO swapped to SLVT, top
+- Thin margins: partition hold at FF +0.3 ps on a scan hop out of a clock leaf that the ECO swapped to SLVT (for
+  its slew at SS; the ECO judges hold at SS only, where the hop kept 7.2 ps; run port_timing_trace), top
   hold at FF +3.4 ps, and the top's clk port registers 55.0 ps from their mean against 55.5 ps.
 
 ## Using the repository
