@@ -638,6 +638,28 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 
      - 
      - release_1_0_try1.rst
+   * - release_1_0_try2, partition
+     - zls_part
+     - ``make signoff`` from a clean checkout (736e5ec), SIGNOFF PASS, release bars PASS
+     - +15.6
+     - 0
+     - +0.57 (FF)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,820
+     - 24,525
+     - release_1_0_try2.rst
+   * - release_1_0_try2, top
+     - zls_top
+     - the same run, SIGNOFF PASS, release bars PASS; flat timing failed (-1.7 ps, its own budget reference)
+     - +28.1
+     - 0
+     - +6.7 (FF); flat +0.6, worst hop +10.1
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,931
+     - 26,740
+     - release_1_0_try2.rst
 
 Function checks
 ---------------

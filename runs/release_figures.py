@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+"""Figures of two builds side by side, as an RST list-table, from the signoff command's report.json of each
+level and the flow's stage metrics. Used for the release run records (runs/release_1_0_try2.rst).
+
+usage: release_figures.py LABEL_A BUILD_A LABEL_B BUILD_B
+BUILD is a build folder holding signoff/zls_part/report.json, signoff/zls_top/report.json and
+flow/logs/asap7/LEVEL/base/*.json. Every figure must be found in both builds, or the script fails.
+"""
+import json
+import sys
+from pathlib import Path
+
+FIGURES = [
+    ("setup at SS (ps)", "setup_slack_func_SS_ns", 1000, "{:+.1f}"),
+    ("hold at FF (ps)", "hold_slack_func_FF_ns", 1000, "{:+.2f}"),
+    ("hold at SS (ps)", "hold_slack_func_SS_ns", 1000, "{:+.1f}"),
+    ("cells after synthesis", "synth_cells", 1, "{:,.0f}"),
+    ("placed cells (sign-off's count)", "placed_cells", 1, "{:,.0f}"),
+    ("cell area (um2)", "cell_area_um2", 1, "{:,.1f}"),
+    ("utilisation (%)", "utilisation_pct", 1, "{:.2f}"),
+    ("wire length (um)", "wire_length_um", 1, "{:,.0f}"),
+    ("vias", "vias", 1, "{:,.0f}"),
+    ("power at TT, workload (mW)", "power_mw", 1, "{:.2f}"),
+    ("clock power (mW)", "clock_power_mw", 1, "{:.3f}"),
+    ("leakage (mW)", "leakage_power_mw", 1, "{:.3f}"),
+    ("IR drop (%)", "ir_drop_pct", 1, "{:.2f}"),
+    ("mean clock arrival at SS (ps)", "clock_arrival_clk_func_SS_ns", 1000, "{:.1f}"),
+    ("clock skew (ps)", "clock_skew_ns", 1000, "{:.1f}"),
+    ("port registers off their mean (ps)", "port_skew_ns", 1000, "{:.2f}"),
+    ("clock-pin slew at TT (ps)", "clock_slew_ps", 1, "{:.1f}"),
+    ("timed endpoints", "timed_endpoints", 1, "{:,.0f}"),
+]
+METRICS = [
+    ("hold buffers after the tree", "4_1_cts", "cts__design__instance__count__hold_buffer"),
+    ("hold buffers after global route", "5_1_grt", "globalroute__design__instance__count__hold_buffer"),
+    ("global route: cells", "5_1_grt", "globalroute__design__instance__count__stdcell"),
+    ("global route: worst setup slack, flow's view (ps)", "5_1_grt", "globalroute__timing__setup__ws"),
+]
+
+
+def fail(text):
+    print(f"FAIL {text}")
+    sys.exit(1)
+
+
+def load(path):
+    try:
+        return json.loads(Path(path).read_text())
+    except (OSError, ValueError) as error:
+        fail(f"{path}: {error}")
+
+
+def main():
+    if len(sys.argv) != 5:
+        fail(__doc__.strip().splitlines()[2])
+    label_a, build_a, label_b, build_b = sys.argv[1:]
+    rows = []
+    for level in ("zls_part", "zls_top"):
+        reports = [load(Path(b, "signoff", level, "report.json"))["figures"] for b in (build_a, build_b)]
+        for name, key, scale, form in FIGURES:
+            values = []
+            for report, build in zip(reports, (build_a, build_b)):
+                if key not in report:
+                    fail(f"{build}: {level} report.json has no figure {key}")
+                values.append(form.format(report[key] * scale))
+            rows.append((level, name, *values))
+        for name, stage, key in METRICS:
+            values = []
+            for build in (build_a, build_b):
+                metrics = load(Path(build, "flow", "logs", "asap7", level, "base", f"{stage}.json"))
+                if key not in metrics:
+                    fail(f"{build}: {level} {stage}.json has no metric {key}")
+                values.append(f"{metrics[key]:,}" if isinstance(metrics[key], int) else f"{metrics[key]:.4f}")
+            rows.append((level, name, *values))
+    print(".. list-table::\n   :header-rows: 1\n")
+    print(f"   * - level\n     - figure\n     - {label_a}\n     - {label_b}\n     - same")
+    for level, name, a, b in rows:
+        print(f"   * - {level}\n     - {name}\n     - {a}\n     - {b}\n     - {'yes' if a == b else 'no'}")
+
+
+if __name__ == "__main__":
+    main()

@@ -23,10 +23,23 @@ The second picture is the routed partition of run part_eco_5 (`make picture`, th
 that drive clock nets, the registers one timing stage from a data port and the scan pins marked by
 `scripts/picture_marks.tcl`), with the wiring above M4 hidden.
 
-**Status: not yet signed off.** Both levels pass `signoff run` stage by stage on their rebuilt databases, but
-the specification counts the design as signed off only when one `make signoff` run from a clean checkout gives
-SIGNOFF PASS at every level and the project's own scripts pass. No such run has been made, and the project's own
-`make clock-skew` (the plan's clock targets) and `make port-timing` fail today, as listed in `tb/pending`.
+**Status: not yet signed off.** The specification counts the design as signed off only when one `make signoff`
+run from a clean checkout gives SIGNOFF PASS at every level and the project's own scripts pass. The first such
+run that reached its end (run release_1_0_try2 on commit 736e5ec, 3 h 46 min at 8 threads,
+`runs/release_1_0_try2.rst`) gave SIGNOFF PASS at both levels (partition 29 checks, top 30), and
+`signoff run --release` passed on its databases at both levels. Three of the project's own steps failed:
+`make clock-skew` and `make port-timing`, as listed in `tb/pending`, and `make flat-timing` (-1.7 ps of setup at
+SS on `u_rob.port_count[7]`), which is not a pending row. Flat timing counted the top's input budgets from a
+register of the flat design's own mean, a partition's, and not from the register that sign-off picks; the flat
+scripts now take sign-off's registers (`scripts/reference_registers.tcl`), and on that run's databases flat timing
+then passes (run port_timing_fix). That mend has not been rebuilt from a clean checkout, so release 1.0 is not
+made and not tagged. The clean build also differs from the stage-by-stage runs below in every figure after
+placement: the layout depends on the checkout's folder (the record names the traced part).
+
+The clean run's figures: partition setup +15.6 ps at SS, hold +0.57 ps at FF, 24,525 cells, 15.37 mW; top setup
++28.1 ps, hold +6.7 ps, 26,740 cells, 86.67 mW for the whole block, IR drop 1.93% (top) and 2.08% with the
+partition's share. The table below still gives the stage-by-stage runs part_eco_5 and top_eco_2; the record
+compares both.
 
 `signoff run signoff/zls_part.toml --record` passed every check on the partition (SIGNOFF PASS, 28 checks, run
 part_eco_5, `runs/zls_part_signoff.txt`): setup +11.7 ps at SS, hold +0.3 ps at FF, clock-pin slew 56.2 ps at TT,
