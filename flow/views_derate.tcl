@@ -164,10 +164,11 @@ proc level_tables {group levels} {
 # input slew and shrinks with the clock slew, so each point takes the margin of the next slower input
 # and the previous clock slew, which bounds the whole cell. That would cost hold a grid step at the
 # hop that closes with the least margin, so a hold point instead gets an eighth of the largest second
-# difference along each axis, the error of linear interpolation over a cell. Every setup point also
-# carries 1 ps, because the wire from a partition pin to its first cell is split between the two
-# levels' parasitics differently from flat extraction, which left two scan inputs up to 0.45 ps
-# optimistic (run part_views_1).
+# difference along each axis, the error of linear interpolation over a cell. Every setup and hold
+# point also carries 1 ps, because the wire from a partition pin to its first cell is split between
+# the two levels' parasitics differently from flat extraction, which left two scan inputs up to 0.45 ps
+# optimistic in setup (run part_views_1) and data inputs up to 0.40 ps in hold, the top's wire reaching
+# the view's lumped pin capacitance later than flat timing's first load (run port_timing_trace).
 proc bound_table {values rows columns type} {
     set grid {}
     for {set row 0} {$row < $rows} {incr row} {
@@ -194,7 +195,7 @@ proc bound_table {values rows columns type} {
                         set bend [expr {max($bend, abs($before - 2 * $here + $after) / 8.0)}]
                     }
                 }
-                set value [expr {$value + $bend}]
+                set value [expr {$value + $bend + 1.0}]
             }
             lappend line [format %.5f $value]
         }

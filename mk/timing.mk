@@ -146,15 +146,24 @@ port-timing: $(addprefix port-timing-,$(ZLS_PORT_RUNS))
 	python3 scripts/compare_ports.py $(call ZLS_PORT_PAIR,slow) setup $(call ZLS_PORT_PAIR,fast) hold \
 		$(call ZLS_PORT_PAIR,slow) hold $(call ZLS_PORT_PAIR,fast) setup
 
+# The flat session of a corner reads the reference registers that the views session of that corner wrote.
+port-timing-flat-slow: port-timing-views-slow
+port-timing-flat-fast: port-timing-views-fast
 $(addprefix port-timing-,$(ZLS_PORT_RUNS)): port-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
 	@mkdir -p $(ZLS_PORT_TIMING)
 	@ZLS_LEVEL=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
 	ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_PORT_TIMING)/$*.tsv \
+	ZLS_REFERENCES=$(ZLS_PORT_TIMING)/views-$(lastword $(subst -, ,$*)).references \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*))) $(if $(filter views-%,$*),$(call ZLS_VIEW_LIBERTY,$(lastword $(subst -, ,$*))))' \
 	$(ZLS_FLAT_INPUTS) $(ZLS_TIMING_STA) scripts/port_timing.tcl $(call ZLS_LOGGED,$(ZLS_PORT_TIMING)/$*.log)
 
+# A flat session of the comparison with its inputs, for the tests below
+ZLS_PORT_TEST = ZLS_LEVEL=flat ZLS_CORNER=fast ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_TIMING_TEST)/ports/flat.tsv \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_fast)' $(ZLS_FLAT_INPUTS)
+
 # The comparison must reject views that read one pin 1 ps better than flat timing, a pin that the
-# views leave open, and a missing table.
+# views leave open, and a missing table; its flat session must stop without the views session's
+# reference registers, on an unparsed line of them, and on a register that the design lacks.
 .PHONY: port-timing-test
 port-timing-test: $(ZLS_PORT_TIMING)/flat-fast.tsv
 	@rm -rf $(ZLS_TIMING_TEST)/ports && mkdir -p $(ZLS_TIMING_TEST)/ports
@@ -165,4 +174,12 @@ port-timing-test: $(ZLS_PORT_TIMING)/flat-fast.tsv
 	@$(call ZLS_EXPECT_FAIL,ports/better_views,python3 scripts/compare_ports.py $(ZLS_TIMING_TEST)/ports/better.tsv $< hold,FAIL views hold: .* 1 more optimistic)
 	@$(call ZLS_EXPECT_FAIL,ports/open_views,python3 scripts/compare_ports.py $(ZLS_TIMING_TEST)/ports/open.tsv $< hold,no path on the views)
 	@$(call ZLS_EXPECT_FAIL,ports/missing_table,python3 scripts/compare_ports.py $(ZLS_TIMING_TEST)/ports/missing.tsv $< hold,FAIL .*No such file)
+	@printf 'clk\tno_such_register/CLK\n' > $(ZLS_TIMING_TEST)/ports/absent.references
+	@printf 'clk no tab\n' > $(ZLS_TIMING_TEST)/ports/unparsed.references
+	@$(call ZLS_EXPECT_FAIL,ports/missing_references,$(ZLS_PORT_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/missing.references \
+		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL ZLS_REFERENCES: no file)
+	@$(call ZLS_EXPECT_FAIL,ports/unparsed_references,$(ZLS_PORT_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/unparsed.references \
+		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL unparsed.references: unparsed line)
+	@$(call ZLS_EXPECT_FAIL,ports/absent_register,$(ZLS_PORT_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/absent.references \
+		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL absent.references: no pin no_such_register/CLK)
 	@echo "PASS the port comparison rejected its bad inputs"
