@@ -62,9 +62,22 @@ flat-timing:
 		grep -h '^[A-Z]* flat ' $(ZLS_TIMING)/flat/$$run.log || echo "FAIL flat $$run: no summary"; done; \
 	exit $$status
 
-$(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
+# The registers that the top's port budgets count from, picked as sign-off picks them: the top timed with
+# the partitions as their views, one session a mode and corner (scripts/reference_registers.tcl)
+ZLS_REFERENCES = $(ZLS_TIMING)/references/$(1).tsv
+ZLS_VIEW_LIBERTY = $(ZLS_PART_RESULTS)/views/zls_part_$(1).lib
+$(ZLS_TIMING)/references/%.tsv: $(ZLS_TOP_NETLIST) $(ZLS_TOP_SPEF) $(call ZLS_VIEW_LIBERTY,slow) \
+		$(call ZLS_VIEW_LIBERTY,fast) constraints/zls_top.func.sdc constraints/zls_top.shift.sdc scripts/reference_registers.tcl
+	@mkdir -p $(@D)
+	@ZLS_SDC=constraints/zls_top.$(firstword $(subst -, ,$*)).sdc ZLS_REFERENCES=$@ \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*))) $(call ZLS_VIEW_LIBERTY,$(lastword $(subst -, ,$*)))' \
+	ZLS_TOP_NETLIST=$(ZLS_TOP_NETLIST) ZLS_TOP_SPEF=$(ZLS_TOP_SPEF) \
+	$(ZLS_TIMING_STA) scripts/reference_registers.tcl $(call ZLS_LOGGED,$(@:.tsv=.log))
+
+$(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_TIMING)/references/%.tsv
 	@mkdir -p $(ZLS_TIMING)/flat
 	@ZLS_MODE=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
+	ZLS_REFERENCES=$(call ZLS_REFERENCES,$*) \
 	ZLS_SDC=constraints/zls_top.$(firstword $(subst -, ,$*)).sdc ZLS_REPORTS=$(ZLS_TIMING)/flat/$* \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*)))' $(ZLS_FLAT_INPUTS) \
 	$(ZLS_TIMING_STA) scripts/flat_timing.tcl $(call ZLS_LOGGED,$(ZLS_TIMING)/flat/$*.log)
@@ -101,6 +114,7 @@ ZLS_EXPECT_FAIL = { $(2) > $(ZLS_TIMING_TEST)/$(1).log 2>&1; } && { echo "FAIL $
 	grep -q '$(3)' $(ZLS_TIMING_TEST)/$(1).log || { tail -5 $(ZLS_TIMING_TEST)/$(1).log; \
 		echo "FAIL $(1): no line '$(3)'"; exit 1; }; echo "ok   $(1): $$(grep -m1 '$(3)' $(ZLS_TIMING_TEST)/$(1).log)"
 ZLS_FLAT_TEST = ZLS_MODE=func ZLS_CORNER=slow ZLS_SDC=constraints/zls_top.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
+	ZLS_REFERENCES=$(call ZLS_REFERENCES,func-slow) \
 	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) $(ZLS_FLAT_INPUTS)
 ZLS_SKEW_TOP_TEST = ZLS_LEVEL=zls_top ZLS_CORNER=slow ZLS_SDC=constraints/zls_top.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
 	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) $(ZLS_FLAT_INPUTS)
@@ -108,7 +122,7 @@ ZLS_SKEW_TEST = ZLS_LEVEL=zls_part ZLS_CORNER=slow ZLS_SDC=constraints/zls_part.
 	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) ZLS_ODB=$(ZLS_PART_ODB) ZLS_SPEF=$(ZLS_PART_SPEF)
 
 .PHONY: timing-scripts-test
-timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZLS_PART_SPEF)
+timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZLS_PART_SPEF) $(ZLS_TIMING)/references/func-slow.tsv
 	@rm -rf $(ZLS_TIMING_TEST) && mkdir -p $(ZLS_TIMING_TEST)
 	@printf 'module zls_part_spare (clk);\n  input clk;\nendmodule\n' > $(ZLS_TIMING_TEST)/unlinked_partition.v
 	@awk '/^\*D_NET/ { nets++ } nets < 2' $(ZLS_PART_SPEF) > $(ZLS_TIMING_TEST)/truncated.spef
@@ -139,21 +153,20 @@ timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZL
 # level and corner, then a comparison pin by pin in setup and hold at both corners
 ZLS_PORT_RUNS := views-slow views-fast flat-slow flat-fast
 ZLS_PORT_TIMING := $(ZLS_TIMING)/ports
-ZLS_VIEW_LIBERTY = $(ZLS_PART_RESULTS)/views/zls_part_$(1).lib
 ZLS_PORT_PAIR = $(ZLS_PORT_TIMING)/views-$(1).tsv $(ZLS_PORT_TIMING)/flat-$(1).tsv
 .PHONY: port-timing $(addprefix port-timing-,$(ZLS_PORT_RUNS))
 port-timing: $(addprefix port-timing-,$(ZLS_PORT_RUNS))
 	python3 scripts/compare_ports.py $(call ZLS_PORT_PAIR,slow) setup $(call ZLS_PORT_PAIR,fast) hold \
 		$(call ZLS_PORT_PAIR,slow) hold $(call ZLS_PORT_PAIR,fast) setup
 
-# The flat session of a corner reads the reference registers that the views session of that corner wrote.
-port-timing-flat-slow: port-timing-views-slow
-port-timing-flat-fast: port-timing-views-fast
+# The flat sessions read the reference registers of the functional mode at their corner.
+port-timing-flat-slow: $(ZLS_TIMING)/references/func-slow.tsv
+port-timing-flat-fast: $(ZLS_TIMING)/references/func-fast.tsv
 $(addprefix port-timing-,$(ZLS_PORT_RUNS)): port-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
 	@mkdir -p $(ZLS_PORT_TIMING)
 	@ZLS_LEVEL=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
 	ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_PORT_TIMING)/$*.tsv \
-	ZLS_REFERENCES=$(ZLS_PORT_TIMING)/views-$(lastword $(subst -, ,$*)).references \
+	ZLS_REFERENCES=$(call ZLS_REFERENCES,func-$(lastword $(subst -, ,$*))) \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*))) $(if $(filter views-%,$*),$(call ZLS_VIEW_LIBERTY,$(lastword $(subst -, ,$*))))' \
 	$(ZLS_FLAT_INPUTS) $(ZLS_TIMING_STA) scripts/port_timing.tcl $(call ZLS_LOGGED,$(ZLS_PORT_TIMING)/$*.log)
 

@@ -12,11 +12,16 @@ foreach report [glob -nocomplain -directory $reports *.rpt] {
 }
 puts "flat timing, mode $mode, corner $corner"
 
-# design
+# design. The top's port budgets count from the registers that sign-off's session picks for
+# at_mean_arrival (scripts/reference_registers.tcl), not from a register of the flat design's own mean,
+# which counts the partitions' registers too: on the release run's layout that put alloc_valid's budget
+# 54 ps later than sign-off's and read -1.7 ps at u_rob.port_count[7] (run release_1_0_try2).
+set references [input ZLS_REFERENCES]
+set chosen [read_references $references]
 read_libraries
 read_flat_design
 read_flat_parasitics
-read_flat_constraints [input_file ZLS_SDC]
+read_referenced_constraints [input_file ZLS_SDC] $chosen $references $reports/constraints.sdc
 set scopes [dict create top $env(ZLS_TOP_SPEF)]
 foreach partition $partitions {
     dict set scopes $partition $env(ZLS_PART_SPEF)

@@ -11,60 +11,10 @@ if {$level ni {flat views}} {
 }
 puts "port timing, $level, corner $corner"
 
-# The port budgets of the top's constraints count from the register nearest the mean clock arrival
-# (at_mean_arrival). The views session sees only the top's registers, as the top's sign-off does; a flat
-# session would count the partitions' registers too, and pick its register before the parasitics are
-# read. Both sessions then launched the top's inputs at different times, 50.75 ps apart at SS on the
-# scan inputs (run port_timing_trace). The views session therefore writes the registers that it picked,
-# and the flat session reads its constraints with those registers in place of at_mean_arrival.
+# The flat session reads the top's constraints with the registers that the views session picks for
+# at_mean_arrival (ZLS_REFERENCES, written by scripts/reference_registers.tcl), so that both sessions
+# launch the top's inputs at the same time, as the top's sign-off does (run port_timing_trace).
 set references [input ZLS_REFERENCES]
-
-proc read_references {references} {
-    if {![file isfile $references]} {
-        fail "ZLS_REFERENCES: no file $references (the views session of this corner writes it)"
-    }
-    set chosen [dict create]
-    set channel [open $references]
-    foreach line [split [read $channel] \n] {
-        if {[string trim $line] eq ""} continue
-        if {![regexp {^(\S+)\t(\S+)$} $line -> clock pin]} {
-            fail "[file tail $references]: unparsed line '$line'"
-        }
-        dict set chosen $clock $pin
-    }
-    close $channel
-    if {![dict size $chosen]} {
-        fail "[file tail $references] names no register"
-    }
-    return $chosen
-}
-
-proc flat_constraints {sdc chosen references} {
-    dict for {clock pin} $chosen {
-        if {[get_pins -quiet $pin] eq ""} {
-            fail "[file tail $references]: no pin $pin in the flat design"
-        }
-    }
-    set channel [open $sdc]
-    set text [read $channel]
-    close $channel
-    set calls [regexp -all -inline {\[at_mean_arrival (\S+)\]} $text]
-    if {![llength $calls]} {
-        fail "[file tail $sdc] calls no at_mean_arrival"
-    }
-    foreach {call clock} $calls {
-        if {![dict exists $chosen $clock]} {
-            fail "[file tail $references] has no register for clock $clock"
-        }
-        set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {[dict get $chosen $clock]}\]\]"] $text]
-        puts "reference  $clock: [dict get $chosen $clock], as in the views session"
-    }
-    set copy [file rootname [input ZLS_TABLE]].sdc
-    set channel [open $copy w]
-    puts -nonewline $channel $text
-    close $channel
-    read_flat_constraints $copy
-}
 
 # design
 if {$level eq "flat"} {
@@ -73,7 +23,7 @@ if {$level eq "flat"} {
 read_libraries
 if {$level eq "flat"} {
     read_flat_design
-    flat_constraints [input_file ZLS_SDC] $chosen $references
+    read_referenced_constraints [input_file ZLS_SDC] $chosen $references [file rootname $table].sdc
 } else {
     # The partitions are the macros of their Liberty view, so only the top's netlist and SPEF are read.
     read_verilog [input_file ZLS_TOP_NETLIST]
@@ -101,13 +51,6 @@ if {$level eq "flat"} {
     set_propagated_clock [all_clocks]
     open_clock_gates
     read_spef $env(ZLS_TOP_SPEF)
-    set channel [open $references w]
-    foreach key [lsort [array names ::clock_arrival::chosen]] {
-        regexp {^([^,]+),(.*)$} $key -> clock label
-        puts $channel "$clock\t$label"
-        puts "reference  $clock: $label"
-    }
-    close $channel
 }
 
 # Leaf pins on the far side of a partition pin: inside loads for an input, outside loads for an

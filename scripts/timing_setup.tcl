@@ -258,3 +258,54 @@ proc keep_report {file pattern command} {
     }
     return $text
 }
+
+# The registers that sign-off's session picked for at_mean_arrival, one line a clock (clock, tab, clock
+# pin), as scripts/reference_registers.tcl writes them. Read before the design, so that a bad file stops
+# the session at once.
+proc read_references {references} {
+    if {![file isfile $references]} {
+        fail "ZLS_REFERENCES: no file $references (scripts/reference_registers.tcl writes it)"
+    }
+    set chosen [dict create]
+    set channel [open $references]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] eq ""} continue
+        if {![regexp {^(\S+)\t(\S+)$} $line -> clock pin]} {
+            fail "[file tail $references]: unparsed line '$line'"
+        }
+        dict set chosen $clock $pin
+    }
+    close $channel
+    if {![dict size $chosen]} {
+        fail "[file tail $references] names no register"
+    }
+    return $chosen
+}
+
+# The flat design's constraints with those registers in place of at_mean_arrival, written to copy and
+# read as read_flat_constraints reads them
+proc read_referenced_constraints {sdc chosen references copy} {
+    dict for {clock pin} $chosen {
+        if {[get_pins -quiet $pin] eq ""} {
+            fail "[file tail $references]: no pin $pin in the flat design"
+        }
+    }
+    set channel [open $sdc]
+    set text [read $channel]
+    close $channel
+    set calls [regexp -all -inline {\[at_mean_arrival (\S+)\]} $text]
+    if {![llength $calls]} {
+        fail "[file tail $sdc] calls no at_mean_arrival"
+    }
+    foreach {call clock} $calls {
+        if {![dict exists $chosen $clock]} {
+            fail "[file tail $references] has no register for clock $clock"
+        }
+        set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {[dict get $chosen $clock]}\]\]"] $text]
+        puts "reference  $clock: [dict get $chosen $clock], as in sign-off's session"
+    }
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    read_flat_constraints $copy
+}
