@@ -62,22 +62,27 @@ flat-timing:
 		grep -h '^[A-Z]* flat ' $(ZLS_TIMING)/flat/$$run.log || echo "FAIL flat $$run: no summary"; done; \
 	exit $$status
 
-# The registers that the top's port budgets count from, picked as sign-off picks them: the top timed with
-# the partitions as their views, one session a mode and corner (scripts/reference_registers.tcl)
+# The registers that the top's port budgets count from, picked as sign-off picks them: the top's database
+# timed with the partitions as their views, one session a corner (scripts/reference_registers.tcl)
 ZLS_REFERENCES = $(ZLS_TIMING)/references/$(1).tsv
 ZLS_VIEW_LIBERTY = $(ZLS_PART_RESULTS)/views/zls_part_$(1).lib
-$(ZLS_TIMING)/references/%.tsv: $(ZLS_TOP_NETLIST) $(ZLS_TOP_SPEF) $(call ZLS_VIEW_LIBERTY,slow) \
+$(ZLS_TIMING)/references/%.tsv: $(ZLS_TOP_ODB) $(ZLS_TOP_SPEF) $(call ZLS_VIEW_LIBERTY,slow) \
 		$(call ZLS_VIEW_LIBERTY,fast) constraints/zls_top.func.sdc constraints/zls_top.shift.sdc scripts/reference_registers.tcl
 	@mkdir -p $(@D)
 	@ZLS_SDC=constraints/zls_top.$(firstword $(subst -, ,$*)).sdc ZLS_REFERENCES=$@ \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*))) $(call ZLS_VIEW_LIBERTY,$(lastword $(subst -, ,$*)))' \
-	ZLS_TOP_NETLIST=$(ZLS_TOP_NETLIST) ZLS_TOP_SPEF=$(ZLS_TOP_SPEF) \
-	$(ZLS_TIMING_STA) scripts/reference_registers.tcl $(call ZLS_LOGGED,$(@:.tsv=.log))
+	ZLS_TOP_ODB=$(ZLS_TOP_ODB) ZLS_TOP_SPEF=$(ZLS_TOP_SPEF) \
+	$(ZLS_TIMING_OPENROAD) scripts/reference_registers.tcl $(call ZLS_LOGGED,$(@:.tsv=.log))
 
-$(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_TIMING)/references/%.tsv
+# Both modes take the functional mode's registers: a session of the shift mode holds the clock gates
+# open by case analysis only after its constraints are read, so at_mean_arrival would see the gated
+# registers unclocked. Sign-off picked the same registers in both modes on run release_1_0_try2 (the
+# reference pins of its effective constraints).
+$(foreach corner,slow fast,$(eval flat-timing-func-$(corner) flat-timing-shift-$(corner): $(ZLS_TIMING)/references/func-$(corner).tsv))
+$(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
 	@mkdir -p $(ZLS_TIMING)/flat
 	@ZLS_MODE=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
-	ZLS_REFERENCES=$(call ZLS_REFERENCES,$*) \
+	ZLS_REFERENCES=$(call ZLS_REFERENCES,func-$(lastword $(subst -, ,$*))) \
 	ZLS_SDC=constraints/zls_top.$(firstword $(subst -, ,$*)).sdc ZLS_REPORTS=$(ZLS_TIMING)/flat/$* \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*)))' $(ZLS_FLAT_INPUTS) \
 	$(ZLS_TIMING_STA) scripts/flat_timing.tcl $(call ZLS_LOGGED,$(ZLS_TIMING)/flat/$*.log)

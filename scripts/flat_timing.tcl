@@ -20,7 +20,6 @@ set references [input ZLS_REFERENCES]
 set chosen [read_references $references]
 read_libraries
 read_flat_design
-read_flat_parasitics
 read_referenced_constraints [input_file ZLS_SDC] $chosen $references $reports/constraints.sdc
 set scopes [dict create top $env(ZLS_TOP_SPEF)]
 foreach partition $partitions {

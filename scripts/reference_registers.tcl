@@ -11,14 +11,18 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 set table [input ZLS_REFERENCES]
+# OpenROAD with the top's database, as sign-off reads it: at_mean_arrival then leaves out the clock pins of
+# the hardened blocks and the register files (LEF class BLOCK), which a session without a database counts.
 read_libraries
-read_verilog [input_file ZLS_TOP_NETLIST]
-link_design zls_top
+read_db [input_file ZLS_TOP_ODB]
+# Taps, end caps and fill have no timing model and are not black boxes.
+set block [ord::get_db_block]
 set black {}
 foreach instance [sta::network_leaf_instances] {
-    if {[$instance liberty_cell] eq "NULL"} {
-        lappend black [get_full_name $instance]
-    }
+    if {[$instance liberty_cell] ne "NULL"} continue
+    set master [[$block findInst [get_full_name $instance]] getMaster]
+    if {[$master isFiller] || [string match ENDCAP* [$master getType]] || [$master getType] eq "CORE_WELLTAP"} continue
+    lappend black [get_full_name $instance]
 }
 if {[llength $black]} {
     fail "link left [llength $black] black boxes: [join [lrange $black 0 4] {, }]"
