@@ -144,6 +144,9 @@ timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZL
 		$(ZLS_TIMING_STA) scripts/flat_timing.tcl,FAIL link left 4 black boxes)
 	@$(call ZLS_EXPECT_FAIL,flat_truncated_spef,$(ZLS_FLAT_TEST) ZLS_PART_SPEF=$(ZLS_TIMING_TEST)/truncated.spef \
 		$(ZLS_TIMING_STA) scripts/flat_timing.tcl,FAIL the SPEF of u_part0 leaves)
+	@$(call ZLS_EXPECT_FAIL,references_missing_database,ZLS_SDC=constraints/zls_top.func.sdc ZLS_REFERENCES=$(ZLS_TIMING_TEST)/references.tsv \
+		ZLS_LIBERTY='$(ZLS_LIBERTY_slow) $(call ZLS_VIEW_LIBERTY,slow)' ZLS_TOP_ODB=$(ZLS_TIMING_TEST)/missing.odb ZLS_TOP_SPEF=$(ZLS_TOP_SPEF) \
+		$(ZLS_TIMING_OPENROAD) scripts/reference_registers.tcl,FAIL ZLS_TOP_ODB: no file)
 	@$(call ZLS_EXPECT_FAIL,skew_missing_database,$(ZLS_SKEW_TEST) ZLS_ODB=$(ZLS_TIMING_TEST)/missing.odb \
 		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL ZLS_ODB: no file)
 	@$(call ZLS_EXPECT_FAIL,skew_tight_spread,$(ZLS_SKEW_TOP_TEST) ZLS_PORT_SPREAD_PS=0.01 \
