@@ -11,10 +11,11 @@
 source [file join [file dirname [info script]] timing_setup.tcl]
 
 set table [input ZLS_REFERENCES]
+set database [input_file ZLS_TOP_ODB]
 # OpenROAD with the top's database, as sign-off reads it: at_mean_arrival then leaves out the clock pins of
 # the hardened blocks and the register files (LEF class BLOCK), which a session without a database counts.
 read_libraries
-read_db [input_file ZLS_TOP_ODB]
+read_db $database
 # Taps, end caps and fill have no timing model and are not black boxes.
 set block [ord::get_db_block]
 set black {}
