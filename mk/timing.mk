@@ -62,9 +62,27 @@ flat-timing:
 		grep -h '^[A-Z]* flat ' $(ZLS_TIMING)/flat/$$run.log || echo "FAIL flat $$run: no summary"; done; \
 	exit $$status
 
+# The registers that the top's port budgets count from, picked as sign-off picks them: the top's database
+# timed with the partitions as their views, one session a corner (scripts/reference_registers.tcl)
+ZLS_REFERENCES = $(ZLS_TIMING)/references/$(1).tsv
+ZLS_VIEW_LIBERTY = $(ZLS_PART_RESULTS)/views/zls_part_$(1).lib
+$(ZLS_TIMING)/references/%.tsv: $(ZLS_TOP_ODB) $(ZLS_TOP_SPEF) $(call ZLS_VIEW_LIBERTY,slow) \
+		$(call ZLS_VIEW_LIBERTY,fast) constraints/zls_top.func.sdc constraints/zls_top.shift.sdc scripts/reference_registers.tcl
+	@mkdir -p $(@D)
+	@ZLS_SDC=constraints/zls_top.$(firstword $(subst -, ,$*)).sdc ZLS_REFERENCES=$@ \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*))) $(call ZLS_VIEW_LIBERTY,$(lastword $(subst -, ,$*)))' \
+	ZLS_TOP_ODB=$(ZLS_TOP_ODB) ZLS_TOP_SPEF=$(ZLS_TOP_SPEF) \
+	$(ZLS_TIMING_OPENROAD) scripts/reference_registers.tcl $(call ZLS_LOGGED,$(@:.tsv=.log))
+
+# Both modes take the functional mode's registers: a session of the shift mode holds the clock gates
+# open by case analysis only after its constraints are read, so at_mean_arrival would see the gated
+# registers unclocked. Sign-off picked the same registers in both modes on run release_1_0_try2 (the
+# reference pins of its effective constraints).
+$(foreach corner,slow fast,$(eval flat-timing-func-$(corner) flat-timing-shift-$(corner): $(ZLS_TIMING)/references/func-$(corner).tsv))
 $(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
 	@mkdir -p $(ZLS_TIMING)/flat
 	@ZLS_MODE=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
+	ZLS_REFERENCES=$(call ZLS_REFERENCES,func-$(lastword $(subst -, ,$*))) \
 	ZLS_SDC=constraints/zls_top.$(firstword $(subst -, ,$*)).sdc ZLS_REPORTS=$(ZLS_TIMING)/flat/$* \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*)))' $(ZLS_FLAT_INPUTS) \
 	$(ZLS_TIMING_STA) scripts/flat_timing.tcl $(call ZLS_LOGGED,$(ZLS_TIMING)/flat/$*.log)
@@ -101,6 +119,7 @@ ZLS_EXPECT_FAIL = { $(2) > $(ZLS_TIMING_TEST)/$(1).log 2>&1; } && { echo "FAIL $
 	grep -q '$(3)' $(ZLS_TIMING_TEST)/$(1).log || { tail -5 $(ZLS_TIMING_TEST)/$(1).log; \
 		echo "FAIL $(1): no line '$(3)'"; exit 1; }; echo "ok   $(1): $$(grep -m1 '$(3)' $(ZLS_TIMING_TEST)/$(1).log)"
 ZLS_FLAT_TEST = ZLS_MODE=func ZLS_CORNER=slow ZLS_SDC=constraints/zls_top.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
+	ZLS_REFERENCES=$(call ZLS_REFERENCES,func-slow) \
 	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) $(ZLS_FLAT_INPUTS)
 ZLS_SKEW_TOP_TEST = ZLS_LEVEL=zls_top ZLS_CORNER=slow ZLS_SDC=constraints/zls_top.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
 	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) $(ZLS_FLAT_INPUTS)
@@ -108,7 +127,7 @@ ZLS_SKEW_TEST = ZLS_LEVEL=zls_part ZLS_CORNER=slow ZLS_SDC=constraints/zls_part.
 	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) ZLS_ODB=$(ZLS_PART_ODB) ZLS_SPEF=$(ZLS_PART_SPEF)
 
 .PHONY: timing-scripts-test
-timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZLS_PART_SPEF)
+timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZLS_PART_SPEF) $(ZLS_TIMING)/references/func-slow.tsv
 	@rm -rf $(ZLS_TIMING_TEST) && mkdir -p $(ZLS_TIMING_TEST)
 	@printf 'module zls_part_spare (clk);\n  input clk;\nendmodule\n' > $(ZLS_TIMING_TEST)/unlinked_partition.v
 	@awk '/^\*D_NET/ { nets++ } nets < 2' $(ZLS_PART_SPEF) > $(ZLS_TIMING_TEST)/truncated.spef
@@ -125,6 +144,9 @@ timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZL
 		$(ZLS_TIMING_STA) scripts/flat_timing.tcl,FAIL link left 4 black boxes)
 	@$(call ZLS_EXPECT_FAIL,flat_truncated_spef,$(ZLS_FLAT_TEST) ZLS_PART_SPEF=$(ZLS_TIMING_TEST)/truncated.spef \
 		$(ZLS_TIMING_STA) scripts/flat_timing.tcl,FAIL the SPEF of u_part0 leaves)
+	@$(call ZLS_EXPECT_FAIL,references_missing_database,ZLS_SDC=constraints/zls_top.func.sdc ZLS_REFERENCES=$(ZLS_TIMING_TEST)/references.tsv \
+		ZLS_LIBERTY='$(ZLS_LIBERTY_slow) $(call ZLS_VIEW_LIBERTY,slow)' ZLS_TOP_ODB=$(ZLS_TIMING_TEST)/missing.odb ZLS_TOP_SPEF=$(ZLS_TOP_SPEF) \
+		$(ZLS_TIMING_OPENROAD) scripts/reference_registers.tcl,FAIL ZLS_TOP_ODB: no file)
 	@$(call ZLS_EXPECT_FAIL,skew_missing_database,$(ZLS_SKEW_TEST) ZLS_ODB=$(ZLS_TIMING_TEST)/missing.odb \
 		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL ZLS_ODB: no file)
 	@$(call ZLS_EXPECT_FAIL,skew_tight_spread,$(ZLS_SKEW_TOP_TEST) ZLS_PORT_SPREAD_PS=0.01 \
@@ -139,22 +161,30 @@ timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZL
 # level and corner, then a comparison pin by pin in setup and hold at both corners
 ZLS_PORT_RUNS := views-slow views-fast flat-slow flat-fast
 ZLS_PORT_TIMING := $(ZLS_TIMING)/ports
-ZLS_VIEW_LIBERTY = $(ZLS_PART_RESULTS)/views/zls_part_$(1).lib
 ZLS_PORT_PAIR = $(ZLS_PORT_TIMING)/views-$(1).tsv $(ZLS_PORT_TIMING)/flat-$(1).tsv
 .PHONY: port-timing $(addprefix port-timing-,$(ZLS_PORT_RUNS))
 port-timing: $(addprefix port-timing-,$(ZLS_PORT_RUNS))
 	python3 scripts/compare_ports.py $(call ZLS_PORT_PAIR,slow) setup $(call ZLS_PORT_PAIR,fast) hold \
 		$(call ZLS_PORT_PAIR,slow) hold $(call ZLS_PORT_PAIR,fast) setup
 
+# The flat sessions read the reference registers of the functional mode at their corner.
+port-timing-flat-slow: $(ZLS_TIMING)/references/func-slow.tsv
+port-timing-flat-fast: $(ZLS_TIMING)/references/func-fast.tsv
 $(addprefix port-timing-,$(ZLS_PORT_RUNS)): port-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
 	@mkdir -p $(ZLS_PORT_TIMING)
 	@ZLS_LEVEL=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
 	ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_PORT_TIMING)/$*.tsv \
+	ZLS_REFERENCES=$(call ZLS_REFERENCES,func-$(lastword $(subst -, ,$*))) \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*))) $(if $(filter views-%,$*),$(call ZLS_VIEW_LIBERTY,$(lastword $(subst -, ,$*))))' \
 	$(ZLS_FLAT_INPUTS) $(ZLS_TIMING_STA) scripts/port_timing.tcl $(call ZLS_LOGGED,$(ZLS_PORT_TIMING)/$*.log)
 
+# A flat session of the comparison with its inputs, for the tests below
+ZLS_PORT_TEST = ZLS_LEVEL=flat ZLS_CORNER=fast ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_TIMING_TEST)/ports/flat.tsv \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_fast)' $(ZLS_FLAT_INPUTS)
+
 # The comparison must reject views that read one pin 1 ps better than flat timing, a pin that the
-# views leave open, and a missing table.
+# views leave open, and a missing table; its flat session must stop without the views session's
+# reference registers, on an unparsed line of them, and on a register that the design lacks.
 .PHONY: port-timing-test
 port-timing-test: $(ZLS_PORT_TIMING)/flat-fast.tsv
 	@rm -rf $(ZLS_TIMING_TEST)/ports && mkdir -p $(ZLS_TIMING_TEST)/ports
@@ -165,4 +195,12 @@ port-timing-test: $(ZLS_PORT_TIMING)/flat-fast.tsv
 	@$(call ZLS_EXPECT_FAIL,ports/better_views,python3 scripts/compare_ports.py $(ZLS_TIMING_TEST)/ports/better.tsv $< hold,FAIL views hold: .* 1 more optimistic)
 	@$(call ZLS_EXPECT_FAIL,ports/open_views,python3 scripts/compare_ports.py $(ZLS_TIMING_TEST)/ports/open.tsv $< hold,no path on the views)
 	@$(call ZLS_EXPECT_FAIL,ports/missing_table,python3 scripts/compare_ports.py $(ZLS_TIMING_TEST)/ports/missing.tsv $< hold,FAIL .*No such file)
+	@printf 'clk\tno_such_register/CLK\n' > $(ZLS_TIMING_TEST)/ports/absent.references
+	@printf 'clk no tab\n' > $(ZLS_TIMING_TEST)/ports/unparsed.references
+	@$(call ZLS_EXPECT_FAIL,ports/missing_references,$(ZLS_PORT_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/missing.references \
+		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL ZLS_REFERENCES: no file)
+	@$(call ZLS_EXPECT_FAIL,ports/unparsed_references,$(ZLS_PORT_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/unparsed.references \
+		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL unparsed.references: unparsed line)
+	@$(call ZLS_EXPECT_FAIL,ports/absent_register,$(ZLS_PORT_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/absent.references \
+		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL absent.references: no pin no_such_register/CLK)
 	@echo "PASS the port comparison rejected its bad inputs"

@@ -11,11 +11,19 @@ if {$level ni {flat views}} {
 }
 puts "port timing, $level, corner $corner"
 
+# The flat session reads the top's constraints with the registers that the views session picks for
+# at_mean_arrival (ZLS_REFERENCES, written by scripts/reference_registers.tcl), so that both sessions
+# launch the top's inputs at the same time, as the top's sign-off does (run port_timing_trace).
+set references [input ZLS_REFERENCES]
+
 # design
+if {$level eq "flat"} {
+    set chosen [read_references $references]
+}
 read_libraries
 if {$level eq "flat"} {
     read_flat_design
-    read_flat_constraints [input_file ZLS_SDC]
+    read_referenced_constraints [input_file ZLS_SDC] $chosen $references [file rootname $table].sdc
 } else {
     # The partitions are the macros of their Liberty view, so only the top's netlist and SPEF are read.
     read_verilog [input_file ZLS_TOP_NETLIST]
