@@ -267,19 +267,31 @@ clocked 13.48 ps before the flat one's, and the view's setup requirement on ``u_
 pessimistic, which leaves the 3.38 ps. Reading the parasitics first does not mend the comparison, since the flat
 session's mean then counts the partitions' registers too and picks a register 18.36 ps after the views' at SS.
 The comparison needs both sessions to launch the top's inputs from the register that the views session picks, as
-the top's sign-off does; that change was not made yet. The 174 pins at FF are the views' own error: on
+the top's sign-off does. The 174 pins at FF are the views' own error: on
 ``u_part1/dispatch_in_data[161]`` the top's wire reaches the view's lumped pin capacitance 0.42 ps later than flat
 timing's first load inside, against 0.27 ps of pessimism in the view's hold requirement. Elsewhere the views are
 pessimistic, by up to 99.8 ps of setup and 77.5 ps of hold at SS on the ready pins of the return chain. The shift
 mode and the typical view were not compared.
 
+Both were then mended (run port_timing_fix). ``scripts/reference_registers.tcl`` picks the registers of
+``at_mean_arrival`` in a session on the top's database with the partitions as their views, as sign-off does, and
+the flat sessions of ``make port-timing`` and ``make flat-timing`` read the top's constraints with those
+registers; every hold point of the views carries 1 ps, as every setup point does. On runs part_eco_5 and
+top_eco_2 the views then read no pin better than flat timing (an earlier form of the reference change). On the
+layout of the clean build (run release_1_0_try2) hold and setup at FF pass, and setup at SS reads better on the
+views on two outputs, ``return_out_res_last`` of ``u_part1`` and ``u_part2``, by 6.80 and 6.49 ps, with the load
+and the clock slew within the budgets above; that cause was not traced, and ``make port-timing`` stays in
+``tb/pending``.
+
 The hop with the least hold margin on that layout runs from the top into ``u_part2``
 (``u_dispatch.east_data[151]`` to ``u_part2/port_data[151]``). Flat timing reads +12.0 ps at FF there, and the
 views read 0.03 ps more. Between two partitions the least is +49.2 ps at FF (``u_part1`` to ``u_part0``). Where
 flat timing reads lower than sign-off, the flat figure is the top's result. Flat timing reads +11.2 ps of setup
-at SS (``u_rob.port_count[7]``), where sign-off reads +30.6 ps at the top. Flat timing counts the top's input
-budgets from the mean clock arrival over every register, the partitions' included, and not over the top's own
-registers as sign-off does. How much of the difference that accounts for was not measured on the new runs.
+at SS (``u_rob.port_count[7]``), where sign-off reads +30.6 ps at the top. Flat timing then counted the top's
+input budgets from the mean clock arrival over every register, the partitions' included, and not over the top's
+own registers as sign-off does; on the clean build's layout that read -1.7 ps on the same endpoint (run
+release_1_0_try2). It now takes sign-off's registers, and reads +23.5 ps there against sign-off's +28.1 ps
+(run port_timing_fix).
 
 Hand-off views
 --------------
@@ -371,9 +383,11 @@ Open items
   branches to reach 200 ps, and the top's center trees were not rebuilt.
 - The partition's views read better than flat timing on some pins of the rebuilt top (``make port-timing``, row
   ``port_timing`` in ``tb/pending``): hold on 174 pins at FF by at most 0.16 ps and on 91 pins at SS by up to
-  50.1 ps, and setup on 7 scan inputs at FF by at most 3.4 ps. The SS and scan-input differences come from the
-  comparison, whose flat session launches the top's inputs from another reference register than the views
-  session; the 174 pins at FF, up to 0.16 ps, are the views' own error (Timing views).
+  50.1 ps, and setup on 7 scan inputs at FF by at most 3.4 ps. The SS and scan-input differences came from the
+  comparison, whose flat session launched the top's inputs from another reference register than the views
+  session, and the 174 pins at FF, up to 0.16 ps, from the views' own hold error; both are mended. On the clean
+  build's layout two outputs, ``return_out_res_last`` of ``u_part1`` and ``u_part2``, still read setup at SS
+  better on the views, by 6.80 and 6.49 ps (Timing views).
 - The margins are small. Hold at FF is +0.3 ps in the partition, on a scan hop out of a clock leaf that the ECO
   swapped to SLVT, and flat timing across both levels reads the same +0.3 ps. The ECO swapped the leaf for its
   slew at SS (78.6 ps against its 72 ps threshold), which took the hop from 11.17 to 0.29 ps of hold at FF and from

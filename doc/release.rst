@@ -6,7 +6,9 @@ of one shader core, built in ASAP7 at 900 MHz as one hard block, ``zls_top``, wi
 partition ``zls_part``. Every partition's tile store is two ``fakeram_256x64``, since the memory release withdrew
 ``fakeram_256x128``, and both levels are built and signed off on the restricted memory set.
 
-Figures of the release run are not yet in.
+This is a draft: release 1.0 is not made. Its clean run (run release_1_0_try2, commit 736e5ec) gave SIGNOFF
+PASS at both levels and passed the release bars, but ``make flat-timing`` failed, which is not a row of
+``tb/pending``. Its mend is checked on that run's databases (run port_timing_fix) and waits for a new clean run.
 
 Contents
 --------

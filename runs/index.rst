@@ -660,6 +660,18 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,931
      - 26,740
      - release_1_0_try2.rst
+   * - port_timing_fix
+     - both
+     - timing sessions on run release_1_0_try2's databases with the mended flat scripts and views; top sign-off
+       with the new views, SIGNOFF PASS
+     - +23.5 (flat)
+     - 0
+     - +0.6 (flat, FF)
+     - 
+     - 
+     - 
+     - 
+     - port_timing_fix.rst
 
 Function checks
 ---------------

@@ -51,7 +51,8 @@ at SS, hold +3.4 ps at FF, clock-pin slew 46.4 ps at TT, clk port registers with
 55.5), no router marker or short, LVS, the DRC deck, equivalence, crossings, gate-level simulation, mutants, IR
 drop (1.93%) and both outlines within their goals. `signoff run --release` passed at both levels on the same
 databases (partition 29 checks, top 30).
-Flat timing across both levels passes in both modes (setup +11.2 ps, hold +0.3 ps, the worst hop +12.0 ps).
+On those runs flat timing across both levels passed in both modes (setup +11.2 ps, hold +0.3 ps, the worst hop
++12.0 ps), with the budget reference that it had before run port_timing_fix.
 
 ## Targets and measured results
 
@@ -119,19 +120,23 @@ Open:
   54.8 ps off their mean at SS against 30 ps, and the store macros' clock pins at 93.6 and 77.1 ps of slew at TT
   against 60 ps. Sign-off's own bars are met. The partition's tree needs one level fewer on both the trunk and
   the gated branches for 200 ps, and the top's center trees were not rebuilt.
-- Views against flat timing (`make port-timing` on run top_eco_2, fails; row `port_timing` in `tb/pending`): the
-  rewritten views read no pin better than flat timing at SS in setup, but hold better on 91 pins at SS by up to
-  50.1 ps (`u_part0/scan_in[2]`, which still has 104.9 ps of hold flat) and on 174 pins at FF by up to 0.16 ps, and
-  setup better on 7 scan inputs at FF by up to 3.4 ps. Traced in run port_timing_trace: on the scan inputs the
-  flat session launches the top's inputs from another reference register than the views session (its constraints
-  are read before the parasitics), and the views' own error is the 0.16 ps at FF; the comparison is not yet
-  mended. On the earlier layout (run part_views_1) only two scan inputs read better, by up to 0.45 ps.
-- Release 1.0: the `make signoff` run from a clean checkout (commit 736e5ec) is under way; its first try stopped
-  at once on a make rule (run release_1_0_try1). Until it ends there is no release run record, no release
-  figures and no tag, and `doc/release.rst` is a draft. The hand-off views (`make handoff`), the
-  rebanking note and the integration notes with their manifest are written from runs part_eco_5 and top_eco_2.
-- Thin margins: partition hold at FF +0.3 ps on a scan hop out of a clock leaf that the ECO swapped to SLVT (for
-  its slew at SS; the ECO judges hold at SS only, where the hop kept 7.2 ps; run port_timing_trace), top
+- Views against flat timing (`make port-timing`, fails; row `port_timing` in `tb/pending`): on run top_eco_2 the
+  views read hold better than flat timing on 91 pins at SS by up to 50.1 ps and on 174 at FF by up to 0.16 ps, and
+  setup on 7 scan inputs at FF by up to 3.4 ps. Run port_timing_trace found the causes: the comparison's flat
+  session launched the top's inputs from another reference register than the views session, and the views had
+  a sub-picosecond hold error at data inputs. Both are mended (run port_timing_fix): the flat sessions take
+  sign-off's reference registers (`scripts/reference_registers.tcl`) and every hold point of the views carries
+  1 ps. On the clean build's layout two outputs still read setup at SS better on the views, `return_out_res_last`
+  of `u_part1` and `u_part2` by 6.80 and 6.49 ps; not traced.
+- Release 1.0 is not made. Its clean run (run release_1_0_try2) failed `make flat-timing`, which is not a pending
+  row; the mend above is checked on that run's databases but not rebuilt from a clean checkout. The next clean
+  run also builds the new views (1 ps hold margin). The hand-off views (`make handoff`), the rebanking note and
+  the integration notes with their manifest are written from runs part_eco_5 and top_eco_2. A clean build's layout
+  depends on the checkout's folder (Yosys's `src` attributes carry the path, and global placement diverges from
+  its first step; a further folder dependence was not traced).
+- Thin margins: partition hold at FF +0.3 ps (+0.57 ps on the clean build) on a scan hop out of a clock leaf that
+  the ECO swapped to SLVT (for its slew at SS; the ECO judges hold at SS only, where the hop kept 7.2 ps; run
+  port_timing_trace), top
   hold at FF +3.4 ps, and the top's clk port registers 55.0 ps from their mean against 55.5 ps.
 
 ## Using the repository
