@@ -36,6 +36,18 @@ Run release_1_0_try2's databases, copied to a build folder of their own, with th
    PASS views setup: 2508 pins, 0 more optimistic than flat; largest difference -4.31 ps at u_part2/return_out_res_data[104] (views 732.31 ps, flat 736.62 ps)
    SIGNOFF PASS zls_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+The checks' bad inputs, on the same databases with the final scripts (``make timing-scripts-test`` ran before
+its reference-session line was added; that line's session was run by hand on a missing database):
+
+.. code-block:: text
+
+   PASS each timing script rejected its bad inputs
+   ok   ports/missing_references: FAIL ZLS_REFERENCES: no file build/timing/test/ports/missing.references (scripts/reference_registers.tcl writes it)
+   ok   ports/unparsed_references: FAIL unparsed.references: unparsed line 'clk no tab'
+   ok   ports/absent_register: FAIL absent.references: no pin no_such_register/CLK in the flat design
+   PASS the port comparison rejected its bad inputs
+   FAIL ZLS_TOP_ODB: no file build/timing/test/missing.odb
+
 The reference registers at SS and FF are those in the effective constraints of that run's top sign-off, in both
 modes. A first version of the session in OpenSTA without the database counted the register files' and the
 partitions' clock pins as registers and picked other registers in the shift mode, and a flat session that read the
