@@ -295,3 +295,21 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - The README says that both levels pass ``signoff run`` stage by stage and that the design is not yet signed
        off until one ``make signoff`` run passes.
      - README, status
+   * - DR37
+     - Flat timing and the views' comparison counted the top's input budgets from another register than sign-off:
+       ``at_mean_arrival`` in a flat session ranks the partitions' registers too, and the comparison picked it
+       before reading parasitics. The comparison then read the views 50.1 ps too good on scan inputs, and the clean
+       build's flat timing read -1.7 ps where sign-off reads +28.1 ps.
+     - medium
+     - ``scripts/reference_registers.tcl`` picks the registers as sign-off does (OpenROAD on the top's database with
+       the partitions' views), and both flat scripts read the constraints with them. Every hold point of the views
+       also carries 1 ps.
+     - runs port_timing_trace, release_1_0_try2 and port_timing_fix; ``make flat-timing``, ``make port-timing``,
+       ``make port-timing-test`` and ``make timing-scripts-test``
+   * - DR38
+     - A clean ``make signoff`` stopped at once (no rule built the restricted platform before the partition's flow,
+       none built the top's routed database), and would have placed the top on the routed views.
+     - medium
+     - ``mk/flow.mk`` orders the platform, the top's placement on the placed abstract and the top's routed database
+       in the clean build.
+     - runs release_1_0_try1 and release_1_0_try2 (ran to its end)

@@ -58,7 +58,7 @@ On those runs flat timing across both levels passed in both modes (setup +11.2 p
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +11.7 ps at sign-off; top routed: +30.6 ps at sign-off (partitions timed by their Liberty views); flat across both levels: +11.2 ps | runs part_eco_5, top_eco_2 |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition routed: +11.7 ps at sign-off; top routed: +30.6 ps at sign-off (partitions timed by their Liberty views); flat across both levels: +11.2 ps (budget reference before run port_timing_fix); clean build: partition +15.6, top +28.1, flat +23.5 ps after the mend | runs part_eco_5, top_eco_2, release_1_0_try2, port_timing_fix |
 | hold, FF corner | no violation | partition +0.3 ps at sign-off; top +3.4 ps at sign-off; flat +0.3 ps (inside the partition), worst hop +12.0 ps | runs part_eco_5, top_eco_2 |
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 21,365 placed at `QUEUE_DEPTH` 13; 24,741 at sign-off with the clock tree and repair | run part_eco_5 (`make count-cells`) |
 | top cells | about 12,000 | 20,242 placed; 26,615 at sign-off with the clock trees and repair | runs top_route_6, top_eco_2 (`make count-cells`) |
