@@ -78,7 +78,9 @@ $(ZLS_TIMING)/references/%.tsv: $(ZLS_TOP_ODB) $(ZLS_TOP_SPEF) $(call ZLS_VIEW_L
 # open by case analysis only after its constraints are read, so at_mean_arrival would see the gated
 # registers unclocked. Sign-off picked the same registers in both modes on run release_1_0_try2 (the
 # reference pins of its effective constraints).
-$(foreach corner,slow fast,$(eval flat-timing-func-$(corner) flat-timing-shift-$(corner): $(ZLS_TIMING)/references/func-$(corner).tsv))
+# The views' comparison's flat sessions read them too.
+$(foreach corner,slow fast,$(eval flat-timing-func-$(corner) flat-timing-shift-$(corner) port-timing-flat-$(corner): \
+	$(ZLS_TIMING)/references/func-$(corner).tsv))
 $(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
 	@mkdir -p $(ZLS_TIMING)/flat
 	@ZLS_MODE=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
@@ -167,14 +169,11 @@ port-timing: $(addprefix port-timing-,$(ZLS_PORT_RUNS))
 	python3 scripts/compare_ports.py $(call ZLS_PORT_PAIR,slow) setup $(call ZLS_PORT_PAIR,fast) hold \
 		$(call ZLS_PORT_PAIR,slow) hold $(call ZLS_PORT_PAIR,fast) setup
 
-# The flat sessions read the reference registers of the functional mode at their corner.
-port-timing-flat-slow: $(ZLS_TIMING)/references/func-slow.tsv
-port-timing-flat-fast: $(ZLS_TIMING)/references/func-fast.tsv
 $(addprefix port-timing-,$(ZLS_PORT_RUNS)): port-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
 	@mkdir -p $(ZLS_PORT_TIMING)
 	@ZLS_LEVEL=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
 	ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_PORT_TIMING)/$*.tsv \
-	ZLS_REFERENCES=$(call ZLS_REFERENCES,func-$(lastword $(subst -, ,$*))) \
+	$(if $(filter flat-%,$*),ZLS_REFERENCES=$(call ZLS_REFERENCES,func-$(lastword $(subst -, ,$*)))) \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*))) $(if $(filter views-%,$*),$(call ZLS_VIEW_LIBERTY,$(lastword $(subst -, ,$*))))' \
 	$(ZLS_FLAT_INPUTS) $(ZLS_TIMING_STA) scripts/port_timing.tcl $(call ZLS_LOGGED,$(ZLS_PORT_TIMING)/$*.log)
 
@@ -183,8 +182,8 @@ ZLS_PORT_TEST = ZLS_LEVEL=flat ZLS_CORNER=fast ZLS_SDC=constraints/zls_top.func.
 	ZLS_LIBERTY='$(ZLS_LIBERTY_fast)' $(ZLS_FLAT_INPUTS)
 
 # The comparison must reject views that read one pin 1 ps better than flat timing, a pin that the
-# views leave open, and a missing table; its flat session must stop without the views session's
-# reference registers, on an unparsed line of them, and on a register that the design lacks.
+# views leave open, and a missing table; its flat session must stop without the reference registers,
+# on an unparsed line of them, and on a register that the design lacks.
 .PHONY: port-timing-test
 port-timing-test: $(ZLS_PORT_TIMING)/flat-fast.tsv
 	@rm -rf $(ZLS_TIMING_TEST)/ports && mkdir -p $(ZLS_TIMING_TEST)/ports

@@ -11,13 +11,13 @@ if {$level ni {flat views}} {
 }
 puts "port timing, $level, corner $corner"
 
-# The flat session reads the top's constraints with the registers that the views session picks for
-# at_mean_arrival (ZLS_REFERENCES, written by scripts/reference_registers.tcl), so that both sessions
-# launch the top's inputs at the same time, as the top's sign-off does (run port_timing_trace).
-set references [input ZLS_REFERENCES]
+# The flat session reads the top's constraints with the registers that sign-off picks for
+# at_mean_arrival (ZLS_REFERENCES, written by scripts/reference_registers.tcl), which the views session
+# picks too, so that both launch the top's inputs at the same time (run port_timing_trace).
 
 # design
 if {$level eq "flat"} {
+    set references [input ZLS_REFERENCES]
     set chosen [read_references $references]
 }
 read_libraries
