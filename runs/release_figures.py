@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
-"""Figures of two builds side by side, as an RST list-table, from the signoff command's report.json of each
-level and the flow's stage metrics. Used for the release run records (runs/release_1_0_try2.rst).
+"""Figures of several builds side by side, as an RST list-table, from the signoff command's report.json of each
+level and the flow's stage metrics. Used for the release run records (runs/release_1_0_try2.rst, runs/release_1_0.rst).
 
-usage: release_figures.py LABEL_A BUILD_A LABEL_B BUILD_B
+usage: release_figures.py LABEL BUILD LABEL BUILD [LABEL BUILD ...]
 BUILD is a build folder holding signoff/zls_part/report.json, signoff/zls_top/report.json and
-flow/logs/asap7/LEVEL/base/*.json. Every figure must be found in both builds, or the script fails.
+flow/logs/asap7/LEVEL/base/*.json. Every figure must be found in every build, or the script fails. The last build
+is compared with each of the others ("same as ...").
 """
 import json
 import sys
@@ -51,31 +52,34 @@ def load(path):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail(__doc__.strip().splitlines()[2])
-    label_a, build_a, label_b, build_b = sys.argv[1:]
+    arguments = sys.argv[1:]
+    if len(arguments) < 4 or len(arguments) % 2:
+        fail(next(line for line in __doc__.splitlines() if line.startswith("usage")))
+    labels, builds = arguments[0::2], arguments[1::2]
     rows = []
     for level in ("zls_part", "zls_top"):
-        reports = [load(Path(b, "signoff", level, "report.json"))["figures"] for b in (build_a, build_b)]
+        reports = [load(Path(build, "signoff", level, "report.json"))["figures"] for build in builds]
         for name, key, scale, form in FIGURES:
             values = []
-            for report, build in zip(reports, (build_a, build_b)):
+            for report, build in zip(reports, builds):
                 if key not in report:
                     fail(f"{build}: {level} report.json has no figure {key}")
                 values.append(form.format(report[key] * scale))
-            rows.append((level, name, *values))
+            rows.append((level, name, values))
         for name, stage, key in METRICS:
             values = []
-            for build in (build_a, build_b):
+            for build in builds:
                 metrics = load(Path(build, "flow", "logs", "asap7", level, "base", f"{stage}.json"))
                 if key not in metrics:
                     fail(f"{build}: {level} {stage}.json has no metric {key}")
                 values.append(f"{metrics[key]:,}" if isinstance(metrics[key], int) else f"{metrics[key]:.4f}")
-            rows.append((level, name, *values))
+            rows.append((level, name, values))
     print(".. list-table::\n   :header-rows: 1\n")
-    print(f"   * - level\n     - figure\n     - {label_a}\n     - {label_b}\n     - same")
-    for level, name, a, b in rows:
-        print(f"   * - {level}\n     - {name}\n     - {a}\n     - {b}\n     - {'yes' if a == b else 'no'}")
+    header = ["level", "figure", *labels, *(f"same as {label}" for label in labels[:-1])]
+    print("   * - " + "\n     - ".join(header))
+    for level, name, values in rows:
+        same = ["yes" if value == values[-1] else "no" for value in values[:-1]]
+        print("   * - " + "\n     - ".join([level, name, *values, *same]))
 
 
 if __name__ == "__main__":
