@@ -672,6 +672,17 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 
      - 
      - port_timing_fix.rst
+   * - folder_dependence
+     - zls_part
+     - global placement (pins by name, on a branch; floorplan and placement repeated in several folders)
+     - +8.8
+     - 0
+     - not built
+     - not routed
+     - not routed
+     - 3,468.9
+     - 21,363
+     - folder_dependence.rst
 
 Function checks
 ---------------

@@ -382,6 +382,12 @@ The flow is meant to repeat exactly at a pinned thread count, and it does not re
   108,083,220). So the attributes change the placement, and something else that depends on the folder does too;
   that was not traced.
 
+Later, run folder_dependence found the cause, and two statements above do not hold. The ``src`` attributes never
+reach the database, and matching first residuals say nothing about the pins. The pin script ordered the ports by
+their handles, which follow memory addresses, so every floorplan run, in any folder, drew another pin order. That
+record replays this run's order and the stage-by-stage order and reproduces each build's databases through global
+placement.
+
 The top differs since the partition's views do, and by the same attributes. Its placement was made on the
 partition's placed abstract, as stage by stage; before 736e5ec, a clean build would have placed it on the routed
 views.
