@@ -276,6 +276,14 @@ Four more pins of the first list and all six of the second are left out, and the
 that pair. With the rising arc alone 20 ps faster, the changed comparison did not flag ``return_out_res_last``,
 since the falling path, 6.9 ps short of the rising one, became the pin's worst.
 
+The comparison's own bad inputs (``make port-timing-test``) are still rejected with the change:
+
+.. code-block:: text
+
+   ok   ports/better_views: FAIL views hold: 2508 pins, 1 more optimistic than flat; largest difference +1.00 ps at u_part0/dispatch_in_valid (views 50.92 ps, flat 49.92 ps)
+   ok   ports/absent_register: FAIL absent.references: no pin no_such_register/CLK in the flat design
+   PASS the port comparison rejected its bad inputs
+
 Not checked
 -----------
 
