@@ -683,6 +683,19 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,468.9
      - 21,363
      - folder_dependence.rst
+   * - views_output_trace
+     - both
+     - timing sessions on run release_1_0_try2's databases (no database changed): the views' two setup misses
+       traced to the comparison's flat pin slacks after CRPR path pruning; with CRPR off in both sessions (on a
+       branch) ``make port-timing`` passes there
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - views_output_trace.rst
 
 Function checks
 ---------------
