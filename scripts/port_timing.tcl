@@ -84,6 +84,13 @@ proc worst_slack {pins side} {
 
 # per pin
 # Slacks are in the library's unit (ps). A pin without a constrained path reads "-".
+# Both sessions read the pin slacks with CRPR off. With it on, OpenSTA drops the arrivals of a path
+# that another launch clock outruns at a gate and gives that path the required time of the survivor,
+# so a pin's slack can lack its own credit or carry another path's: flat timing read u_part1's
+# return_out_res_last 19.0 ps below its worst path at SS, and u_part0's return_out_inv_ready 44.9 ps
+# above (run views_output_trace). Without the credit on either side, each pin's difference between
+# the sessions equalled that of its worst paths timed with CRPR, on every pin we checked.
+sta::set_crpr_enabled 0
 report_checks -path_delay max -group_path_count 1 -format end > /dev/null
 set channel [open $table w]
 puts $channel "pin\tsetup_ps\thold_ps"
