@@ -44,8 +44,10 @@ export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_part.repair.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 
 # A planned trunk drives the clock gates, and each large gate drives its leaf buffers itself. A leaf takes up
-# to 24 registers, which left its registers' clock pins at 49 ps of slew at TT (run part_tree_5).
-export CTS_CLUSTER_SIZE = 24
+# to 16 registers. Leaves of 24 read 49 ps of slew at TT at their registers (run part_tree_5) but spread with
+# the routing: in run release_1_0_try3 their worst pins read 42 ps on average and up to 71.4 ps, over sign-off's
+# 60, where leaves of 16 or fewer read 17 ps on average and at most 39.5.
+export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 40
 export ZLS_CTS_TRUNK_TCL = $(ZLS_FLOW)/cts_trunk_part.tcl
 export ZLS_CTS_BRANCH_TCL = $(ZLS_FLOW)/cts_balance_part.tcl
