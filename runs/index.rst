@@ -696,6 +696,18 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 
      - 
      - views_output_trace.rst
+   * - eco_hold
+     - zls_part
+     - ECO with the hold rule (branch eco-hold) on run release_1_0_try3's routed database; sign-off slack and clocks
+       only, SIGNOFF FAIL (clock slew on the g_entry[6] leaf, mended on main by leaves of 16)
+     - +4.9
+     - 0
+     - +5.2 (FF)
+     - 0
+     - not rerun (swaps only)
+     - 3,834
+     - not counted
+     - eco_hold.rst
 
 Function checks
 ---------------
