@@ -130,3 +130,52 @@ global route and global-route parasitics after it):
 Setup and hold at global route stay where they were, for 2.6% more cells and 3% more power. The routed check on
 the same database (detailed route, ECO and the partition's sign-off) ran beside the new clean run; its result is
 below.
+
+The routed check, on the same placed database with leaves of 16 (detailed route, fill, the ECO at 8 threads,
+then ``signoff run signoff/zls_part.toml --record`` with 4 jobs, from a clone without the lock beside it):
+
+.. code-block:: text
+
+   PASS  clocks       10 of 10 items passed, 412 s
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   figures: bench_store_latency_cycles=5 synth_cells=20997 die_area_um2=9405.8 core_area_um2=8988.7 cell_area_um2=3904 wire_length_um=1.7188e+05 power_mw=15.554 period_ns=1.111 setup_slack_ns=0.005385 hold_slack_ns=0.002332 timed_endpoints=23992 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS zls_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - leaves of 24 (this run)
+     - leaves of 16, same placement
+   * - clock-pin slew at TT (ps)
+     - 71.4
+     - 43.4
+   * - setup at SS (ps)
+     - +3.8
+     - +5.4
+   * - hold at FF (ps)
+     - +0.30
+     - +2.33
+   * - port registers off their mean at SS (ps, at most 55.5)
+     - 47.5
+     - 53.6
+   * - mean clock arrival at SS (ps)
+     - 290.1
+     - 317.0
+   * - clock power (mW)
+     - 0.708
+     - 0.778
+   * - power at TT, workload (mW)
+     - 15.40
+     - 15.55
+   * - cell area (um2)
+     - 3,833.9
+     - 3,904.0
+   * - placed cells
+     - 24,757
+     - 25,434
+
+The ECO on that database swapped 9 clock leaves (2 for slew at SS) where this run swapped 15 (12 for slew).
+The smaller leaves cost 70 um2 of cells and 0.16 mW and moved the port registers 6 ps further from their mean,
+which leaves 1.9 ps to sign-off's bar on this placement. The cell area lies 1.9% above the figure recorded in
+``runs/signoff.csv`` (3,830.3 um2), within the record check's 2%.
