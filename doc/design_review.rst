@@ -313,3 +313,34 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - ``mk/flow.mk`` orders the platform, the top's placement on the placed abstract and the top's routed database
        in the clean build.
      - runs release_1_0_try1 and release_1_0_try2 (ran to its end)
+   * - DR39
+     - The views' comparison read each partition pin's slack as OpenSTA stores it. After CRPR path pruning a pin can
+       carry another path's required time, so flat timing read ``u_part1/return_out_res_last`` 19.0 ps below its
+       worst path (a false +6.80 ps miss of the views) and ``u_part0/return_out_inv_ready`` 44.9 ps above it, where
+       an error of the views would go unseen.
+     - medium
+     - ``make port-timing`` reads the pin slacks with CRPR off in both sessions, so each pin's difference is that
+       of its worst paths.
+     - run views_output_trace; ``make port-timing`` and ``make port-timing-test``
+   * - DR40
+     - The pin scripts ordered the ports by their SWIG handles, which follow memory addresses, so every floorplan
+       run drew another pin order and another layout, in any folder. Two clean builds of one commit differ.
+     - medium
+     - Not changed in release 1.0. Pins by name repeat in every folder (branch ``folder-dependence``), but they read
+       the worst setup of four orders at global placement and have not been judged at global route.
+     - run folder_dependence
+   * - DR41
+     - Clock leaves of 24 registers read up to 71.4 ps of slew at TT on one clean build's routed wires, over
+       sign-off's 60 ps, where earlier builds kept within 5 ps of it. The ECO's threshold-voltage swaps cannot mend
+       a leaf whose slew comes from its wire.
+     - high
+     - The partition's leaves take at most 16 registers (``CTS_CLUSTER_SIZE``): 43.4 ps on the same placement,
+       for 1.8% more cell area.
+     - runs release_1_0_try3 and release_1_0
+   * - DR42
+     - The partition's ECO judged hold at SS only, and its clock-leaf swaps left scan hops out of a swapped leaf
+       within a fraction of a ps of zero at FF on every build.
+     - medium
+     - Not changed in release 1.0. The branch ``eco-hold`` times SS and FF and puts back a leaf whose launched hold
+       falls under 5 ps (+0.30 to +5.22 ps at FF on run release_1_0_try3's database).
+     - run eco_hold

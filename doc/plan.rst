@@ -612,9 +612,10 @@ register of the block is then reached about 450 ps after the ``clk`` pin at SS. 
 As built, the partition's tree has a planned trunk. A ``BUFx12`` beside the clock pin drives one ``BUFx12`` for
 each quarter of the clock gates and one for the registers that no gate clocks. Each gate sits at the centroid of
 its registers, and the 24 gates with 100 registers or more are ``ICGx5``. The flow's tree builder builds only the
-trees below the gates and the free buffer, with leaves of up to 24 registers, and the root and branch buffers that
+trees below the gates and the free buffer, with leaves of up to 16 registers, and the root and branch buffers that
 it puts above the leaves of an ``ICGx5`` or of the free buffer are then removed, so the gate drives its leaves
-itself. A small gate keeps the builder's tree. Every branch is matched to the latest by ``BUFx2`` pads at its
+itself. Leaves of 24 registers, as first built, reached 71.4 ps of clock slew at TT over one build's routed wire
+(run release_1_0_try3), and leaves of 16 read 43.4 ps on the same placement. A small gate keeps the builder's tree. Every branch is matched to the latest by ``BUFx2`` pads at its
 root. The store macros are taken off the net before the tree is built, and each clock pin then gets a ``BUFx8``
 of its own, placed beside the nearest leaf buffer of the free tree and fed from the free buffer.
 
