@@ -15,6 +15,10 @@ other results at another thread count. A trial may run
 at fewer threads (`make ZLS_CORES=4 part-grt`) while other runs share the machine, but its figures are then its
 own.
 
+Two builds of one commit still differ, even in one folder: the pin scripts take the ports in the order of their
+handles, which follows memory addresses, so each floorplan draws another pin order (run folder_dependence). Global
+placement, resizing and the clock tree repeat exactly from one floorplan database.
+
 The partition comes first, since the top reads its routed views:
 
 | step | command | about |
