@@ -257,12 +257,29 @@ rebuilt and signed off again. That lands only after release 1.0.
 - Dropping ``src`` attributes in synthesis, or building in a fixed path, changes nothing, because neither the
   attributes nor the path reach the databases.
 
+Later stages, pins by name
+--------------------------
+
+From the same placed database (``7d2d47cefe4a``, pins by name), ``make ZLS_CORES=4 part-grt`` ran once in
+folder ``a`` and once in ``longer_c``:
+
+.. code-block:: text
+
+   3fe173ef28a8 3_4_place_resized.odb   3fe173ef28a8 3_4_place_resized.odb
+   081640a90585 3_5_place_dp.odb        081640a90585 3_5_place_dp.odb
+   331dee1a787d 4_1_cts.odb             331dee1a787d 4_1_cts.odb
+   3730aebba01a 5_1_grt.odb             1e26bf1d8667 5_1_grt.odb
+
+Resizing with scan stitching, detailed placement and the clock tree repeat exactly. The two global-route
+databases differ in 8 bytes of their size and in binary data past their middle, while the DEF written from each,
+every instance with its master, place and orientation, every net's route guides, the block's properties and the
+route guide file are equal, and so are the stage's metrics. What the 8 bytes hold was not found. Detailed routing
+was not repeated.
+
 Not checked
 -----------
 
-- Stages after global placement (resizing with scan stitching, detailed placement, the clock tree hooks,
-  routing, the ECO) were not run, so their repeatability is open. Two runs through ``make part-final`` from one
-  floorplan would show it.
+- Detailed routing and the ECO were not repeated (above for the stages up to global route).
 - The top's flow was not run. Its pin order was shown to change only in sessions on its synthesized database.
 - ``flow/eco_part.tcl`` still sorts cell handles (``lsort -unique $port_registers``). There the list only feeds
   a mean and a set of clock leaves, so its order can change only the last bits of the mean. It was not changed.
