@@ -326,7 +326,7 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - The pin scripts ordered the ports by their SWIG handles, which follow memory addresses, so every floorplan
        run drew another pin order and another layout, in any folder. Two clean builds of one commit differ.
      - medium
-     - Not changed in release 1.0. Pins by name repeat in every folder (branch ``folder-dependence``), but they read
+     - Not changed yet. Pins by name repeat in every folder (branch ``folder-dependence``), but they read
        the worst setup of four orders at global placement and have not been judged at global route.
      - run folder_dependence
    * - DR41
@@ -336,11 +336,11 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - high
      - The partition's leaves take at most 16 registers (``CTS_CLUSTER_SIZE``): 43.4 ps on the same placement,
        for 1.8% more cell area.
-     - runs release_1_0_try3 and release_1_0
+     - runs release_1_0_try3 and release_1_0_try4
    * - DR42
      - The partition's ECO judged hold at SS only, and its clock-leaf swaps left scan hops out of a swapped leaf
        within a fraction of a ps of zero at FF on every build.
      - medium
-     - Not changed in release 1.0. The branch ``eco-hold`` times SS and FF and puts back a leaf whose launched hold
+     - Not changed yet. The branch ``eco-hold`` times SS and FF and puts back a leaf whose launched hold
        falls under 5 ps (+0.30 to +5.22 ps at FF on run release_1_0_try3's database).
      - run eco_hold

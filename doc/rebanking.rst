@@ -85,11 +85,11 @@ energy per macro, so the split doubles both. The clock pin's energy carries no c
 from write power. Every data, address and enable pin adds 0.013 pJ per transition. The data pins cost the same
 for one 128-bit word as for two 64-bit halves, while the address and enable pins are now doubled.
 
-Sign-off's power check on run part_eco_5 (TT, with the activity of the partition testbench's workload) gives
+Sign-off's power check on run release_1_0_try4 (TT, with the activity of the partition testbench's workload) gives
 2.57 mW for each ``fakeram_256x64`` by its Liberty (2.43 mW internal, 0.13 mW leakage), 5.13 mW for the two.
 By the same Liberty, one ``fakeram_256x128`` would take about 2.57 mW, so the split costs about 2.6 mW per
 partition and 10.3 mW for the block. Sign-off adds the 3.0 mW per ``fakeram_256x64`` that the specification sets
-for IR analysis to each macro's Liberty figure, so the macros count 11.13 mW of the partition's 15.4 mW, and the
+for IR analysis to each macro's Liberty figure, so the macros count 11.14 mW of the partition's 15.5 mW, and the
 IR analysis takes 5.57 mW for each.
 
 Floorplan and read-modify-write loop
@@ -109,13 +109,14 @@ and the write enable of each row (``stage4_rows``). The merged read data and the
 one stage ahead of the compare, and the compare starts from a register.
 
 The paths below come from an OpenSTA session on sign-off's layout database and slow-corner parasitics of run
-part_eco_5, with the partition's functional constraints. That session reads the same worst slack as sign-off,
-+11.7 ps. Figures are at SS and rest on the typical-only macro view with a 10% derate.
+release_1_0_try4, with the partition's functional constraints (``runs/rebanking_figures.tcl``). That session reads
+the same worst slack as sign-off, +14.2 ps. Figures are at SS and rest on the typical-only macro view with a 10%
+derate.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run part_eco_5)
+   * - figure (run release_1_0_try4)
      - value
    * - partition outline
      - 108.864 x 86.400 um
@@ -125,38 +126,35 @@ part_eco_5, with the partition's functional constraints. That session reads the 
      - x 91.064 to 107.784 um, y 43.296 to 85.296 um
    * - distance between the two pin faces
      - 73.3 um
+   * - clock at the macro pins, after the partition's pin
+     - 384.6 ps at both, with 110.8 ps (``u_row0``) and 107.4 ps (``u_row1``) of slew
    * - macro read to ``stage3_stored``, worst of each row
-     - +660.7 ps (``u_row0``), +674.7 ps (``u_row1``)
+     - +671.9 ps (``u_row0``), +658.2 ps (``u_row1``)
    * - forwarding select to ``stage3_stored``
-     - +247.6 ps
+     - +331.4 ps
    * - forwarding data to ``stage3_stored``
-     - +778.3 ps
+     - +822.1 ps
    * - tests to ``stage4_data``
-     - +50.3 ps
+     - +35.3 ps
    * - tests to ``stage4_rows``, worst of the loop
-     - +15.3 ps
+     - +23.4 ps
    * - worst of the partition, not in the loop
-     - +11.7 ps (``u_issue.u_queue/read_pointer[2]`` to ``u_pipeline/stage2_data[18]``)
+     - +14.2 ps (``u_resolve/u_out.read_pointer`` to the output ``return_out_res_data[46]``)
 
-The worst path of the loop starts at ``u_pipeline/stage3_stored[84]`` (SDFHx1, at x 85.1, y 53.5 um), which
-holds a depth bit of pixel 2. It passes an ``INVx1_ASAP7_75t_R`` (9.9 um of wire), then 11 cells of pixel 2's
-tests: ``XOR2x2``, ``OR4x1``, ``OR4x1`` (18.1 um), ``AO21x1``, ``AOI211x1`` (11.5 um), ``OA31x2`` (14.0 um),
-``OR3x1`` (12.2 um), ``AOI221x1``, ``XNOR2x2``, ``AO22x1`` and ``OA31x2``. That last cell drives ``written[2]``
-over 10.7 um to the ``OR3x1`` and ``AND2x2`` that form the write enable of ``u_row1``, and the path ends at
-``u_pipeline/stage4_rows[1]`` (x 54.5, y 63.5 um). The data arrives at 1,319.8 ps against a required
-1,335.2 ps. The launching register is clocked 317.3 ps after the partition's clock pin and the capturing one
-275.4 ps after it, so about 42 ps of the period go to skew between the two gated trees. The per-row write enable
-exists only because of the split, and it adds the last two gates of this path.
+The worst path of the loop starts at ``u_pipeline/stage3_stored[93]``, which holds a bit of pixel 2's stored
+word. It passes two inverters, then eleven cells of pixel 2's tests (``OA211x2``, ``AO21x1``, ``MAJx2``,
+``AO221x2``, ``OR4x1``, ``AND3x1``, ``OA211x2``, ``OR3x1``, ``OR4x1`` and ``OA31x2``) and the ``OR3x1`` and
+``AND2x2`` that form the write enable of ``u_row1``, and ends at ``u_pipeline/stage4_rows[1]``. The data arrives
+at 1,308.1 ps against a required 1,331.5 ps. The launching register is clocked 334.2 ps after the partition's
+clock pin and the capturing one 270.0 ps after it (381.0 ps in the next cycle), so about 64 ps of the period go to
+skew between the gated trees of the two stages. The per-row write enable exists only because of the split, and
+it adds the last two gates of this path.
 
-The read side has margin. The clock reaches ``u_row0`` 354.6 ps after the partition's pin, through a ``BUFx8``
-of its own and 59.2 um of wire (100 ps slew at the macro pin). The ECO's clock step swapped that buffer and the
-one of ``u_row1`` to their SLVT twins (``BUFx8_ASAP7_75t_SL``), which leaves the wire as it was. Read data
-follows 239.8 ps later (218 ps in the Liberty with the 10% derate), goes over 28.5 um of wire to an ``AO21x1`` of
-the mux and 19.1 um more to ``stage3_stored[0]``, and arrives at 648.3 ps against 1,309.0 ps. The ``u_row1`` clock
-arrives at 348.4 ps (84 ps slew), and its paths are shorter (for example 11.2 and 14.6 um for bit 124). The
-forwarding select carries the longest data wires into ``stage3_stored``: the address compare (``XOR2x2``,
-``OR3x1`` and ``OR4x2``) drives 49.5 um of wire to a ``BUFx5``, which drives 42.6 um more to a ``BUFx3``, and
-these fan the select out to the mux bits.
+The read side has margin. Each macro's clock pin has a ``BUFx8`` of its own, which the ECO's clock step swapped
+to its SLVT twin for the slew at the pin. Read data follows the clock by about 240 ps (218 ps in the Liberty with
+the 10% derate), and the worst read path of either row keeps more than 650 ps. On earlier layouts the forwarding
+select carried the longest data wires into ``stage3_stored``, about 90 um from the address compare through two
+buffers to the mux bits (run part_eco_5).
 
 Latency and throughput
 ----------------------
@@ -175,15 +173,15 @@ registered at ``c+2`` and its result at ``c+3``, and is written at ``c+4``.
    * - ``store_latency_cycles`` (partition testbench, test ``latency``)
      - at most 5 cycles
      - 5
-     - part_eco_5 (sign-off's bench check)
+     - release_1_0_try4 (sign-off's bench check)
    * - ``spread_quads_per_kcycle`` (top testbench, test ``workload``)
      - one quad per cycle, at least 980
      - 1000
-     - top_route_5 (sign-off's bench check)
+     - release_1_0_try4 (sign-off's bench check)
    * - ``single_quads_per_kcycle`` (top testbench, test ``workload``)
      - half a quad per cycle, at least 490
      - 500
-     - top_route_5 (sign-off's bench check)
+     - release_1_0_try4 (sign-off's bench check)
 
 The latency test sends quads to an idle partition on both clock parities, then streams at one quad every two
 cycles with some quads at distance two on one word, so the forwarding mux is in use. The throughput is counted

@@ -6,9 +6,12 @@ of one shader core, built in ASAP7 at 900 MHz as one hard block, ``zls_top``, wi
 partition ``zls_part``. Every partition's tile store is two ``fakeram_256x64``, since the memory release withdrew
 ``fakeram_256x128``, and both levels are built and signed off on the restricted memory set.
 
-This is a draft: release 1.0 is not made. Its clean run (run release_1_0_try2, commit 736e5ec) gave SIGNOFF
-PASS at both levels and passed the release bars, but ``make flat-timing`` failed, which is not a row of
-``tb/pending``. Its mend is checked on that run's databases (run port_timing_fix) and waits for a new clean run.
+This is a draft: release 1.0 is not made. Its latest clean run (run release_1_0_try4, commit d85e6a9) gave
+SIGNOFF PASS at the partition, and at the top every check passed except ``record``: the top's wire length lay
+2.6% below the figure recorded from the stage-by-stage top, against 2% allowed. Each clean build draws another
+layout, since the pin order follows memory addresses (run folder_dependence), so the release waits for a build
+that repeats and a record taken from it. The figures and hand-off views in the integration notes come from that
+run, as the best routed databases so far.
 
 Contents
 --------
@@ -69,23 +72,23 @@ Figures of the release run are not yet in.
 Known limits
 ------------
 
+The figures below are from run release_1_0_try4, the latest clean build.
+
+- Sign-off of the top. ``record`` fails: the top's wire length lies 2.6% below the figure recorded from the
+  stage-by-stage top (row ``zls_top:record:wire_length_um`` in ``tb/pending``). Each floorplan draws another pin
+  order (run folder_dependence), so no rebuild can be held to recorded figures until the build repeats.
 - Clock trees against the plan. ``make clock-skew`` fails on the plan's own targets, which are tighter than the
-  specification's, and stays in ``tb/pending`` as ``clock_skew``. On runs part_eco_5 and top_eco_2 the block's
-  registers were reached 524.3 ps after the ``clk`` pin at SS on average against 450 ps, and each partition's
-  about 293 ps after its clock pin against 200 ps. The partitions' port registers lay up to 52.9 ps and the top's
-  up to 54.8 ps off their mean at SS against 30 ps, the partitions' clock pins within 23.1 ps of each other at FF
-  against 20 ps, and the store macros' clock pins had 93.6 and 77.1 ps of slew at TT against 60 ps. Sign-off's
-  clock checks pass. The partition's tree needs one level fewer on its trunk and on its gated branches, and the
-  top's center trees were not rebuilt.
-- Views against flat timing. ``make port-timing`` fails on run top_eco_2 and stays in ``tb/pending`` as
-  ``port_timing``. The partition's views read hold better than flat timing on 174 pins at FF, by at most 0.16 ps,
-  and on 91 pins at SS, by up to 50.1 ps on the scan inputs of ``u_part0``, and setup better on 7 scan inputs at
-  FF, by at most 3.4 ps. On the scan inputs the comparison's flat session launches the top's inputs from another
-  reference register than the views session; the 0.16 ps at FF is the views' own error (run port_timing_trace). The Lautaret-ZLS integration notes, Timing views, give the
-  worst pins.
-- Small margins. Hold at FF is +0.3 ps in the partition (run part_eco_5), on a scan hop out of a clock leaf that
-  the ECO swapped to SLVT, and flat timing across both levels reads the same. At the top sign-off reads +3.4 ps
-  of hold at FF, and the ``clk`` port registers lie 55.0 ps from their mean against its 55.5 ps (run top_eco_2).
+  specification's, and stays in ``tb/pending`` as ``clock_skew``. The block's registers are reached 531.7 ps after
+  the ``clk`` pin at SS on average against 450 ps, and each partition's about 302 ps after its clock pin against
+  200 ps. The partitions' port registers lie up to 45.9 ps and the top's up to 49.1 ps off their mean at SS
+  against 30 ps, the partitions' clock pins within 24.7 ps of each other at FF against 20 ps, and the store
+  macros' clock pins have up to 104.6 ps of slew at TT against 60 ps. Sign-off's clock checks pass.
+- Views against flat timing. ``make port-timing`` fails on four pins of one partition-to-partition hop, where the
+  views read hold at SS up to 1.70 ps better than flat timing with over 180 ps of margin, and stays in
+  ``tb/pending`` as ``port_timing``. The Lautaret-ZLS integration notes, Timing views, give the pins.
+- Small margins. Hold at FF is +4.2 ps in the partition here, but the three earlier clean builds read +0.29 to
+  +0.57 ps, each on a scan hop out of a clock leaf that the ECO swapped to SLVT. At the top sign-off reads +6.7 ps
+  of hold at FF, and the ``clk`` port registers lie 49.3 ps from their mean against 55.5 ps.
 - Estimates. Every memory has a typical-only model, derated by 10% at SS and FF, so the timing views, the power
   figures and the macro figures of the rebanking note are estimates. The kit has no layout for its fake memories,
   and their cells in the GDS are empty.

@@ -6,8 +6,8 @@ repair, and it times hold at SS only. Every build since then signed off hold at 
 a ps of zero: +0.29 ps in run part_eco_5 and +0.30 ps in run release_1_0_try3, both on a scan hop out of a
 swapped leaf, and +0.57 ps in run release_1_0_try2. This run adds the fast and typical corners to the ECO's
 session and puts a swapped leaf back to RVT where the swap would eat the hold margin of the hops that it launches.
-The change is kept on the branch ``eco-hold`` and is not in release 1.0, whose run was already building when it
-was checked.
+The change is kept on the branch ``eco-hold`` and is not in the clean build of run release_1_0_try4, which was
+already building when it was checked.
 
 Database and runs
 -----------------

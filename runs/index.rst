@@ -708,6 +708,52 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,834
      - not counted
      - eco_hold.rst
+   * - release_1_0_try3, partition
+     - zls_part
+     - ``make signoff`` from a clean checkout (c029ebf), stopped after the partition's sign-off: SIGNOFF FAIL (clock
+       slew 71.4 ps at TT on one leaf of 24 registers)
+     - +3.8
+     - 0
+     - +0.30 (FF)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,833.9
+     - 24,757
+     - release_1_0_try3.rst
+   * - release_1_0_try3, leaves of 16
+     - zls_part
+     - clock tree to ECO again on that run's placement with leaves of 16, SIGNOFF PASS (clock slew 43.4 ps)
+     - +5.4
+     - 0
+     - +2.33 (FF)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,904.0
+     - 25,434
+     - release_1_0_try3.rst
+   * - release_1_0_try4, partition
+     - zls_part
+     - ``make signoff`` from a clean checkout (d85e6a9), SIGNOFF PASS, release bars PASS
+     - +14.2
+     - 0
+     - +4.17 (FF)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,903.8
+     - 25,439
+     - release_1_0_try4.rst
+   * - release_1_0_try4, top
+     - zls_top
+     - the same run, SIGNOFF FAIL on ``record`` alone (wire length 2.6% under the recorded figure); flat timing
+       passes, clock-skew and port-timing fail (pending rows)
+     - +28.4
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,923.5
+     - 26,682
+     - release_1_0_try4.rst
 
 Function checks
 ---------------
