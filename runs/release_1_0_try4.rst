@@ -509,7 +509,9 @@ Not done, and next
   the cause (run folder_dependence): with pins by name, or with a recorded pin order, a rebuild repeats through the
   clock tree, and ``runs/signoff.csv`` can then be recorded again from the layout that is to be released, with
   ``signoff run --record`` as the sign-off's own procedure says after a change that moves the figures.
-- Listed in ``tb/pending`` until then: ``zls_top:record:wire_length_um``, with this run's figure.
+- Listed in ``tb/pending`` until then: ``zls_top:record:wire_length_um``, with this run's figure. With that row,
+  ``signoff run signoff/zls_top.toml`` (4 jobs, from a clone of f0954bc on this run's build, 00:53 to 01:21 UTC)
+  ends ``SIGNOFF OPEN zls_top (not signed off): 29 passed; open: record``.
 - The top's synthesis and placement rerun after the partition's views (above) was not traced.
 - The partition's ECO with the hold rule of run eco_hold, and pins by name, are on branches and were not built
   here.
