@@ -345,12 +345,13 @@ Open items
   each other at FF against 20 ps, and the store macros' clock pins have up to 104.6 ps of slew at TT against 60 ps.
   Sign-off's own limits are met. The partition's tree needs one level fewer on its trunk and on its gated
   branches to reach 200 ps, and the top's center trees were not rebuilt.
-- The partition's views read hold at SS up to 1.70 ps better than flat timing on the four pins of one
-  partition-to-partition hop (``make port-timing``, row ``port_timing`` in ``tb/pending``; Timing views), where
+- The partition's views read hold at SS up to 1.70 ps better than flat timing on the four pins of two
+  partition-to-partition hops (``make port-timing``, row ``port_timing`` in ``tb/pending``; Timing views), where
   the hold margin is above 180 ps. The cause was not traced.
-- The margins: hold at FF is +4.2 ps in the partition on this layout, but the three earlier clean builds read
-  +0.29 to +0.57 ps, each on a scan hop out of a clock leaf that the partition's ECO had swapped to SLVT. The ECO
-  judges hold at SS only (run eco_hold has a rule that times FF too, not in this build). At the top sign-off reads
-  +6.7 ps of hold at FF, and the ``clk`` port registers lie 49.3 ps from their mean against sign-off's 55.5 ps.
+- The margins: hold at FF is +4.2 ps in the partition on this layout, but the three earlier builds that reached
+  sign-off (runs part_eco_5, release_1_0_try2 and release_1_0_try3) read +0.29 to +0.57 ps, each on a scan hop out
+  of a clock leaf that the partition's ECO had swapped to SLVT. The ECO judges hold at SS only (run eco_hold has a
+  rule that times FF too, not in this build). At the top sign-off reads +6.7 ps of hold at FF, and the ``clk`` port
+  registers lie 49.3 ps from their mean against sign-off's 55.5 ps.
 - Every memory model is typical-only, so all timing and power figures that involve the memories are estimates,
   and the memory cells of the GDS are empty.

@@ -615,9 +615,10 @@ its registers, and the 24 gates with 100 registers or more are ``ICGx5``. The fl
 trees below the gates and the free buffer, with leaves of up to 16 registers, and the root and branch buffers that
 it puts above the leaves of an ``ICGx5`` or of the free buffer are then removed, so the gate drives its leaves
 itself. Leaves of 24 registers, as first built, reached 71.4 ps of clock slew at TT over one build's routed wire
-(run release_1_0_try3), and leaves of 16 read 43.4 ps on the same placement. A small gate keeps the builder's tree. Every branch is matched to the latest by ``BUFx2`` pads at its
-root. The store macros are taken off the net before the tree is built, and each clock pin then gets a ``BUFx8``
-of its own, placed beside the nearest leaf buffer of the free tree and fed from the free buffer.
+(run release_1_0_try3), and leaves of 16 read 43.4 ps on the same placement. A small gate keeps the builder's tree.
+Every branch is matched to the latest by ``BUFx2`` pads at its root. The store macros are taken off the net before
+the tree is built, and each clock pin then gets a ``BUFx8`` of its own, placed beside the nearest leaf buffer of
+the free tree and fed from the free buffer.
 
 A buffer level with its wire costs 45 to 68 ps at SS rather than the 40 ps assumed above, so this tree still
 misses the target. At global route it reaches the registers at 239 ps on average and at most 325 ps at SS (run

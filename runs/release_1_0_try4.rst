@@ -474,14 +474,14 @@ stage-by-stage build), run release_1_0_try2 and this run, from each build's ``si
         - no
         - no
 
-Every figure after the floorplan differs from the earlier builds, since each floorplan draws another pin order
-(run folder_dependence). The partition's leaves of 16 registers add about 700 cells (more leaf buffers, 107
-lockup latches against 38 to 64, and hold buffers), 70 um2 and 0.05 mW of clock power, and take its worst clock
-pin from 55 to 48.3 ps of slew at TT. The partition's hold at FF is +4.17 ps, where the three earlier builds read
-+0.29 to +0.57 ps; its ECO swapped 8 clock leaves (6 for late port registers, both memory clock buffers), and no
-scan hop out of a swapped leaf limits hold on this layout. The top's "hold buffers after the tree" reads 7, where
-the flow's repair log shows its hold loop inserting about 2,000 buffers and then reporting 7; not traced. The top
-reads its partitions through the views with 1 ps on every hold point (run port_timing_fix).
+Every figure after the floorplan differs from the earlier builds, since each floorplan draws another pin order (run
+folder_dependence). The partition's leaves of 16 registers add about 700 cells (more leaf buffers, 107 lockup
+latches against 38 to 64, and hold buffers), 70 um2 and 0.05 mW of clock power, and take its worst clock pin from
+55 to 48.3 ps of slew at TT. The partition's hold at FF is +4.17 ps, where runs part_eco_5, release_1_0_try2 and
+release_1_0_try3 read +0.29 to +0.57 ps; its ECO swapped 8 clock leaves (6 for late port registers, both memory
+clock buffers), and no scan hop out of a swapped leaf limits hold on this layout. The top's "hold buffers after the
+tree" reads 7, where the flow's repair log shows its hold loop inserting about 2,000 buffers and then reporting 7;
+not traced. The top reads its partitions through the views with 1 ps on every hold point (run port_timing_fix).
 
 Hand-off
 --------

@@ -12,9 +12,9 @@ three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the 
 ![Routed zls_top: four partitions as abstracts, the center region with the three register files along the north
 edge](doc/images/zls_top_routed.png)
 
-The picture is the routed top of the latest clean build (run release_1_0_try4, `make picture` with `ZLS_TOP_PLACED` set to that run's top ECO database,
-drawn by `scripts/layout_picture.py`), with the wiring above M4 hidden. The partitions are shown as their
-abstracts, and the top's own logic stands in the center between them.
+The picture is the routed top of the latest clean build (run release_1_0_try4, `make picture` with `ZLS_TOP_PLACED`
+set to that run's top ECO database, drawn by `scripts/layout_picture.py`), with the wiring above M4 hidden. The
+partitions are shown as their abstracts, and the top's own logic stands in the center between them.
 
 ![Routed zls_part: the two store macros in the north corners, clock buffers and gates in red, port registers in
 blue, scan pins in green on the south edge](doc/images/zls_part_routed.png)
@@ -26,12 +26,14 @@ with the wiring above M4 hidden.
 ## Status
 
 **Not yet signed off; release 1.0 is not made.** The latest clean build, one `make signoff` of commit d85e6a9 from
-a clean checkout (run release_1_0_try4, `runs/release_1_0_try4.rst`, 3 h 52 min at 8 threads), gave SIGNOFF PASS
-at the partition (29 checks) and `signoff run --release` passed there too. The top passed 29 of its 30 checks and
+a clean checkout (run release_1_0_try4, `runs/release_1_0_try4.rst`, 3 h 52 min at 8 threads), gave SIGNOFF PASS at
+the partition (29 checks) and `signoff run --release` passed there too. The top passed 29 of its 30 checks and
 failed `record`: its wire length, 221,839 um, lies 2.6% below the figure recorded from the stage-by-stage top
-(227,767 um), against 2% allowed. The row `zls_top:record:wire_length_um` in `tb/pending` lists it. Every
-timing, electrical, layout, function and power check of both levels passed. Of the project's own steps in
-`scripts/signoff.sh`, 7 passed and 3 failed: the top's sign-off (`record`, above), `make clock-skew` (row `clock_skew`, the plan's clock targets) and `make port-timing` (row `port_timing`, four pins in hold at SS by at most 1.70 ps).
+(227,767 um), against 2% allowed. The row `zls_top:record:wire_length_um` in `tb/pending` lists it. Every timing,
+electrical, layout, function and power check of both levels passed. Of the project's own steps in
+`scripts/signoff.sh`, 7 passed and 3 failed: the top's sign-off (`record`, above), `make clock-skew` (row
+`clock_skew`, the plan's clock targets) and `make port-timing` (row `port_timing`, four pins in hold at SS by at
+most 1.70 ps).
 
 Each clean build draws another layout, because the pin order follows memory addresses (run folder_dependence),
 so a rebuild cannot be held to recorded figures until the pin order is fixed. The figures below and the hand-off
@@ -78,8 +80,9 @@ Closed:
 - The hand-off views of both levels (`make handoff`), the integration notes with their manifest, and the rebanking
   note, all from run release_1_0_try4 (not signed off, as above).
 - The project's own steps on the clean build of run release_1_0_try4: scan shift through every chain, four-state
-  reset simulation, IR split (2.08% of 3%), flat timing across both levels in both modes (setup +23.4 ps
-  at SS, hold +4.2 ps at FF) and the cell count and SLVT share pass, and each of the project's checks is seen to fail on a bad input.
+  reset simulation, IR split (2.08% of 3%), flat timing across both levels in both modes (setup +23.4 ps at SS,
+  hold +4.2 ps at FF) and the cell count and SLVT share pass, and each of the project's checks is seen to fail on a
+  bad input.
 
 Open:
 - Sign-off of the top: `record` fails on the clean build (wire length 2.6% below the recorded figure, row
@@ -92,13 +95,13 @@ Open:
   partitions' clock pins within 24.7 ps of each other at FF against 20 ps, port registers up to 45.9 ps
   (partitions) and 49.1 ps (top) off their mean at SS against 30 ps, and the store macros' clock pins at up to
   104.6 ps of slew at TT against 60 ps. Sign-off's own clock bars are met.
-- Views against flat timing (`make port-timing`, row `port_timing`): four pins of one partition-to-partition hop
+- Views against flat timing (`make port-timing`, row `port_timing`): four pins of two partition-to-partition hops
   read hold at SS up to 1.70 ps better on the views, with over 180 ps of margin; not traced. The earlier misses on
   `return_out_res_last` were the comparison's own (run views_output_trace) and are mended.
-- Thin margins: partition hold at FF +4.2 ps here, but +0.29 to +0.57 ps on the three earlier clean builds, on
-  scan hops out of clock leaves that the ECO swapped to SLVT (the ECO judges hold at SS only; a rule that times FF
-  too is on the branch `eco-hold`, run eco_hold). Top: hold at FF +6.7 ps, `clk` port registers 49.3 ps
-  from their mean against 55.5 ps.
+- Thin margins: partition hold at FF +4.2 ps here, but +0.29 to +0.57 ps on the three earlier builds that were
+  signed off (runs part_eco_5, release_1_0_try2 and release_1_0_try3), on scan hops out of clock leaves that the
+  ECO swapped to SLVT (the ECO judges hold at SS only; a rule that times FF too is on the branch `eco-hold`, run
+  eco_hold). Top: hold at FF +6.7 ps, `clk` port registers 49.3 ps from their mean against 55.5 ps.
 - Estimates: every memory has a typical-only model, so timing through the memories, power and IR drop are
   estimates, and the memory cells in the GDS are empty.
 
