@@ -9,12 +9,13 @@ proc on_track {layer position} {
     return [expr {$offset + round(($position - $offset) / $pitch) * $pitch}]
 }
 
+# Ports are sorted by name. A port handle spells out the object's address, and the order of the
+# addresses changes from run to run under address randomization and with the length of the checkout's path.
 proc pin_names {patterns} {
     set names {}
     foreach pattern $patterns {
-        foreach port [lsort -dictionary [get_ports $pattern]] {
-            lappend names [get_full_name $port]
-        }
+        set matched [lmap port [get_ports $pattern] {get_full_name $port}]
+        lappend names {*}[lsort -dictionary $matched]
     }
     return $names
 }
