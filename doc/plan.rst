@@ -523,8 +523,10 @@ Pins
      - 123
      - M4 and M6 in turn, spread evenly from 2.0 um to half the edge (48.6 um)
 
-Each chain pin on the downstream edge sits at the same height as its partner on the upstream edge, so every
-channel wire is straight. The top of the chain band is 4 um below the macros (86.4 - 42.0 - 4.0 = 40.4 um),
+Each edge takes its ports in the order of their names (``dispatch_in_data[2]`` before ``dispatch_in_data[10]``),
+from the top of the chain band downwards and along the other edges from low to high. Each chain pin on the
+downstream edge sits at the same height as its partner on the upstream edge, so every channel wire is straight.
+The top of the chain band is 4 um below the macros (86.4 - 42.0 - 4.0 = 40.4 um),
 and 413 pins over its 36.4 um need two layers. An M6 pin that would fall on a power strap moves down one track
 at a time, so the band ends a little below 4 um. The pin script takes the strap pairs to lie 0.936 um lower
 than pdngen puts them (pdngen centers the first strap, VSS, 1.0 um above the core's lower edge, and VDD
