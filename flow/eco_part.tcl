@@ -1,21 +1,32 @@
 # Setup ECO on the routed partition, first half: the threshold-voltage swaps that close setup
 # usage: ZLS_ECO_IN=6_final.odb ZLS_ECO_SPEF=6_final.spef ZLS_ECO_OUT=folder ZLS_LIBERTY="slow Liberty files"
-#        ZLS_SDC=constraints/zls_part.func.sdc ZLS_SET_RC=... openroad eco_part.tcl
+#        ZLS_LIBERTY_FAST="..." ZLS_LIBERTY_TYPICAL="..." ZLS_SDC=constraints/zls_part.func.sdc ZLS_SET_RC=...
+#        openroad eco_part.tcl
 
-foreach name {ZLS_ECO_IN ZLS_ECO_SPEF ZLS_ECO_OUT ZLS_LIBERTY ZLS_SDC ZLS_SET_RC} {
-    if {![info exists ::env($name)]} {
+foreach name {ZLS_ECO_IN ZLS_ECO_SPEF ZLS_ECO_OUT ZLS_LIBERTY ZLS_LIBERTY_FAST ZLS_LIBERTY_TYPICAL ZLS_SDC ZLS_SET_RC} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
         puts "FAIL eco: $name is not set"
         exit 1
     }
 }
-foreach library $::env(ZLS_LIBERTY) {
-    read_liberty $library
+
+# routed database at the slow, fast and typical corners
+# The fast SIMPLE library has non-unate XOR, XNOR and HA arcs that the slow one lacks, and a session with both
+# drops them (STA-1111). On the layout of run release_1_0_try3 this session still read every register path's
+# hold at FF within 0.001 ps of sign-off's.
+define_corners slow fast typical
+foreach corner {slow fast typical} variable {ZLS_LIBERTY ZLS_LIBERTY_FAST ZLS_LIBERTY_TYPICAL} {
+    foreach library $::env($variable) {
+        read_liberty -corner $corner $library
+    }
 }
 read_db $::env(ZLS_ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(ZLS_SDC)
 source $::env(ZLS_SET_RC)
-read_spef $::env(ZLS_ECO_SPEF)
+foreach corner {slow fast typical} {
+    read_spef -corner $corner $::env(ZLS_ECO_SPEF)
+}
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -42,7 +53,8 @@ global_route -start_incremental
 # Clock leaves, before the setup repair. A leaf buffer whose registers' clock pins read over 72 ps of slew here
 # becomes its SLVT twin: sign-off holds those pins to 60 ps at TT, and the same pins read 1.3 times slower at SS
 # (run part_eco_4). A leaf whose port registers are clocked over 44 ps after the port registers' mean
-# (0.8 of sign-off's 5% of the period) is swapped too, so that it is clocked a few ps earlier.
+# (0.8 of sign-off's 5% of the period) is swapped too, so that it is clocked a few ps earlier. Slews and
+# arrivals are the slow corner's, the latest of the three.
 proc slvt_twin {cell} {
     if {![regsub {_ASAP7_75t_R$} [get_property $cell ref_name] {_ASAP7_75t_SL} twin]} { return "" }
     if {[get_lib_cells -quiet */$twin] eq ""} { return "" }
@@ -52,6 +64,34 @@ proc slvt_twin {cell} {
 proc clock_driver {pin} {
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     return [get_cells -of_objects $driver]
+}
+
+proc leaf_clock_pins {leaf} {
+    set output [get_pins -of_objects $leaf -filter "direction == output"]
+    return [get_pins -of_objects [get_nets -of_objects $output] -filter "is_clock == 1"]
+}
+
+proc typical_slew {pins} {
+    set scene [sta::find_scenes typical]
+    set worst 0.0
+    foreach pin $pins {
+        foreach vertex [$pin vertices] {
+            foreach edge {rise fall} {
+                set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scene max 0 3])}]
+            }
+        }
+    }
+    return $worst
+}
+
+proc launched_hold {pins} {
+    set worst 1e9
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -from $pins -path_delay min -scenes $corner -sort_by_slack] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
 }
 
 set clock_pins [get_pins -of_objects [all_registers] -filter "is_clock == 1"]
@@ -88,28 +128,70 @@ foreach pin $port_clock_pins arrival $arrivals {
     }
 }
 
-set clock_swaps 0
-foreach leaf [dict values [dict merge $slow_leaves $late_leaves]] {
+set swapped_leaves [dict create]
+dict for {name leaf} [dict merge $slow_leaves $late_leaves] {
     set twin [slvt_twin $leaf]
     if {$twin eq ""} continue
+    set master [get_property $leaf ref_name]
+    set rvt_slew [typical_slew [leaf_clock_pins $leaf]]
     replace_cell $leaf $twin
-    incr clock_swaps
+    dict set swapped_leaves $name [list $leaf $master $rvt_slew [typical_slew [leaf_clock_pins $leaf]]]
 }
 puts [format "ECO: %d clock leaves to SLVT, %d over 72 ps of slew, %d with port registers over 44 ps after their mean of %.1f ps" \
-    $clock_swaps [dict size $slow_leaves] [dict size $late_leaves] $mean]
+    [dict size $swapped_leaves] [dict size $slow_leaves] [dict size $late_leaves] $mean]
+
+# Hold after the clock swaps. An SLVT leaf clocks its registers about 10 ps earlier at FF and 30 ps at SS, and a
+# scan hop from one of them straight into a later leaf's register loses as much: run release_1_0_try3 signed off
+# such a hop at +0.3 ps at FF. So a swapped leaf goes back to RVT while a hold path from its registers keeps less
+# than the margin at SS or FF. It stays SLVT only if it has late port registers, or if RVT would put its clock
+# pins over sign-off's 60 ps at TT where SLVT keeps them under; the check after the repair then stops the ECO.
+# A leaf put back clocks its registers later again, which takes hold from hops into it, so this repeats.
+# Sign-off's 8 ps of hold uncertainty is already in the slack, so the 5 ps margin only has to cover what another
+# session reads differently: sign-off picks the input delays' reference register after the swaps, which moved
+# port inputs by up to 1.2 ps, and the top's flat timing can read a block's inner hold a few ps lower.
+# Only the functional mode is loaded. The scan flops' SI hold checks do not depend on scan_en, so its hold paths
+# include every scan hop, and the shift mode's hold at FF equalled it on every register path except those out of
+# the lockup latches, whose hold grows with the period (run release_1_0_try3).
+set hold_margin 5.0
+while {1} {
+    set restore {}
+    dict for {name entry} $swapped_leaves {
+        lassign $entry leaf master rvt_slew slvt_slew
+        set hold [launched_hold [leaf_clock_pins $leaf]]
+        if {$hold >= $hold_margin} continue
+        if {[dict exists $late_leaves $name] || ($rvt_slew > 60.0 && $slvt_slew <= 60.0)} {
+            puts [format "ECO: %s stays SLVT with %.1f ps of hold from its registers (slew at TT %.1f ps as RVT, %.1f as SLVT)" \
+                $name $hold $rvt_slew $slvt_slew]
+            continue
+        }
+        lappend restore $name $hold
+    }
+    if {[llength $restore] == 0} break
+    foreach {name hold} $restore {
+        lassign [dict get $swapped_leaves $name] leaf master rvt_slew slvt_slew
+        replace_cell $leaf $master
+        dict unset swapped_leaves $name
+        puts [format "ECO: %s back to %s, %.1f ps of hold from its registers as SLVT (slew at TT %.1f ps as RVT, %.1f as SLVT)" \
+            $name $master $hold $rvt_slew $slvt_slew]
+        if {$rvt_slew > 60.0} {
+            utl::warn FLW 972 [format "Clock leaf %s reads %.1f ps of slew at TT as RVT and %.1f ps as SLVT, over sign-off's 60 ps either way" \
+                $name $rvt_slew $slvt_slew]
+        }
+    }
+}
+puts "ECO: [dict size $swapped_leaves] clock leaves stay SLVT"
 
 repair_timing -setup -setup_margin 6 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp -match_cell_footprint
 
-# hold at this corner after the swaps: no path may miss it
+# hold at every corner after the swaps: no path may miss it
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: worst hold slack at this corner after the swaps %.1f ps" $hold]
+puts [format "ECO: worst hold slack after the swaps %.1f ps" $hold]
 if {$hold < 0} {
     utl::error FLW 965 "The ECO's swaps leave hold at [format %.1f $hold] ps"
 }
 
-set swapped 0
-set swaps [open $::env(ZLS_ECO_OUT)/swaps.tsv w]
+set changes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -122,12 +204,45 @@ foreach inst [$block getInsts] {
         puts "ECO: $name left as $old, not $new, which would need routing"
         continue
     }
-    puts "ECO: $name from $old to $new"
-    puts $swaps "$name\t$old\t$new"
-    incr swapped
+    lappend changes $name $old $new
 }
-close $swaps
-if {$swapped == 0} {
+if {[llength $changes] == 0} {
     utl::error FLW 961 "The ECO found no threshold-voltage swap"
 }
-puts "ECO: $swapped swaps written to $::env(ZLS_ECO_OUT)/swaps.tsv"
+
+# hold margin of every path that a swap made faster: from an SLVT leaf's registers or through a swapped cell
+set launch_pins {}
+set through_pins {}
+foreach {name old new} $changes {
+    set cell [get_cells $name]
+    if {[dict exists $swapped_leaves [get_full_name $cell]]} {
+        lappend launch_pins {*}[leaf_clock_pins $cell]
+    } else {
+        lappend through_pins {*}[get_pins -of_objects $cell -filter "direction == output"]
+    }
+}
+# Each search frees the paths of the one before, so each is read at once.
+proc hold_margin_check {corner kind pins margin} {
+    if {[llength $pins] == 0} return
+    foreach path [find_timing_paths $kind $pins -path_delay min -scenes $corner -sort_by_slack] {
+        set slack [get_property $path slack]
+        set route "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        puts [format "ECO: hold at %s on paths that the swaps made faster %.1f ps, %s" $corner $slack $route]
+        if {$slack < $margin} {
+            utl::error FLW 962 [format "The ECO's swaps leave %.1f ps of hold at %s, under the %.1f ps margin, from %s" \
+                $slack $corner $margin $route]
+        }
+    }
+}
+foreach corner {slow fast} {
+    hold_margin_check $corner -from $launch_pins $hold_margin
+    hold_margin_check $corner -through $through_pins $hold_margin
+}
+
+set swaps [open $::env(ZLS_ECO_OUT)/swaps.tsv w]
+foreach {name old new} $changes {
+    puts "ECO: $name from $old to $new"
+    puts $swaps "$name\t$old\t$new"
+}
+close $swaps
+puts "ECO: [expr {[llength $changes] / 3}] swaps written to $::env(ZLS_ECO_OUT)/swaps.tsv"

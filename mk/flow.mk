@@ -162,8 +162,10 @@ part-eco: $(ZLS_ECO_RESULTS)/6_final.gds
 $(ZLS_ECO_RESULTS)/6_final.gds: $(ZLS_PART_RESULTS)/6_final.odb flow/eco_part.tcl flow/eco_apply.tcl
 	rm -rf $(ZLS_ECO_RESULTS) && mkdir -p $(ZLS_ECO_RESULTS)
 	ZLS_ECO_IN=$(ZLS_PART_RESULTS)/6_final.odb ZLS_ECO_SPEF=$(ZLS_PART_RESULTS)/6_final.spef ZLS_ECO_OUT=$(ZLS_ECO_RESULTS) \
-	ZLS_LIBERTY='$(call ZLS_CELL_LIBERTY,WC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' ZLS_SDC=constraints/zls_part.func.sdc \
-	ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl \
+	ZLS_LIBERTY='$(call ZLS_CELL_LIBERTY,WC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' \
+	ZLS_LIBERTY_FAST='$(call ZLS_CELL_LIBERTY,BC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' \
+	ZLS_LIBERTY_TYPICAL='$(call ZLS_CELL_LIBERTY,TC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' \
+	ZLS_SDC=constraints/zls_part.func.sdc ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl \
 	openroad -exit -no_init -threads $(ZLS_CORES) flow/eco_part.tcl > $(ZLS_ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ZLS_ECO_RESULTS)/eco.log; exit 1; }
 	awk -F'\t' '{ name = $$1; gsub(/[][\\.*$$^]/, "\\\\&", name); \
 		printf "s|^\\(    - %s \\)%s |\\1%s |\n", name, $$2, $$3 }' $(ZLS_ECO_RESULTS)/swaps.tsv > $(ZLS_ECO_RESULTS)/swaps.sed
