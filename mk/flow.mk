@@ -348,6 +348,26 @@ part-early:
 top-early: top-netlist
 	signoff run signoff/zls_top.toml --early $(ZLS_TOP_RESULTS)/1_2_yosys.v
 
+# Pin order: the same ports, declared in opposite orders, must get the same pins (scripts/pin_order_test.tcl).
+# ZLS_PIN_UTIL names another pin procedure to test, e.g. an earlier one that sorted port handles.
+ZLS_PIN_UTIL ?= flow/pin_util.tcl
+.PHONY: pin-order-test
+pin-order-test: $(ZLS_FLOW_INPUTS)
+	@mkdir -p build/pin_order
+	@for netlist in a b; do \
+		ZLS_TECH_LEF=$(ZLS_PLATFORM)/lef/asap7_tech_1x_201209.lef ZLS_CELL_LEF=$(ZLS_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		ZLS_NETLIST=tb/pins/pin_order_$$netlist.v ZLS_PIN_UTIL=$(ZLS_PIN_UTIL) ZLS_OUT=build/pin_order/pins_$$netlist.txt \
+			$(ZLS_OPENROAD) scripts/pin_order_test.tcl > build/pin_order/pins_$$netlist.log 2>&1 \
+			|| { tail -5 build/pin_order/pins_$$netlist.log; echo "FAIL pin-order-test: netlist $$netlist"; exit 1; }; \
+		grep '^pin-order:' build/pin_order/pins_$$netlist.log; \
+	done
+	@test $$(wc -l < build/pin_order/pins_a.txt) -eq 48 || { echo "FAIL pin-order-test: not 48 pins"; exit 1; }
+	@if diff build/pin_order/pins_a.txt build/pin_order/pins_b.txt > build/pin_order/diff.txt; then \
+		echo "PASS pin-order-test: 48 ports declared in opposite orders get the same pins ($(ZLS_PIN_UTIL))"; \
+	else \
+		echo "FAIL pin-order-test: $$(grep -c '^<' build/pin_order/diff.txt) of 48 pins differ with the port order ($(ZLS_PIN_UTIL))"; \
+		head -6 build/pin_order/diff.txt; exit 1; fi
+
 # CI: the partition through global placement, with the checks above
 .PHONY: ci-flow
 ci-flow: ZLS_PART_PLACED = $(ZLS_PART_RESULTS)/3_3_place_gp.odb
@@ -367,16 +387,17 @@ pin-table:
 	@if [ -z "$(RUN)" ]; then echo "FAIL pin-table: name the run, e.g. make pin-table RUN=top_route_5"; exit 1; fi
 	python3 scripts/pin_table.py $(ZLS_TOP_RESULTS)/6_final.def $(RUN) doc/zls_top_pins.rst
 
-# README pictures: the placed top, and the routed partition with its clock drivers, port registers and scan pins
-# marked, drawn by KLayout from the databases
+# README pictures: the routed top after its ECO (unless ZLS_TOP_PICTURE names another database), and the routed
+# partition with its clock drivers, port registers and scan pins marked, drawn by KLayout from the databases
+ZLS_TOP_PICTURE ?= $(ZLS_TOP_ECO_RESULTS)/6_final.odb
 ZLS_PICTURE_LEFS = $(addprefix $(CURDIR)/$(ZLS_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeram_256x64.lef)
 .PHONY: picture
 picture:
 	@mkdir -p build/picture
 	printf 'read_db $$::env(ODB)\nwrite_def $$::env(DEF)\n' > build/picture/def.tcl
-	ODB=$(ZLS_TOP_PLACED) DEF=build/picture/zls_top.def $(ZLS_OPENROAD) build/picture/def.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py build/picture/zls_top.def doc/images/zls_top_placed.png 1000 \
+	ODB=$(ZLS_TOP_PICTURE) DEF=build/picture/zls_top.def $(ZLS_OPENROAD) build/picture/def.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/zls_top.def doc/images/zls_top_routed.png 1000 \
 		$(ZLS_PICTURE_LEFS) $(ZLS_PART_RESULTS)/zls_part.lef
 	ZLS_ODB=$(ZLS_ECO_RESULTS)/6_final.odb ZLS_DEF=build/picture/zls_part.def ZLS_MARKS=build/picture/zls_part.marks \
 		ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' $(ZLS_OPENROAD) scripts/picture_marks.tcl

@@ -35,6 +35,9 @@ check xcheck make xcheck xcheck-test
 # Reference model
 check model_selftest python3 model/test_zls_model.py
 
+# Pin order: the same ports in opposite orders get the same pins
+check pin_order make pin-order-test
+
 # Flow through global placement of the partition, the top's netlist, and the project's own checks
 check flow make ci-flow
 

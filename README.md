@@ -133,7 +133,7 @@ feed points, four-state reset simulation) with a bad input for each, coverage at
 | `make xcheck` | the four-state reset simulation of both levels in Icarus |
 | `make bumps` | the top's bump feed points for IR analysis, written to signoff/zls_top.power.toml |
 | `make model` | the Murphi models of the tile-slot protocol and the partition pipeline (outside CI, needs rumur) |
-| `make picture` | the layout pictures (the top as placed unless `ZLS_TOP_PLACED` names another database) |
+| `make picture` | the layout pictures (the routed top after its ECO unless `ZLS_TOP_PICTURE` names another database) |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenROAD-flow-scripts with the ASAP7
 platform, Yosys with its slang frontend, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 and,
