@@ -112,8 +112,13 @@ foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] { lappend port
 foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {![get_property $pin is_port]} { lappend port_registers [get_cells -of_objects $pin] }
 }
+# by name: a handle's text follows the object's address, so sorting handles would change the order (and the
+# sum below) from run to run
+set by_name [dict create]
+foreach cell $port_registers { dict set by_name [get_full_name $cell] $cell }
 set port_flops {}
-foreach cell [lsort -unique $port_registers] {
+foreach name [lsort -dictionary [dict keys $by_name]] {
+    set cell [dict get $by_name $name]
     if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} { lappend port_flops $cell }
 }
 set port_clock_pins [get_pins -of_objects $port_flops -filter "is_clock == 1"]
@@ -144,7 +149,10 @@ puts [format "ECO: %d clock leaves to SLVT, %d over 72 ps of slew, %d with port 
 # scan hop from one of them straight into a later leaf's register loses as much: run release_1_0_try3 signed off
 # such a hop at +0.3 ps at FF. So a swapped leaf goes back to RVT while a hold path from its registers keeps less
 # than the margin at SS or FF. It stays SLVT only if it has late port registers, or if RVT would put its clock
-# pins over sign-off's 60 ps at TT where SLVT keeps them under; the check after the repair then stops the ECO.
+# pins over sign-off's 60 ps at TT where SLVT keeps them under. Such a leaf's paths are then held to no miss, not
+# to the margin, since RVT would break a sign-off check: on run release_1_0_try4's database clkbuf_leaf_9_port_clk
+# keeps a scan hop at +4.7 ps at FF as SLVT, and as RVT its port registers stand 53.8 ps after their mean at SS
+# against sign-off's 55.5 (measured here with its own mean; sign-off's read 45.1 where this one read 39.5).
 # A leaf put back clocks its registers later again, which takes hold from hops into it, so this repeats.
 # Sign-off's 8 ps of hold uncertainty is already in the slack, so the 5 ps margin only has to cover what another
 # session reads differently: sign-off picks the input delays' reference register after the swaps, which moved
@@ -153,6 +161,7 @@ puts [format "ECO: %d clock leaves to SLVT, %d over 72 ps of slew, %d with port 
 # include every scan hop, and the shift mode's hold at FF equalled it on every register path except those out of
 # the lockup latches, whose hold grows with the period (run release_1_0_try3).
 set hold_margin 5.0
+set kept_under_margin [dict create]
 while {1} {
     set restore {}
     dict for {name entry} $swapped_leaves {
@@ -160,6 +169,7 @@ while {1} {
         set hold [launched_hold [leaf_clock_pins $leaf]]
         if {$hold >= $hold_margin} continue
         if {[dict exists $late_leaves $name] || ($rvt_slew > 60.0 && $slvt_slew <= 60.0)} {
+            dict set kept_under_margin $name $hold
             puts [format "ECO: %s stays SLVT with %.1f ps of hold from its registers (slew at TT %.1f ps as RVT, %.1f as SLVT)" \
                 $name $hold $rvt_slew $slvt_slew]
             continue
@@ -184,11 +194,23 @@ puts "ECO: [dict size $swapped_leaves] clock leaves stay SLVT"
 repair_timing -setup -setup_margin 6 -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
     -skip_size_down -skip_last_gasp -match_cell_footprint
 
-# hold at every corner after the swaps: no path may miss it
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: worst hold slack after the swaps %.1f ps" $hold]
-if {$hold < 0} {
-    utl::error FLW 965 "The ECO's swaps leave hold at [format %.1f $hold] ps"
+# hold at every corner after the swaps: no path between registers may miss it. Paths from and to ports are left
+# to sign-off: their budgets count from the register that at_mean_arrival picks, and with three corners loaded it
+# picks another than sign-off's one-corner sessions do (run release_1_0_try4's database: part_id[1] to
+# return_out_credit[2] at -0.9 ps at FF here, its input delay counted from a register clocked at 140.2 ps).
+foreach corner {slow fast typical} {
+    set paths [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay min \
+        -scenes $corner -sort_by_slack]
+    if {[llength $paths] == 0} {
+        utl::error FLW 966 "No register-to-register hold path at $corner"
+    }
+    set path [lindex $paths 0]
+    set hold [get_property $path slack]
+    puts [format "ECO: worst hold between registers at %s after the swaps %.1f ps, %s to %s" $corner $hold \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {$hold < 0} {
+        utl::error FLW 965 "The ECO's swaps leave hold between registers at [format %.1f $hold] ps at $corner"
+    }
 }
 
 set changes {}
@@ -212,22 +234,30 @@ if {[llength $changes] == 0} {
 
 # hold margin of every path that a swap made faster: from an SLVT leaf's registers or through a swapped cell
 set launch_pins {}
+set kept_pins {}
 set through_pins {}
 foreach {name old new} $changes {
     set cell [get_cells $name]
-    if {[dict exists $swapped_leaves [get_full_name $cell]]} {
+    if {[dict exists $kept_under_margin [get_full_name $cell]]} {
+        lappend kept_pins {*}[leaf_clock_pins $cell]
+    } elseif {[dict exists $swapped_leaves [get_full_name $cell]]} {
         lappend launch_pins {*}[leaf_clock_pins $cell]
     } else {
         lappend through_pins {*}[get_pins -of_objects $cell -filter "direction == output"]
     }
 }
 # Each search frees the paths of the one before, so each is read at once.
-proc hold_margin_check {corner kind pins margin} {
+# A leaf kept under the margin is held to no miss (margin 0), with a warning under the margin.
+proc hold_margin_check {corner kind pins margin {warn_below 0.0}} {
     if {[llength $pins] == 0} return
     foreach path [find_timing_paths $kind $pins -path_delay min -scenes $corner -sort_by_slack] {
         set slack [get_property $path slack]
         set route "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
         puts [format "ECO: hold at %s on paths that the swaps made faster %.1f ps, %s" $corner $slack $route]
+        if {$slack >= $margin && $slack < $warn_below} {
+            utl::warn FLW 973 [format "A clock leaf kept as SLVT leaves %.1f ps of hold at %s, under the %.1f ps margin, from %s" \
+                $slack $corner $warn_below $route]
+        }
         if {$slack < $margin} {
             utl::error FLW 962 [format "The ECO's swaps leave %.1f ps of hold at %s, under the %.1f ps margin, from %s" \
                 $slack $corner $margin $route]
@@ -236,6 +266,7 @@ proc hold_margin_check {corner kind pins margin} {
 }
 foreach corner {slow fast} {
     hold_margin_check $corner -from $launch_pins $hold_margin
+    hold_margin_check $corner -from $kept_pins 0.0 $hold_margin
     hold_margin_check $corner -through $through_pins $hold_margin
 }
 

@@ -15,9 +15,11 @@ other results at another thread count. A trial may run
 at fewer threads (`make ZLS_CORES=4 part-grt`) while other runs share the machine, but its figures are then its
 own.
 
-Two builds of one commit still differ, even in one folder: the pin scripts take the ports in the order of their
-handles, which follows memory addresses, so each floorplan draws another pin order (run folder_dependence). Global
-placement, resizing and the clock tree repeat exactly from one floorplan database.
+The pin scripts take the ports in the order of their names (`make pin-order-test` checks it). They used to sort
+the ports' handles, which follow memory addresses, so that every floorplan drew another pin order and every
+build was another layout (run folder_dependence). Any other list that the flow sorts must be sorted by name or
+place too, never by handle. Global placement, resizing and the clock tree repeat exactly from one floorplan
+database at one thread count.
 
 The partition comes first, since the top reads its routed views:
 
