@@ -187,3 +187,70 @@ Failed and unchecked
 - The ECO's second half (``flow/eco_apply.tcl``) ends with a timing report that reads -62.1 ps of setup after
   1,001 STA-1648 warnings, on this run and on the release run alike. Sign-off reads +4.9 and +3.8 ps on the same
   databases. The cause was not traced.
+
+Leaves of 16 (run release_1_0_try4's database)
+----------------------------------------------
+
+Before the rule went into main it was run on the routed partition of run release_1_0_try4 (commit d85e6a9, leaves
+of 16), copied into a build folder of its own, with ``make part-eco ZLS_CORES=4``. It stopped twice.
+
+.. code-block:: text
+
+   ECO: clkbuf_leaf_9_port_clk stays SLVT with 4.7 ps of hold from its registers (slew at TT 21.5 ps as RVT, 18.2 as SLVT)
+   ECO: worst hold slack after the swaps -0.9 ps
+   [ERROR FLW-0965] The ECO's swaps leave hold at -0.9 ps
+
+The -0.9 ps path runs from ``part_id[1]`` to ``return_out_credit[2]`` at FF. Its input delay counts from the
+register that ``at_mean_arrival`` picks, and with three corners loaded it picks one clocked at 140.2 ps at FF,
+another than sign-off's one-corner session, which signed the same swaps off at +4.17 ps. The check now takes the
+worst hold between registers at each corner and leaves port paths to sign-off.
+
+The leaf ``clkbuf_leaf_9_port_clk`` is swapped for port skew, and its scan hop from ``port_data[214]`` into
+``u_resolve/u_out.g_entry[1].word[123]`` keeps 4.7 ps at FF as SLVT. Putting it back was measured in one session
+a corner with the run's 25 swaps, from the port registers' own mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - worst port register off the mean, all RVT (ps)
+     - all 8 leaves SLVT (ps)
+     - leaf 9 back to RVT (ps)
+   * - SS
+     - 63.6
+     - 39.5
+     - 53.8
+   * - TT
+     - 38.8
+     - 24.7
+     - 31.8
+   * - FF
+     - 26.0
+     - 22.5
+     - 22.6
+
+Sign-off read 45.1 ps of port skew on the swapped layout where this measure reads 39.5, so leaf 9 as RVT would
+stand near 59 ps against sign-off's 55.5. Such a leaf therefore stays SLVT, its paths are held to no miss, and a
+warning (FLW-0973) names each path under the margin. With both changes the ECO makes exactly the release run's 25
+swaps, and its DEF and database have the same MD5 sums as that run's. Its lines:
+
+.. code-block:: text
+
+   ECO: worst hold between registers at slow after the swaps 20.2 ps, dispatch_out_valid$_SDFF_PN0_/QN to u_invalidation.u_through.g_entry[1].word[1]$_DFF_P_/SI
+   ECO: worst hold between registers at fast after the swaps 4.2 ps, u_pipeline/stage3_state[51]$_DFF_P_/QN to u_issue.u_queue/write_pointer[3]$_SDFFE_PN0P_/SI
+   [WARNING FLW-0973] A clock leaf kept as SLVT leaves 4.7 ps of hold at fast, under the 5.0 ps margin, from port_data[214]$_DFF_P_/QN to u_resolve/u_out.g_entry[1].word[123]$_DFF_P_/SI
+
+The worst hold at FF, 4.2 ps, is a scan hop between two unswapped leaves, below the ECO's margin but not of its
+making. It equals sign-off's +4.17 ps on that run.
+
+The changed check was seen to stop the ECO on a bad input: the same database with the SDC's hold uncertainty
+raised from 8 to 20 ps (a copy outside the repository).
+
+.. code-block:: text
+
+   ECO: worst hold between registers at fast after the swaps -7.8 ps, u_pipeline/stage3_state[51]$_DFF_P_/QN to u_issue.u_queue/write_pointer[3]$_SDFFE_PN0P_/SI
+   [ERROR FLW-0965] The ECO's swaps leave hold between registers at -7.8 ps at fast
+
+Only the ECO's first half and its swap list were compared on this database; the sign-off of run release_1_0_try4
+stands for the same DEF and database. The GDS differs from that run's in its MD5 sum only, since the stream
+carries the time it was written.
