@@ -281,6 +281,26 @@ Not checked
 
 - Detailed routing and the ECO were not repeated (above for the stages up to global route).
 - The top's flow was not run. Its pin order was shown to change only in sessions on its synthesized database.
-- ``flow/eco_part.tcl`` still sorts cell handles (``lsort -unique $port_registers``). There the list only feeds
-  a mean and a set of clock leaves, so its order can change only the last bits of the mean. It was not changed.
+- ``flow/eco_part.tcl`` sorted cell handles (``lsort -unique $port_registers``). There the list only feeds
+  a mean and a set of clock leaves, so its order could change only the last bits of the mean. It goes by name
+  since the pins do (run eco_hold, section on leaves of 16).
 - Whether the name order times as well as an address order after the clock tree and routing.
+
+Pins by name on main
+--------------------
+
+The pin procedure by name went into main with a test in CI (``make pin-order-test``: 48 ports declared in
+opposite orders, bus ranges reversed, get the same pins; the procedure that sorted handles moved 16 of the 48).
+The first clean build of it (run record_1_0) and a second build of the same commit, in a folder with a longer
+path and at the same 8 threads on 4 cores, gave the same MD5 sums for the partition's synthesis, floorplan and
+global placement:
+
+.. code-block:: text
+
+   90c9d42cdd51dd2d1ec4a806bf23b535 1_2_yosys.v
+   797d8019740c01a0ea8b514a6d85b576 1_synth.odb
+   27d45da77d5a6811abc348875c7b629b 2_1_floorplan.odb
+   d274663aaa77b82b6160996a6e61ac80 2_4_floorplan_pdn.odb
+   7d2d47cefe4aa155df5131650497a718 3_3_place_gp.odb
+
+The placed database is the one that this run's folders ``a`` and ``longer_c`` gave with pins by name.

@@ -754,6 +754,18 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,923.5
      - 26,682
      - release_1_0_try4.rst
+   * - eco_hold, leaves of 16
+     - zls_part
+     - ECO with the hold rule on run release_1_0_try4's routed database: stopped twice (port paths read in a
+       three-corner session, a leaf kept for port skew), both mended; then the same 25 swaps and database as that run
+     - +6.4 (ECO's session)
+     - 0
+     - +4.2 (FF, ECO's session)
+     - 0
+     - not rerun (same DEF)
+     - 3,903.8
+     - 25,439
+     - eco_hold.rst
 
 Function checks
 ---------------
