@@ -52,9 +52,9 @@ global_route -start_incremental
 
 # Clock leaves, before the setup repair. A leaf buffer whose registers' clock pins read over 72 ps of slew here
 # becomes its SLVT twin: sign-off holds those pins to 60 ps at TT, and the same pins read 1.3 times slower at SS
-# (run part_eco_4). A leaf whose port registers are clocked over 44 ps after the port registers' mean
-# (0.8 of sign-off's 5% of the period) is swapped too, so that it is clocked a few ps earlier. Slews and
-# arrivals are the slow corner's, the latest of the three.
+# (run part_eco_4). A leaf whose port registers are clocked over 44 ps after the mean at any corner (0.8 of
+# sign-off's 5% of the period) is swapped too, so that it is clocked a few ps earlier. Slews are the slow
+# corner's, the latest of the three.
 proc slvt_twin {cell} {
     if {![regsub {_ASAP7_75t_R$} [get_property $cell ref_name] {_ASAP7_75t_SL} twin]} { return "" }
     if {[get_lib_cells -quiet */$twin] eq ""} { return "" }
@@ -122,16 +122,27 @@ foreach name [lsort -dictionary [dict keys $by_name]] {
     if {[regexp {^(DFF|SDF)} [get_property $cell ref_name]]} { lappend port_flops $cell }
 }
 set port_clock_pins [get_pins -of_objects $port_flops -filter "is_clock == 1"]
-set arrivals {}
-foreach pin $port_clock_pins { lappend arrivals [get_property $pin arrival_max_rise] }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Port registers count from the mean clock arrival of all the clock's registers at each corner, as sign-off
+# measures it (::clock_arrival::measure, which the SDC sources). In run record_1_0_try1 the port registers' own
+# mean lay 40 ps after it at SS, so leaves picked against their own mean left port skew at 56.3 ps.
+lassign [::clock_arrival::measure clk] clock_name latencies means
+set register_latency [dict create]
+dict for {pin corners} $latencies { dict set register_latency [get_full_name $pin] $corners }
 set late_leaves [dict create]
-foreach pin $port_clock_pins arrival $arrivals {
-    if {$arrival - $mean > 44.0} {
-        set leaf [clock_driver $pin]
-        dict set late_leaves [get_full_name $leaf] $leaf
+foreach pin $port_clock_pins {
+    set name [get_full_name $pin]
+    if {![dict exists $register_latency $name]} {
+        utl::error FLW 967 "Port register clock pin $name has no clock latency"
+    }
+    dict for {corner latency} [dict get $register_latency $name] {
+        if {[sta::time_sta_ui [expr {$latency - [dict get $means $corner]}]] > 44.0} {
+            set leaf [clock_driver $pin]
+            dict set late_leaves [get_full_name $leaf] $leaf
+        }
     }
 }
+set mean [sta::time_sta_ui [dict get $means slow]]
 
 set swapped_leaves [dict create]
 dict for {name leaf} [dict merge $slow_leaves $late_leaves] {
@@ -142,7 +153,7 @@ dict for {name leaf} [dict merge $slow_leaves $late_leaves] {
     replace_cell $leaf $twin
     dict set swapped_leaves $name [list $leaf $master $rvt_slew [typical_slew [leaf_clock_pins $leaf]]]
 }
-puts [format "ECO: %d clock leaves to SLVT, %d over 72 ps of slew, %d with port registers over 44 ps after their mean of %.1f ps" \
+puts [format "ECO: %d clock leaves to SLVT, %d over 72 ps of slew, %d with port registers over 44 ps after the mean clock arrival (%.1f ps at SS)" \
     [dict size $swapped_leaves] [dict size $slow_leaves] [dict size $late_leaves] $mean]
 
 # Hold after the clock swaps. An SLVT leaf clocks its registers about 10 ps earlier at FF and 30 ps at SS, and a
