@@ -45,8 +45,16 @@ ZLS_LIBERTY_slow = $(call ZLS_CELL_LIBERTY,WC) $(ZLS_MEMORY_LIBERTY)
 ZLS_LIBERTY_fast = $(call ZLS_CELL_LIBERTY,BC) $(ZLS_MEMORY_LIBERTY)
 ZLS_LIBERTY_typical = $(call ZLS_CELL_LIBERTY,TC) $(ZLS_MEMORY_LIBERTY)
 
+# The flat sessions read the partition's SPEF with its port nodes' coupling grounded. OpenSTA drops a
+# coupling capacitor on a port node when it reads a partition's SPEF into the flat design, which lost
+# 3.93 of 9.96 fF on the hop of dispatch_out_data[124] in run release_1_0_try4 (run port_timing_trace_2).
+ZLS_PART_FLAT_SPEF := $(ZLS_TIMING)/netlists/zls_part.flat.spef
+$(ZLS_PART_FLAT_SPEF): $(ZLS_PART_SPEF) scripts/ground_port_coupling.py
+	@mkdir -p $(@D)
+	python3 scripts/ground_port_coupling.py $< $@
+
 ZLS_FLAT_INPUTS = ZLS_TOP_NETLIST=$(ZLS_TOP_NETLIST) ZLS_PART_NETLIST=$(ZLS_PART_NETLIST) \
-	ZLS_TOP_SPEF=$(ZLS_TOP_SPEF) ZLS_PART_SPEF=$(ZLS_PART_SPEF)
+	ZLS_TOP_SPEF=$(ZLS_TOP_SPEF) ZLS_PART_SPEF=$(ZLS_PART_FLAT_SPEF)
 
 # A run's log is printed once it ends, and its status is the script's.
 ZLS_LOGGED = > $(1) 2>&1; status=$$?; cat $(1); exit $$status
@@ -81,7 +89,7 @@ $(ZLS_TIMING)/references/%.tsv: $(ZLS_TOP_ODB) $(ZLS_TOP_SPEF) $(call ZLS_VIEW_L
 # The views' comparison's flat sessions read them too.
 $(foreach corner,slow fast,$(eval flat-timing-func-$(corner) flat-timing-shift-$(corner) port-timing-flat-$(corner): \
 	$(ZLS_TIMING)/references/func-$(corner).tsv))
-$(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
+$(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_FLAT_SPEF)
 	@mkdir -p $(ZLS_TIMING)/flat
 	@ZLS_MODE=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
 	ZLS_REFERENCES=$(call ZLS_REFERENCES,func-$(lastword $(subst -, ,$*))) \
@@ -106,7 +114,7 @@ $(addprefix clock-skew-,$(filter part-%,$(ZLS_SKEW_RUNS))): clock-skew-part-%:
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$*)' ZLS_ODB=$(ZLS_PART_SKEW_ODB) ZLS_SPEF=$(ZLS_PART_SPEF) \
 	$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl $(call ZLS_LOGGED,$(ZLS_TIMING)/skew/part-$*.log)
 
-$(addprefix clock-skew-,$(filter top-%,$(ZLS_SKEW_RUNS))): clock-skew-top-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
+$(addprefix clock-skew-,$(filter top-%,$(ZLS_SKEW_RUNS))): clock-skew-top-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_FLAT_SPEF)
 	@mkdir -p $(ZLS_TIMING)/skew
 	@ZLS_LEVEL=zls_top ZLS_CORNER=$* ZLS_SDC=constraints/zls_top.func.sdc ZLS_REPORTS=$(ZLS_TIMING)/skew/top-$* \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$*)' $(ZLS_FLAT_INPUTS) \
@@ -129,7 +137,8 @@ ZLS_SKEW_TEST = ZLS_LEVEL=zls_part ZLS_CORNER=slow ZLS_SDC=constraints/zls_part.
 	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) ZLS_ODB=$(ZLS_PART_ODB) ZLS_SPEF=$(ZLS_PART_SPEF)
 
 .PHONY: timing-scripts-test
-timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZLS_PART_SPEF) $(ZLS_TIMING)/references/func-slow.tsv
+timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZLS_PART_SPEF) $(ZLS_PART_FLAT_SPEF) \
+		$(ZLS_TIMING)/references/func-slow.tsv
 	@rm -rf $(ZLS_TIMING_TEST) && mkdir -p $(ZLS_TIMING_TEST)
 	@printf 'module zls_part_spare (clk);\n  input clk;\nendmodule\n' > $(ZLS_TIMING_TEST)/unlinked_partition.v
 	@awk '/^\*D_NET/ { nets++ } nets < 2' $(ZLS_PART_SPEF) > $(ZLS_TIMING_TEST)/truncated.spef
@@ -169,7 +178,7 @@ port-timing: $(addprefix port-timing-,$(ZLS_PORT_RUNS))
 	python3 scripts/compare_ports.py $(call ZLS_PORT_PAIR,slow) setup $(call ZLS_PORT_PAIR,fast) hold \
 		$(call ZLS_PORT_PAIR,slow) hold $(call ZLS_PORT_PAIR,fast) setup
 
-$(addprefix port-timing-,$(ZLS_PORT_RUNS)): port-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST)
+$(addprefix port-timing-,$(ZLS_PORT_RUNS)): port-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_FLAT_SPEF)
 	@mkdir -p $(ZLS_PORT_TIMING)
 	@ZLS_LEVEL=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
 	ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_PORT_TIMING)/$*.tsv \
