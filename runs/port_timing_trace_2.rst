@@ -282,8 +282,9 @@ Not checked
 -----------
 
 The shift mode and the typical views were not compared, and the paths were traced at SS only, with the FF
-figures taken from the tables. ``make clock-skew`` and ``make timing-scripts-test`` were not run with the
-changed SPEF, though the partition's ``clk`` and ``rst_n`` port nodes carry no coupling. The fix was run on this
+figures taken from the tables. ``make clock-skew`` was not run with the changed SPEF. The partition's ``clk`` and
+``rst_n`` port nodes carry no coupling, and ``make timing-scripts-test`` with it rejected every bad input, its
+top session reading the top's port registers up to 49.1 ps off their mean at SS, as run release_1_0_try4 did. The fix was run on this
 layout only, not from a clean checkout, and it stays on a branch while the flow files are frozen for the
 release. Whether other OpenSTA versions drop the same capacitors was not tried. The view's early arc and its
 transition table were read at the top's load, not compared with the partition at each load of its table.
