@@ -44,7 +44,7 @@ late port registers) and 160 cells in its repair, 166 swaps in all, and left +6.
 hold between registers at FF in its own session.
 
 A second build of the same commit, in a folder with a longer path and at the same 8 threads on 4 cores, gave the
-same MD5 sums as this run for every partition database from synthesis to global route (run folder_dependence
+same MD5 sums as this run for every partition database from synthesis to detailed route (run folder_dependence
 lists the first five):
 
 .. code-block:: text
@@ -53,6 +53,11 @@ lists the first five):
    081640a90585 3_5_place_dp.odb
    dcd1713ec949 4_1_cts.odb
    1558997cec78 5_1_grt.odb
+   77dbbeed5e60 5_2_route.odb
+   1c607fcf65eb 5_route.odb
+
+Detailed routing took 40:36 here and 1:20:05 in the second folder, on half the cores, and gave the same
+database. The global-route database of run folder_dependence that differed in 8 bytes came from runs at 4 threads.
 
 Sign-off on the partition
 -------------------------
