@@ -766,6 +766,32 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,903.8
      - 25,439
      - eco_hold.rst
+   * - port_timing_trace_2
+     - both
+     - timing sessions on run release_1_0_try4's databases (no database changed): the four hold misses on bit 124
+       traced to flat timing, which drops the coupling on partition port nodes; with that coupling grounded
+       ``make port-timing`` passes there
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - port_timing_trace_2.rst
+   * - record_1_0_try1
+     - zls_part
+     - ``make signoff`` from a clean checkout (1b91463), stopped after the partition's sign-off: SIGNOFF FAIL (port
+       skew 56.3 ps at SS); the ECO mended and checked on its database (41.8 ps); partition repeated to detailed
+       route in a second folder
+     - +15.5
+     - 0
+     - +4.07 (FF)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,890.7
+     - 25,217
+     - record_1_0_try1.rst
 
 Function checks
 ---------------
