@@ -5,7 +5,7 @@ usage: runs/build_digest.py BUILD [BUILD ...]
 
 BUILD is a build folder (the target of build/). With one build it prints one sum a file; with several it
 prints a column for each and marks the rows where they differ. A GDS is summed with the times of its library and
-structure records set to zero, since the stream carries the time it was written.
+structure records set to zero, and a SPEF without its *DATE line, since both carry the time they were written.
 """
 
 import hashlib
@@ -50,9 +50,20 @@ def gds_digest(path):
     return digest.hexdigest()
 
 
+def spef_digest(path):
+    digest = hashlib.md5()
+    with open(path, "rb") as stream:
+        for line in stream:
+            if not line.startswith(b"*DATE "):
+                digest.update(line)
+    return digest.hexdigest()
+
+
 def file_digest(path):
     if path.endswith(".gds"):
         return gds_digest(path)
+    if path.endswith(".spef"):
+        return spef_digest(path)
     digest = hashlib.md5()
     with open(path, "rb") as stream:
         for block in iter(lambda: stream.read(1 << 20), b""):
@@ -73,7 +84,12 @@ def main():
             for build in builds:
                 path = os.path.join(build, "flow", "results", "asap7", level, variant, name)
                 sums.append(file_digest(path) if os.path.isfile(path) else "missing")
-            mark = "" if len(builds) == 1 else ("same" if len(set(sums)) == 1 else "DIFFERS")
+            if len(builds) == 1:
+                mark = ""
+            elif "missing" in sums:
+                mark = "missing"
+            else:
+                mark = "same" if len(set(sums)) == 1 else "DIFFERS"
             print(f"{level}\t{variant}/{name}\t" + "\t".join(sums) + (f"\t{mark}" if mark else ""))
 
 
