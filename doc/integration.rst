@@ -226,13 +226,16 @@ mode. Both sessions launch the top's inputs from the registers that sign-off pic
 as above, they read better than flat timing on nearly every pin, by up to 59.5 ps of setup at SS and 98.0 ps of
 hold at FF (run part_views_1).
 
-On the layout of run release_1_0_try4 the views read no pin better than flat timing in setup at SS or FF or in
-hold at FF. In hold at SS four pins read better on the views, by at most 1.70 ps, so ``make port-timing`` fails
-and stays in ``tb/pending`` as ``port_timing``. They are the ends of the two partition-to-partition hops on bit 124
-of the dispatch chain (``u_part2/dispatch_out_data[124]`` to ``u_part3/dispatch_in_data[124]``: 222.64 ps on the
-views, 220.94 ps flat; ``u_part1`` to ``u_part0``: 181.75 against 180.33 ps), where the hold margin is above 180 ps.
-Their cause was not traced. Setup at SS reads every pin at least 9.9 ps worse on the views, and hold at FF at
-least 0.84 ps worse.
+On the layout of run release_1_0_try4 four pins first read better on the views in hold at SS, by at most 1.70 ps:
+the ends of the two partition-to-partition hops on bit 124 of the dispatch chain, where the hold margin is above
+180 ps. The views were right there and flat timing was not (run port_timing_trace_2). The partition's output net
+on that bit runs 35 um on M6 beside another net, and the extractor puts that coupling, 3.93 of the net's 9.96 fF,
+on the port node. When the partition's SPEF is read into the flat design, OpenSTA drops coupling on a port node,
+so flat timing drove the net too lightly and read the hop's hold 16.6 ps low. The flat sessions now read a copy
+of the partition's SPEF with that coupling grounded (``scripts/ground_port_coupling.py``), and the views then
+read every pin at least as pessimistically as flat timing, on that layout and on the one of run
+record_1_0_preview. There setup at SS reads every pin at least 9.77 ps worse on the views, and hold at least 0.19
+ps worse.
 
 Two faults of the comparison itself were found on the way. Its flat session first picked its own reference
 register for the top's input budgets, which read hold on the scan inputs 50.07 ps better on the views at SS (run
@@ -345,9 +348,6 @@ Open items
   each other at FF against 20 ps, and the store macros' clock pins have up to 104.6 ps of slew at TT against 60 ps.
   Sign-off's own limits are met. The partition's tree needs one level fewer on its trunk and on its gated
   branches to reach 200 ps, and the top's center trees were not rebuilt.
-- The partition's views read hold at SS up to 1.70 ps better than flat timing on the four pins of two
-  partition-to-partition hops (``make port-timing``, row ``port_timing`` in ``tb/pending``; Timing views), where
-  the hold margin is above 180 ps. The cause was not traced.
 - The margins: hold at FF is +4.2 ps in the partition on this layout, but the three earlier builds that reached
   sign-off (runs part_eco_5, release_1_0_try2 and release_1_0_try3) read +0.29 to +0.57 ps, each on a scan hop out
   of a clock leaf that the partition's ECO had swapped to SLVT. The ECO judges hold at SS only (run eco_hold has a

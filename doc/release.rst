@@ -83,9 +83,8 @@ The figures below are from run release_1_0_try4, the latest clean build.
   200 ps. The partitions' port registers lie up to 45.9 ps and the top's up to 49.1 ps off their mean at SS
   against 30 ps, the partitions' clock pins within 24.7 ps of each other at FF against 20 ps, and the store
   macros' clock pins have up to 104.6 ps of slew at TT against 60 ps. Sign-off's clock checks pass.
-- Views against flat timing. ``make port-timing`` fails on four pins of two partition-to-partition hops, where the
-  views read hold at SS up to 1.70 ps better than flat timing with over 180 ps of margin, and stays in
-  ``tb/pending`` as ``port_timing``. The Lautaret-ZLS integration notes, Timing views, give the pins.
+- Views against flat timing. ``make port-timing`` passes since flat timing counts the coupling on partition port
+  nodes (run port_timing_trace_2). The Lautaret-ZLS integration notes, Timing views, give the figures.
 - Small margins. Hold at FF is +4.2 ps in the partition here, but the three earlier builds that reached sign-off
   (runs part_eco_5, release_1_0_try2 and release_1_0_try3) read +0.29 to +0.57 ps, each on a scan hop out of a
   clock leaf that the ECO swapped to SLVT. At the top sign-off reads +6.7 ps of hold at FF, and the ``clk`` port

@@ -792,6 +792,19 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,890.7
      - 25,217
      - record_1_0_try1.rst
+   * - record_1_0_preview
+     - both
+     - run record_1_0_try1's partition with the mended ECO, the top stage by stage to its ECO, ``scripts/signoff.sh``:
+       SIGNOFF PASS at the partition, SIGNOFF FAIL at the top (clock slew 73.4 ps at TT, port skew 71.8 ps at
+       SS); a second build in another folder repeats to the top's clock tree
+     - +10.5 (top)
+     - 0
+     - +9.98 (FF, top)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,921.8
+     - 26,650
+     - record_1_0_preview.rst
 
 Function checks
 ---------------

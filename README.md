@@ -25,19 +25,21 @@ with the wiring above M4 hidden.
 
 ## Status
 
-**Not yet signed off; release 1.0 is not made.** The latest clean build, one `make signoff` of commit d85e6a9 from
-a clean checkout (run release_1_0_try4, `runs/release_1_0_try4.rst`, 3 h 52 min at 8 threads), gave SIGNOFF PASS at
-the partition (29 checks) and `signoff run --release` passed there too. The top passed 29 of its 30 checks and
-failed `record`: its wire length, 221,839 um, lies 2.6% below the figure recorded from the stage-by-stage top
-(227,767 um), against 2% allowed. The row `zls_top:record:wire_length_um` in `tb/pending` lists it. Every timing,
-electrical, layout, function and power check of both levels passed. Of the project's own steps in
-`scripts/signoff.sh`, 7 passed and 3 failed: the top's sign-off (`record`, above), `make clock-skew` (row
-`clock_skew`, the plan's clock targets) and `make port-timing` (row `port_timing`, four pins in hold at SS by at
-most 1.70 ps).
+**Not yet signed off; release 1.0 is not made.** The latest clean build that ran to its end, one `make signoff`
+of commit d85e6a9 (run release_1_0_try4, `runs/release_1_0_try4.rst`, 3 h 52 min at 8 threads), gave SIGNOFF
+PASS at the partition (29 checks) and `signoff run --release` passed there too. The top passed 29 of its 30
+checks and failed `record` (wire length 2.6% below the recorded figure, row `zls_top:record:wire_length_um` in
+`tb/pending`), because every build drew another pin order and so another layout (run folder_dependence).
 
-Each clean build draws another layout, because the pin order follows memory addresses (run folder_dependence),
-so a rebuild cannot be held to recorded figures until the pin order is fixed. The figures below and the hand-off
-views come from run release_1_0_try4, the best routed databases so far.
+The pins now go by name (`make pin-order-test` in CI), and a build repeats: a second build of one commit in
+another folder gave the same databases as the first for every stage of the partition, from synthesis through
+detailed routing, its ECO and its views, and for the top through its clock tree (runs record_1_0_try1 and
+record_1_0_preview). The first clean build of that commit (run record_1_0_try1) failed the partition's port
+skew at SS (56.3 ps against 55.5 ps), because the ECO measured its late port registers against their own mean
+rather than sign-off's. With the ECO mended, that run's partition passes sign-off (port skew 41.8 ps), but the
+top built on it stage by stage (run record_1_0_preview) fails two of sign-off's clock bars: one gated leaf of 16
+registers at 73.4 ps of slew at TT against 60 ps, and one port register clocked 71.8 ps before the mean against
+55.5 ps. The recorded build waits for the top's tree to be mended.
 
 ## Targets and measured results
 
@@ -83,25 +85,30 @@ Closed:
   reset simulation, IR split (2.08% of 3%), flat timing across both levels in both modes (setup +23.4 ps at SS,
   hold +4.2 ps at FF) and the cell count and SLVT share pass, and each of the project's checks is seen to fail on a
   bad input.
+- Views against flat timing (`make port-timing`): the four hold misses of run release_1_0_try4 were flat timing's
+  own, which dropped the coupling on partition port nodes (run port_timing_trace_2). The flat sessions now read
+  that coupling as ground capacitance, and the comparison passes on that run's layout and on run
+  record_1_0_preview's. Its row in `tb/pending` is dropped.
 
 Open:
-- Sign-off of the top: `record` fails on the clean build (wire length 2.6% below the recorded figure, row
-  `zls_top:record:wire_length_um`). The build is not repeatable: each floorplan draws another pin order (run
-  folder_dependence), so a rebuild of d85e6a9 gives another layout. Pins by name (branch `folder-dependence`)
-  repeat through the clock tree but are not yet judged at global route; once the build repeats, `runs/signoff.csv`
-  is recorded again and the release run is made.
+- Release 1.0. The recorded build (`make signoff` of one commit from a clean checkout, whose figures go into
+  `runs/signoff.csv`) and the release build (a second clean build of the commit that holds that record) are still
+  to run. Before them, the top's tree must meet sign-off's clock bars on the new layout (run record_1_0_preview:
+  the gated leaf `clkbuf_1_0__f_u_state_regs.u_apb.g_context[5].stencil_front_clock`, 16 registers over 14 by
+  31 um, at 73.4 ps at TT, and `u_invalidate.inv_valid` on a leaf of 6 registers at 71.8 ps before the mean at
+  SS). The row `zls_top:record:wire_length_um` stays until the record is made.
+- The top's global-route database of two builds in different folders differs in one list of object ids (844
+  against 845 entries, one id repeated) while the route guides and the stage's metrics are equal (run
+  record_1_0_preview); what the list holds was not found.
 - The plan's clock targets (`make clock-skew`, row `clock_skew` in `tb/pending`): the top's registers at 531.7 ps
   of insertion delay at SS against 450 ps, each partition's at about 302 ps from its pin against 200 ps, the
   partitions' clock pins within 24.7 ps of each other at FF against 20 ps, port registers up to 45.9 ps
   (partitions) and 49.1 ps (top) off their mean at SS against 30 ps, and the store macros' clock pins at up to
-  104.6 ps of slew at TT against 60 ps. Sign-off's own clock bars are met.
-- Views against flat timing (`make port-timing`, row `port_timing`): four pins of two partition-to-partition hops
-  read hold at SS up to 1.70 ps better on the views, with over 180 ps of margin; not traced. The earlier misses on
-  `return_out_res_last` were the comparison's own (run views_output_trace) and are mended.
-- Thin margins: partition hold at FF +4.2 ps here, but +0.29 to +0.57 ps on the three earlier builds that were
-  signed off (runs part_eco_5, release_1_0_try2 and release_1_0_try3), on scan hops out of clock leaves that the
-  ECO swapped to SLVT (the ECO judges hold at SS only; a rule that times FF too is on the branch `eco-hold`, run
-  eco_hold). Top: hold at FF +6.7 ps, `clk` port registers 49.3 ps from their mean against 55.5 ps.
+  104.6 ps of slew at TT against 60 ps. Sign-off's own clock bars were met in run release_1_0_try4.
+- Thin margins: partition hold at FF +4.0 ps on run record_1_0_try1's layout and +4.2 ps on run
+  release_1_0_try4's, on scan hops between clock leaves. The ECO now times hold at FF as well as SS and puts a
+  clock leaf back to RVT while a hop from it keeps under 5 ps, except a leaf swapped for port skew (run eco_hold).
+  Top: hold at FF +10.0 ps and setup at SS +10.5 ps on run record_1_0_preview's layout.
 - Estimates: every memory has a typical-only model, so timing through the memories, power and IR drop are
   estimates, and the memory cells in the GDS are empty.
 
@@ -109,7 +116,8 @@ History: the layouts were first closed stage by stage (runs part_eco_5 and top_e
 `runs/zls_part_signoff.txt` and `runs/zls_top_signoff.txt`). Three clean builds came before run release_1_0_try4: the
 first stopped at once on the make rules (run release_1_0_try1), the second failed flat timing on its budget
 reference (run release_1_0_try2), and the third failed the partition's clock slew on one leaf of 24 registers
-(run release_1_0_try3). `runs/index.rst` lists every run.
+(run release_1_0_try3). After it, the first clean build with pins by name was stopped when its partition failed
+port skew (run record_1_0_try1). `runs/index.rst` lists every run.
 
 ## Using the repository
 
