@@ -73,7 +73,9 @@ clock bars:
   ``CTS_CLUSTER_DIAMETER`` 40, which allowed that spread.
 - Port skew. ``u_invalidate.inv_valid`` hangs on ``clkbuf_2_1_0_clk_regs`` (BUFx12, 6 registers) and is clocked
   at 468.5 ps at SS, 72 ps before the mean of 512 ps as sign-off measures it (midway between early and late).
-  Why that small leaf is so early was not traced.
+  That buffer is not a leaf: it is the second level of the top registers' tree and drives four leaf buffers, a
+  load inverter and this one register, which stands 46 um from it. The register thus skips the leaf level, about
+  45 to 60 ps at SS. Why the tree builder hung it there was not traced.
 
 Both were read in a timing session of this run's top (TT and SS, the partitions as their views, the top's SPEF).
 Neither has a fix yet. Each needs the top's tree built again and judged at global route before the next clean

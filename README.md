@@ -95,8 +95,8 @@ Open:
   `runs/signoff.csv`) and the release build (a second clean build of the commit that holds that record) are still
   to run. Before them, the top's tree must meet sign-off's clock bars on the new layout (run record_1_0_preview:
   the gated leaf `clkbuf_1_0__f_u_state_regs.u_apb.g_context[5].stencil_front_clock`, 16 registers over 14 by
-  31 um, at 73.4 ps at TT, and `u_invalidate.inv_valid` on a leaf of 6 registers at 71.8 ps before the mean at
-  SS). The row `zls_top:record:wire_length_um` stays until the record is made.
+  31 um, at 73.4 ps at TT, and `u_invalidate.inv_valid`, hung by the tree builder on a second-level buffer of
+  the top registers' tree instead of a leaf, at 71.8 ps before the mean at SS). The row `zls_top:record:wire_length_um` stays until the record is made.
 - The top's global-route database of two builds in different folders differs in one list of object ids (844
   against 845 entries, one id repeated) while the route guides and the stage's metrics are equal (run
   record_1_0_preview); what the list holds was not found.
