@@ -184,5 +184,12 @@ such lists may differ. Which odb object the list belongs to was not found. The p
 same 8 threads, gave equal databases in run record_1_0_try1.
 
 Detailed routing in the second folder, on 4 cores, read the same violation counts and wire length as the first
-build at every iteration that it had finished when this record was written (10,561, 1,901, 1,360, 43, 22 and 20
-violations). Whether its database and the rest of the flow repeat was not known then.
+build at every iteration (10,561, 1,901, 1,360, 43, 22, 20, 20 and 0 violations, 218,500 um), and wrote the same
+database:
+
+.. code-block:: text
+
+   zls_top  base/5_2_route.odb           e370c9e66ea3 e370c9e66ea3 same
+
+So the list that differs at global route does not reach the router's result. The top's fill, final report and
+ECO were not run in the second folder.

@@ -33,8 +33,8 @@ checks and failed `record` (wire length 2.6% below the recorded figure, row `zls
 
 The pins now go by name (`make pin-order-test` in CI), and a build repeats: a second build of one commit in
 another folder gave the same databases as the first for every stage of the partition, from synthesis through
-detailed routing, its ECO and its views, and for the top through its clock tree (runs record_1_0_try1 and
-record_1_0_preview). The first clean build of that commit (run record_1_0_try1) failed the partition's port
+detailed routing, its ECO and its views, and for the top through detailed routing, with one list of ids in the
+top's global-route database apart (runs record_1_0_try1 and record_1_0_preview). The first clean build of that commit (run record_1_0_try1) failed the partition's port
 skew at SS (56.3 ps against 55.5 ps), because the ECO measured its late port registers against their own mean
 rather than sign-off's. With the ECO mended, that run's partition passes sign-off (port skew 41.8 ps), but the
 top built on it stage by stage (run record_1_0_preview) fails two of sign-off's clock bars: one gated leaf of 16
@@ -98,8 +98,8 @@ Open:
   31 um, at 73.4 ps at TT, and `u_invalidate.inv_valid`, hung by the tree builder on a second-level buffer of
   the top registers' tree instead of a leaf, at 71.8 ps before the mean at SS). The row `zls_top:record:wire_length_um` stays until the record is made.
 - The top's global-route database of two builds in different folders differs in one list of object ids (844
-  against 845 entries, one id repeated) while the route guides and the stage's metrics are equal (run
-  record_1_0_preview); what the list holds was not found.
+  against 845 entries, one id repeated) while the route guides, the stage's metrics and the detailed-route
+  database that follows are equal (run record_1_0_preview); what the list holds was not found.
 - The plan's clock targets (`make clock-skew`, row `clock_skew` in `tb/pending`): the top's registers at 531.7 ps
   of insertion delay at SS against 450 ps, each partition's at about 302 ps from its pin against 200 ps, the
   partitions' clock pins within 24.7 ps of each other at FF against 20 ps, port registers up to 45.9 ps
