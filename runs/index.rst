@@ -796,7 +796,7 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - both
      - run record_1_0_try1's partition with the mended ECO, the top stage by stage to its ECO, ``scripts/signoff.sh``:
        SIGNOFF PASS at the partition, SIGNOFF FAIL at the top (clock slew 73.4 ps at TT, port skew 71.8 ps at
-       SS); a second build in another folder repeats to the top's clock tree
+       SS); a second build in another folder repeats through the top's detailed route
      - +10.5 (top)
      - 0
      - +9.98 (FF, top)
