@@ -191,5 +191,15 @@ database:
 
    zls_top  base/5_2_route.odb           e370c9e66ea3 e370c9e66ea3 same
 
-So the list that differs at global route does not reach the router's result. The top's fill, final report and
-ECO were not run in the second folder.
+So the list that differs at global route does not reach the router's result. The second folder then ran the
+top's fill, final report and ECO too, and every later file is the same:
+
+.. code-block:: text
+
+   zls_top  base/6_final.odb, 6_final.def, 6_final.spef, 6_final.v, 6_final.gds   same
+   zls_top  eco/6_final.odb              de56aa62942c de56aa62942c same
+   zls_top  eco/6_final.def              0b1cd523dbd0 0b1cd523dbd0 same
+   zls_top  eco/6_final.spef             57ac742158fe 57ac742158fe same
+   zls_top  eco/6_final.gds              00487cf676c1 00487cf676c1 same
+
+Sign-off and the project's steps were not run in the second folder.

@@ -33,8 +33,8 @@ checks and failed `record` (wire length 2.6% below the recorded figure, row `zls
 
 The pins now go by name (`make pin-order-test` in CI), and a build repeats: a second build of one commit in
 another folder gave the same databases as the first for every stage of the partition, from synthesis through
-detailed routing, its ECO and its views, and for the top through detailed routing, with one list of ids in the
-top's global-route database apart (runs record_1_0_try1 and record_1_0_preview). The first clean build of that commit (run record_1_0_try1) failed the partition's port
+detailed routing, its ECO and its views, and for the top through its ECO, with one list of ids in the top's
+global-route database apart (runs record_1_0_try1 and record_1_0_preview). The first clean build of that commit (run record_1_0_try1) failed the partition's port
 skew at SS (56.3 ps against 55.5 ps), because the ECO measured its late port registers against their own mean
 rather than sign-off's. With the ECO mended, that run's partition passes sign-off (port skew 41.8 ps), but the
 top built on it stage by stage (run record_1_0_preview) fails two of sign-off's clock bars: one gated leaf of 16
