@@ -278,6 +278,50 @@ figure of the sign-off changes. ``make port-timing-test`` still rejects its bad 
 session (``PASS the port comparison rejected its bad inputs``), and the unchanged SPEF, the bad input here,
 gives the four misses above.
 
+The clean build of commit 1b91463
+---------------------------------
+
+A clean build of main's head (commit 1b91463, pins by name) was started at 02:07 UTC to be compared the same way
+once its own ``make port-timing`` had run inside ``make signoff``. Its ``make signoff`` stopped at 03:22 UTC in
+the top's clock tree stage and was not started again before 07:20 UTC:
+
+.. code-block:: text
+
+   make[2]: *** [/opt/orfs/flow/Makefile:512: do-4_1_cts] Terminated
+   make: *** [mk/flow.mk:198: .../zls_top/base/6_final.odb] Terminated
+
+So that build has no routed top, no comparison and no side-by-side table. Its partition was routed and its
+views written, and we read its SPEF. There the output buffer of bit 124 stands 3 um from its pin, the net has
+0.49 fF and 0.01 fF of it on the port node, so the hops on bit 124 cannot miss this way on that layout. Across
+its 839 port nets, 415 carry coupling on the port node, 33.1 fF in all, the most on ``dispatch_out_data[10]``
+(1.59 of 3.07 fF), ``return_out_res_data[102]`` (1.33 fF), ``return_in_inv_ready`` (1.30 fF) and
+``return_in_res_ready`` (1.14 fF). Those are the pins where flat timing without the fix reads too light a
+load on that layout, by less than half of what bit 124 lost here.
+
+Wording for tb/pending and the integration notes
+------------------------------------------------
+
+While the flow files stay as they are, the row ``port_timing`` of ``tb/pending`` can read:
+
+.. code-block:: text
+
+   port_timing   make port-timing fails on the clean build of run release_1_0_try4 in hold at SS only, on the two partition-to-partition hops of the dispatch chain on bit 124 (u_part2/dispatch_out_data[124] 222.64 ps on the views against 220.94 ps flat, u_part1 to u_part0 181.75 against 180.33 ps); the error is flat timing's, since OpenSTA drops coupling capacitors on a partition's port nodes when it reads the partition's SPEF into the flat design, 3.93 of that hop's 9.96 fF, and with that coupling grounded in the flat sessions' SPEF (scripts/ground_port_coupling.py, not yet in the flow) make port-timing passes there with the views at least 0.60 ps worse in hold at SS and bit 124's hops 14.9 and 15.2 ps worse (run port_timing_trace_2); the clean build of 1b91463 stopped in the top's clock tree stage before its comparison ran, and its partition puts at most 1.59 fF of coupling on a port node (dispatch_out_data[10])
+
+and the paragraph of the integration notes (Timing views) on the views' accuracy:
+
+.. code-block:: rst
+
+   On the layout of run release_1_0_try4 the views read no pin better than flat timing in setup at SS or FF or in
+   hold at FF. In hold at SS four pins first read better on the views, by at most 1.70 ps, the two ends of each
+   partition-to-partition hop on bit 124 of the dispatch chain. The error was flat timing's. OpenSTA drops every
+   coupling capacitor on a partition's port node when it reads the partition's SPEF into the flat design, and on
+   that net the M6 wire to the pin runs beside another net for 32 um, with all of its 3.93 fF of coupling on the
+   port node. Flat timing drove the hop with 6.0 fF of wire instead of 10.0 fF and read its hold 16.6 ps low
+   (run port_timing_trace_2). With that coupling grounded in the SPEF that the flat sessions read, the views read
+   every pin at least 0.60 ps worse than flat timing in hold at SS, 0.84 ps in hold at FF, 9.80 ps in setup at
+   SS and 4.35 ps in setup at FF, and bit 124's hops about 15 ps worse. That change is not yet in the flow, so
+   ``make port-timing`` still fails on this layout and stays in ``tb/pending`` as ``port_timing``.
+
 Not checked
 -----------
 
