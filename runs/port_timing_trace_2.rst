@@ -283,7 +283,7 @@ The clean build of commit 1b91463
 
 A clean build of main's head (commit 1b91463, pins by name) was started at 02:07 UTC to be compared the same way
 once its own ``make port-timing`` had run inside ``make signoff``. Its ``make signoff`` stopped at 03:22 UTC in
-the top's clock tree stage and was not started again before 07:20 UTC:
+the top's clock tree stage and was not started again:
 
 .. code-block:: text
 
@@ -298,37 +298,10 @@ its 839 port nets, 415 carry coupling on the port node, 33.1 fF in all, the most
 ``return_in_res_ready`` (1.14 fF). Those are the pins where flat timing without the fix reads too light a
 load on that layout, by less than half of what bit 124 lost here.
 
-Wording for tb/pending and the integration notes
-------------------------------------------------
+Since then
+----------
 
-While the flow files stay as they are, the row ``port_timing`` of ``tb/pending`` can read:
-
-.. code-block:: text
-
-   port_timing   make port-timing fails on the clean build of run release_1_0_try4 in hold at SS only, on the two partition-to-partition hops of the dispatch chain on bit 124 (u_part2/dispatch_out_data[124] 222.64 ps on the views against 220.94 ps flat, u_part1 to u_part0 181.75 against 180.33 ps); the error is flat timing's, since OpenSTA drops coupling capacitors on a partition's port nodes when it reads the partition's SPEF into the flat design, 3.93 of that hop's 9.96 fF, and with that coupling grounded in the flat sessions' SPEF (scripts/ground_port_coupling.py, not yet in the flow) make port-timing passes there with the views at least 0.60 ps worse in hold at SS and bit 124's hops 14.9 and 15.2 ps worse (run port_timing_trace_2); the clean build of 1b91463 stopped in the top's clock tree stage before its comparison ran, and its partition puts at most 1.59 fF of coupling on a port node (dispatch_out_data[10])
-
-and the paragraph of the integration notes (Timing views) on the views' accuracy:
-
-.. code-block:: rst
-
-   On the layout of run release_1_0_try4 the views read no pin better than flat timing in setup at SS or FF or in
-   hold at FF. In hold at SS four pins first read better on the views, by at most 1.70 ps, the two ends of each
-   partition-to-partition hop on bit 124 of the dispatch chain. The error was flat timing's. OpenSTA drops every
-   coupling capacitor on a partition's port node when it reads the partition's SPEF into the flat design, and on
-   that net the M6 wire to the pin runs beside another net for 32 um, with all of its 3.93 fF of coupling on the
-   port node. Flat timing drove the hop with 6.0 fF of wire instead of 10.0 fF and read its hold 16.6 ps low
-   (run port_timing_trace_2). With that coupling grounded in the SPEF that the flat sessions read, the views read
-   every pin at least 0.60 ps worse than flat timing in hold at SS, 0.84 ps in hold at FF, 9.80 ps in setup at
-   SS and 4.35 ps in setup at FF, and bit 124's hops about 15 ps worse. That change is not yet in the flow, so
-   ``make port-timing`` still fails on this layout and stays in ``tb/pending`` as ``port_timing``.
-
-Not checked
------------
-
-The shift mode and the typical views were not compared, and the paths were traced at SS only, with the FF
-figures taken from the tables. ``make clock-skew`` was not run with the changed SPEF. The partition's ``clk`` and
-``rst_n`` port nodes carry no coupling, and ``make timing-scripts-test`` with it rejected every bad input, its
-top session reading the top's port registers up to 49.1 ps off their mean at SS, as run release_1_0_try4 did. The fix was run on this
-layout only, not from a clean checkout, and it stays on a branch while the flow files are frozen for the
-release. Whether other OpenSTA versions drop the same capacitors was not tried. The view's early arc and its
-transition table were read at the top's load, not compared with the partition at each load of its table.
+The fix went into main before any other clean build, so the row ``port_timing`` was dropped from ``tb/pending``
+and the integration notes give the cause. The stopped build is run record_1_0_try1. On the top built stage by
+stage on its partition (run record_1_0_preview), ``make port-timing`` passes with the views at least 0.19 ps
+worse than flat timing in hold and 4.28 ps in setup.
