@@ -257,8 +257,8 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - ``flow/views_derate.tcl`` rewrites each corner's view: derated input checks as tables over the pin's and
        the clock pin's slews (setup 1 ps more), late output arcs raised to the routed arrival under load, and an
        early arc for each output. ``make port-timing`` compares the views with flat timing at every partition
-       pin. On the rebuilt top 91 pins still read hold better at SS, by up to 50.1 ps on a scan input, which stays
-       in the pending row ``port_timing``.
+       pin. On the rebuilt top 91 pins still read hold better at SS, by up to 50.1 ps on a scan input, which stood
+       in the pending row ``port_timing`` until runs views_output_trace and port_timing_trace_2 (DR39, DR45).
      - runs part_views_1 and top_eco_2; ``make port-timing`` and ``make port-timing-test``
    * - DR32
      - The top's ECO stage had never given a result: its detailed router took up the whole die and was stopped
@@ -326,9 +326,10 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - The pin scripts ordered the ports by their SWIG handles, which follow memory addresses, so every floorplan
        run drew another pin order and another layout, in any folder. Two clean builds of one commit differ.
      - medium
-     - Not changed yet. Pins by name repeat in every folder (branch ``folder-dependence``), but they read
-       the worst setup of four orders at global placement and have not been judged at global route.
-     - run folder_dependence
+     - The pin scripts take the ports by name, and so does the partition's ECO. A second build of one commit in
+       another folder gave the same databases at every stage of both levels, but for one list of ids in the top's
+       global-route database.
+     - runs folder_dependence, record_1_0_try1 and record_1_0_preview; ``make pin-order-test`` in CI
    * - DR41
      - Clock leaves of 24 registers read up to 71.4 ps of slew at TT on one clean build's routed wires, over
        sign-off's 60 ps, where earlier builds kept within 5 ps of it. The ECO's threshold-voltage swaps cannot mend
@@ -341,6 +342,29 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - The partition's ECO judged hold at SS only, and its clock-leaf swaps left scan hops out of a swapped leaf
        within a fraction of a ps of zero at FF on every build.
      - medium
-     - Not changed yet. The branch ``eco-hold`` times SS and FF and puts back a leaf whose launched hold
-       falls under 5 ps (+0.30 to +5.22 ps at FF on run release_1_0_try3's database).
-     - run eco_hold
+     - The ECO times SS and FF and puts back a leaf whose launched hold falls under 5 ps (+0.30 to +5.22 ps at
+       FF on run release_1_0_try3's database). A leaf swapped for port skew stays SLVT and is held to no miss.
+     - run eco_hold, with its section on leaves of 16
+   * - DR43
+     - The partition's ECO picked late port leaves against the port registers' own mean clock arrival, 40 ps
+       after the mean of all registers that sign-off measures port skew against, and one clean build failed port
+       skew at SS (56.3 ps against 55.5 ps).
+     - high
+     - The ECO takes the mean and each register's latency from sign-off's own measure, which the SDC sources
+       (41.8 ps on the same database).
+     - runs record_1_0_try1 and record_1_0_preview
+   * - DR44
+     - On the first layout with pins by name the top's tree put one gated leaf of 16 registers over 14 by 31 um
+       (73.4 ps of slew at TT) and hung one port register on a second-level buffer (71.8 ps before the mean at
+       SS). Sign-off fails both.
+     - high
+     - Not changed yet. The top's tree must be built again and judged before the next clean build.
+     - run record_1_0_preview
+   * - DR45
+     - Flat timing dropped the coupling capacitance on the partitions' port nodes, because OpenSTA does so when a
+       partition's SPEF is read into the flat design, so the views' comparison reported four false hold misses on
+       bit 124 and flat timing read that hop light by 3.93 fF.
+     - medium
+     - The flat sessions read a copy of the partition's SPEF with that coupling grounded
+       (``scripts/ground_port_coupling.py``). The row ``port_timing`` is dropped.
+     - runs port_timing_trace_2 and record_1_0_preview; ``make port-timing``
