@@ -112,8 +112,7 @@ foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] { lappend port
 foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {![get_property $pin is_port]} { lappend port_registers [get_cells -of_objects $pin] }
 }
-# by name: a handle's text follows the object's address, so sorting handles would change the order (and the
-# sum below) from run to run
+# by name: a handle's text follows the object's address, so sorting handles would change the order from run to run
 set by_name [dict create]
 foreach cell $port_registers { dict set by_name [get_full_name $cell] $cell }
 set port_flops {}
@@ -126,7 +125,7 @@ set port_clock_pins [get_pins -of_objects $port_flops -filter "is_clock == 1"]
 # Port registers count from the mean clock arrival of all the clock's registers at each corner, as sign-off
 # measures it (::clock_arrival::measure, which the SDC sources). In run record_1_0_try1 the port registers' own
 # mean lay 40 ps after it at SS, so leaves picked against their own mean left port skew at 56.3 ps.
-lassign [::clock_arrival::measure clk] clock_name latencies means
+lassign [::clock_arrival::measure clk] -> latencies means
 set register_latency [dict create]
 dict for {pin corners} $latencies { dict set register_latency [get_full_name $pin] $corners }
 set late_leaves [dict create]
