@@ -5,6 +5,9 @@
 # roots, and one chain along the spine to each partition's clock pin. A partition's registers are clocked its
 # own insertion delay after its pin. Every load of the driver is then padded until all registers see about
 # the same mean arrival.
+
+# First, each register that the builder hung on a branch net gets a leaf buffer of its own.
+source [file join [file dirname [info script]] cts_lone_sinks.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]

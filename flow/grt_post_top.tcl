@@ -53,5 +53,12 @@ global_route -end_incremental
 utl::info FLW 963 "Clock drivers of pins over $clock_slew_limit ps at SS: [dict size $drivers], $upsized made BUFx16f"
 estimate_parasitics -global_routing
 
+# A leaf whose wire makes the slew is cut in two halves (flow/clock_leaf_halves.tcl). Its limit lies 5 ps under
+# the one above: on such a wire TT reads about as much as SS (73.4 against 77.9 ps on run record_1_0_preview's
+# worst pin), so the SS figure here is all the margin there is against sign-off's 60 ps at TT. On that
+# layout's global route twelve leaves had pins over 55 ps at SS, the worst at 77.4 ps.
+source [file join [file dirname [info script]] clock_leaf_halves.tcl]
+zls_halve_slow_leaves 55.0
+
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
