@@ -358,8 +358,12 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
        (73.4 ps of slew at TT) and hung one port register on a second-level buffer (71.8 ps before the mean at
        SS). Sign-off fails both.
      - high
-     - Not changed yet. The top's tree must be built again and judged before the next clean build.
-     - run record_1_0_preview
+     - A register found on a net that drives tree buffers gets a leaf buffer of its own after the tree
+       (``flow/cts_lone_sinks.tcl``), and at the end of global routing a leaf with a register clock pin over
+       55 ps at SS is cut in two halves, the far half on a buffer of the driver's master fed from the driver's
+       input (``flow/clock_leaf_halves.tcl``). On the same placement: port skew 41.8 ps, slew 46.6 ps, but hold
+       at FF fell from +9.98 to +1.76 ps on a scan hop between two APB context registers.
+     - runs record_1_0_preview and top_tree_6
    * - DR45
      - Flat timing dropped the coupling capacitance on the partitions' port nodes, because OpenSTA does so when a
        partition's SPEF is read into the flat design, so the views' comparison reported four false hold misses on
