@@ -805,6 +805,20 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,921.8
      - 26,650
      - record_1_0_preview.rst
+   * - top_tree_6
+     - zls_top
+     - run record_1_0_preview's top placement with a leaf buffer for each register on a branch net and leaves
+       halved at global route (51f8a8e), to its ECO: sign-off's clock bars pass (port skew 41.8 ps at SS, slew
+       46.6 ps at TT); the full sign-off passes 28 checks and fails ``clocks`` only on three stale rows of
+       ``tb/pending``, since removed
+     - +13.6
+     - 0
+     - +1.76 (FF)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,924.7
+     - 26,673
+     - top_tree_6.rst
 
 Function checks
 ---------------

@@ -80,6 +80,8 @@ Build A (run record_1_0_try2) gave the same ``4_1_cts.odb`` as this run (MD5 e8e
 Not done
 --------
 
-- Only ``clocks`` and ``slack`` were run at first; the full sign-off of this database ran beside build A.
+- The full sign-off of this database (``signoff run signoff/zls_top.toml``, 6 jobs, beside build A) passed 28
+  checks, failed ``clocks`` only on the three rows above, and left ``record`` open under its row (wire length
+  218,120 um), in 22 minutes.
 - The halves' limit (55 ps at SS on global routes) rests on one layout; a leaf whose routed wire grows well
   beyond its global route could still pass it and fail sign-off.
