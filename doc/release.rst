@@ -6,12 +6,13 @@ of one shader core, built in ASAP7 at 900 MHz as one hard block, ``zls_top``, wi
 partition ``zls_part``. Every partition's tile store is two ``fakeram_256x64``, since the memory release withdrew
 ``fakeram_256x128``, and both levels are built and signed off on the restricted memory set.
 
-This is a draft: release 1.0 is not made. Its latest clean run (run release_1_0_try4, commit d85e6a9) gave
-SIGNOFF PASS at the partition, and at the top every check passed except ``record``: the top's wire length lay
-2.6% below the figure recorded from the stage-by-stage top, against 2% allowed. Each clean build draws another
-layout, since the pin order follows memory addresses (run folder_dependence), so the release waits for a build
-that repeats and a record taken from it. The figures and hand-off views in the integration notes come from that
-run, as the best routed databases so far.
+This is a draft: release 1.0 is not made. Its recorded build (build A, run record_1_0_try2, commit 51f8a8e, a
+clean checkout) gave SIGNOFF PASS at the partition, and at the top failed only on rows of ``tb/pending`` that
+excused nothing any more or stood for the old record. With those rows removed, ``signoff run --record`` on its
+databases gave SIGNOFF PASS at both levels, and its figures are the record in ``runs/signoff.csv``. Every
+database of that build is the same file as in builds of the same layout in other folders, but the top's
+global-route database. The release is the second clean build of the commit that holds this record, which must
+repeat it. The figures and hand-off views in the integration notes still come from run release_1_0_try4.
 
 Contents
 --------

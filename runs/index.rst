@@ -819,6 +819,20 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,924.7
      - 26,673
      - top_tree_6.rst
+   * - record_1_0_try2
+     - both
+     - build A: ``make signoff`` from a clean checkout (51f8a8e): SIGNOFF PASS at the partition; the top failed
+       only on four rows of ``tb/pending`` (three stale clock rows, ``record`` open at 4.2% less wire); with those
+       rows removed, ``signoff run --record`` gave SIGNOFF PASS at both levels and wrote ``runs/signoff.csv``;
+       every database the same file as runs record_1_0_preview and top_tree_6 but the top's global route
+     - +15.5 (part), +13.6 (top)
+     - 0
+     - +3.96 (part), +1.76 (top), FF
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,890.7 (part), 3,924.7 (top)
+     - 25,217 (part), 26,673 (top)
+     - record_1_0.rst
 
 Function checks
 ---------------

@@ -12,7 +12,7 @@ three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the 
 ![Routed zls_top: four partitions as abstracts, the center region with the three register files along the north
 edge](doc/images/zls_top_routed.png)
 
-The picture is the routed top of the latest clean build (run release_1_0_try4, `make picture` with `ZLS_TOP_PLACED`
+The picture is the routed top of run release_1_0_try4, an earlier clean build (`make picture` with `ZLS_TOP_PLACED`
 set to that run's top ECO database, drawn by `scripts/layout_picture.py`), with the wiring above M4 hidden. The
 partitions are shown as their abstracts, and the top's own logic stands in the center between them.
 
@@ -25,36 +25,35 @@ with the wiring above M4 hidden.
 
 ## Status
 
-**Not yet signed off; release 1.0 is not made.** The latest clean build that ran to its end, one `make signoff`
-of commit d85e6a9 (run release_1_0_try4, `runs/release_1_0_try4.rst`, 3 h 52 min at 8 threads), gave SIGNOFF
-PASS at the partition (29 checks) and `signoff run --release` passed there too. The top passed 29 of its 30
-checks and failed `record` (wire length 2.6% below the recorded figure, row `zls_top:record:wire_length_um` in
-`tb/pending`), because every build drew another pin order and so another layout (run folder_dependence).
+**Not yet signed off; release 1.0 is not made.** The recorded build A, one `make signoff` of commit 51f8a8e
+from a clean checkout (run record_1_0_try2, `runs/record_1_0.rst`, 4 h 45 min at 8 threads),
+gave SIGNOFF PASS at the partition (29 checks). At the top every check passed but `clocks` and `record`, and
+both only on rows of `tb/pending`: three clock rows that nothing failed under any more after the top's tree was
+mended (run top_tree_6), and the record row, since the top's wire length (218,121 um) lay 4.2% below the
+stage-by-stage figure. With those four rows removed (commit c77539c), `signoff run --record` on the run's
+databases gave SIGNOFF PASS at both levels (29 checks at the top, 28 at the partition, `record` itself not
+applicable while it writes).
 
-The pins now go by name (`make pin-order-test` in CI), and a build repeats: a second build of one commit in
-another folder gave the same databases as the first for every stage of the partition, from synthesis through
-detailed routing, its ECO and its views, and for the top through its ECO, with one list of ids in the top's
-global-route database apart (runs record_1_0_try1 and record_1_0_preview). The first clean build of that commit (run record_1_0_try1) failed the partition's port
-skew at SS (56.3 ps against 55.5 ps), because the ECO measured its late port registers against their own mean
-rather than sign-off's. With the ECO mended, that run's partition passes sign-off (port skew 41.8 ps), but the
-top built on it stage by stage (run record_1_0_preview) fails two of sign-off's clock bars: one gated leaf of 16
-registers at 73.4 ps of slew at TT against 60 ps, and one port register clocked 71.8 ps before the mean against
-55.5 ps. The recorded build waits for the top's tree to be mended.
+Its figures are now the record in `runs/signoff.csv` (`signoff run --record` at both levels on its databases).
+The build repeats: every database of both levels is the same file as in a build of the same layout in another
+folder (runs record_1_0_preview and top_tree_6), from synthesis through detailed routing, the ECOs and the views,
+but the top's global-route database, which differs in one list while the detailed route that follows is the same.
+The release build B, a second clean build of the commit that holds this record, must reproduce it.
 
 ## Targets and measured results
 
-Every figure is from run release_1_0_try4 (commit d85e6a9) unless the source says otherwise. Figures that involve the
+Every figure is from build A, run record_1_0_try2 (commit 51f8a8e), unless the source says otherwise. Figures that involve the
 memories rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition +14.2 ps and top +28.4 ps at sign-off (the partitions timed by their Liberty views); flat across both levels +23.4 ps | `signoff run`, `make flat-timing` |
-| hold, FF corner | no violation | partition +4.2 ps and top +6.7 ps at sign-off; flat +4.2 ps, the worst hop between levels +14.4 ps | `signoff run`, `make flat-timing` |
-| partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 20,997 after synthesis at `QUEUE_DEPTH` 13; 25,439 at sign-off with the clock tree, scan and repair | `signoff run`, `make count-cells` |
-| top cells | about 12,000 | 19,625 after synthesis; 26,682 at sign-off | `signoff run`, `make count-cells` |
-| whole block | about 100,000 placed cells, 11 macros | 128,438 at sign-off (the top and four partitions; standard cells without taps, fill and decaps, as the plan's Cell count defines), 11 macros | `make count-cells` |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition +15.5 ps and top +13.6 ps at sign-off (the partitions timed by their Liberty views); flat across both levels +26.8 ps | `signoff run`, `make flat-timing` |
+| hold, FF corner | no violation | partition +3.96 ps and top +1.76 ps at sign-off; flat +1.8 ps, the worst hop between levels +19.4 ps | `signoff run`, `make flat-timing` |
+| partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 20,997 after synthesis at `QUEUE_DEPTH` 13; 25,217 at sign-off with the clock tree, scan and repair | `signoff run`, `make count-cells` |
+| top cells | about 12,000 | 19,625 after synthesis; 26,673 at sign-off | `signoff run`, `make count-cells` |
+| whole block | about 100,000 placed cells, 11 macros | 127,541 at sign-off (the top and four partitions; standard cells without taps, fill and decaps, as the plan's Cell count defines), 11 macros | `make count-cells` |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | `make check-floorplan` (in CI) |
-| SLVT share | at most 25% of cells | partition 0.9% (222 cells), top 0.4% (114 cells) | `make count-cells` |
+| SLVT share | at most 25% of cells | partition 1.3% (331 cells), top 0.5% (125 cells) | `make count-cells` |
 | store latency | at most 5 cycles | 5 | partition bench, test=latency, in sign-off's bench check |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload, in sign-off's bench check |
 | throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload, in sign-off's bench check |
@@ -62,8 +61,8 @@ memories rest on their typical-only models and are estimates.
 | setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
 | port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
 | routing | no overflow, no DRC marker; partition M2 to M6, top to M7 | both levels: no router marker, no short, the DRC deck clean, LVS clean | `signoff run` |
-| clock slew at registers | at most 60 ps at TT | partition 48.3 ps; top 51.9 ps | `signoff run` |
-| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 45.1 ps at SS; top 49.3 ps | `signoff run` |
+| clock slew at registers | at most 60 ps at TT | partition 47.1 ps; top 46.6 ps | `signoff run` |
+| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 41.8 ps at SS; top 41.8 ps | `signoff run` |
 | outline | partition at most 9,406 um2, top at most 53,748 um2 | 9,405.8 um2 and 53,747.7 um2 | `signoff run` (goals) |
 | power | (figure only) | the whole block 87.3 mW at TT, with each partition at the 15.5 mW of its own workload (an estimate over two workloads, memories by their Liberty) | `signoff run` |
 | withdrawn memory | no netlist references `fakeram_256x128` | both netlists clean | `make check-withdrawn` in CI, `make handoff` |
@@ -71,7 +70,15 @@ memories rest on their typical-only models and are estimates.
 ## Closed and open
 
 Closed:
-- The partition from a clean checkout: SIGNOFF PASS and `signoff run --release` PASS (run release_1_0_try4).
+- Build A, the recorded build (run record_1_0_try2): the partition SIGNOFF PASS (29 checks) in the run itself, and
+  both levels SIGNOFF PASS with `--record` once `tb/pending` had lost the four rows that excused nothing any more.
+  Its figures are in `runs/signoff.csv`, and the MD5 sum of every stage's database of both levels is in
+  `runs/record_1_0.rst`.
+- The build repeats: pins by name (`make pin-order-test` in CI), and build A's databases are the same files as
+  those of the same layout built in other folders (runs record_1_0_preview and top_tree_6), but the top's
+  global-route database (below).
+- The top's tree on the new layout (run top_tree_6): a leaf buffer for each register that the tree builder hangs
+  on a branch net, and leaves halved at global route. Port skew 41.8 ps at SS and clock-pin slew 46.6 ps at TT.
 - RTL freeze at commit 83ed19e (the plan, RTL freeze, with the outlines of both levels), the partition queue at
   13 entries.
 - Both benches pass every run on the RTL and on the routed netlists, and mutants pass at both levels with no
@@ -79,45 +86,47 @@ Closed:
   reset_release).
 - The restricted memory set, and the check that no netlist names `fakeram_256x128`.
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
-- The hand-off views of both levels (`make handoff`), the integration notes with their manifest, and the rebanking
-  note, all from run release_1_0_try4 (not signed off, as above).
-- The project's own steps on the clean build of run release_1_0_try4: scan shift through every chain, four-state
-  reset simulation, IR split (2.08% of 3%), flat timing across both levels in both modes (setup +23.4 ps at SS,
-  hold +4.2 ps at FF) and the cell count and SLVT share pass, and each of the project's checks is seen to fail on a
-  bad input.
+- The project's own steps on build A: scan shift through every chain, four-state reset simulation, IR split
+  (2.08% of 3%), flat timing across both levels in both modes (setup +26.8 ps at SS, hold +1.8 ps at FF, the
+  worst hop +19.4 ps), views against flat timing, the cell count and SLVT share, and each of the project's checks
+  seen to fail on a bad input, all pass.
 - Views against flat timing (`make port-timing`): the four hold misses of run release_1_0_try4 were flat timing's
   own, which dropped the coupling on partition port nodes (run port_timing_trace_2). The flat sessions now read
-  that coupling as ground capacitance, and the comparison passes on that run's layout and on run
-  record_1_0_preview's. Its row in `tb/pending` is dropped.
+  that coupling as ground capacitance, and the comparison passes on build A (bit 124's four
+  hops read hold at SS 1.0 to 15.1 ps worse on the views than flat).
 
 Open:
-- Release 1.0. The recorded build (`make signoff` of one commit from a clean checkout, whose figures go into
-  `runs/signoff.csv`) and the release build (a second clean build of the commit that holds that record) are still
-  to run. Before them, the top's tree must meet sign-off's clock bars on the new layout (run record_1_0_preview:
-  the gated leaf `clkbuf_1_0__f_u_state_regs.u_apb.g_context[5].stencil_front_clock`, 16 registers over 14 by
-  31 um, at 73.4 ps at TT, and `u_invalidate.inv_valid`, hung by the tree builder on a second-level buffer of
-  the top registers' tree instead of a leaf, at 71.8 ps before the mean at SS). The row `zls_top:record:wire_length_um` stays until the record is made.
-- The top's global-route database of two builds in different folders differs in one list of object ids (844
-  against 845 entries, one id repeated) while the route guides, the stage's metrics and the detailed-route
-  database that follows are equal (run record_1_0_preview); what the list holds was not found.
-- The plan's clock targets (`make clock-skew`, row `clock_skew` in `tb/pending`): the top's registers at 531.7 ps
-  of insertion delay at SS against 450 ps, each partition's at about 302 ps from its pin against 200 ps, the
-  partitions' clock pins within 24.7 ps of each other at FF against 20 ps, port registers up to 45.9 ps
-  (partitions) and 49.1 ps (top) off their mean at SS against 30 ps, and the store macros' clock pins at up to
-  104.6 ps of slew at TT against 60 ps. Sign-off's own clock bars were met in run release_1_0_try4.
-- Thin margins: partition hold at FF +4.0 ps on run record_1_0_try1's layout and +4.2 ps on run
-  release_1_0_try4's, on scan hops between clock leaves. The ECO now times hold at FF as well as SS and puts a
-  clock leaf back to RVT while a hop from it keeps under 5 ps, except a leaf swapped for port skew (run eco_hold).
-  Top: hold at FF +10.0 ps and setup at SS +10.5 ps on run record_1_0_preview's layout.
+- Release 1.0: the release build B, a second clean build of the commit that holds build A's record, must give
+  SIGNOFF PASS at both levels with `record` within 2% of build A's figures, and the hand-off, the integration
+  notes, the rebanking note and the pictures then come from it. The hand-off views and notes in `doc/` are still
+  run release_1_0_try4's.
+- Build A's own `scripts/signoff.sh` reported the top as failing, on the four rows that `tb/pending` held at its
+  commit (three clock rows with nothing left to excuse, and `record` open against the stage-by-stage figures).
+- The top's global-route database of two builds in different folders differs in one list (28 bytes, run
+  record_1_0_try2 against run top_tree_6; one id repeated in run record_1_0_preview), while the route guides,
+  the stage's metrics and the detailed-route database that follows are equal; what the list holds was not found.
+- The plan's clock targets (`make clock-skew`, row `clock_skew` in `tb/pending`): on build A the top's registers at 537.2 ps of
+  insertion delay at SS against 450 ps, each partition's at about 307 ps from its pin against 200 ps, the
+  partitions' clock pins within 23.9 ps of each other at FF against 20 ps, port registers up to 41.8 ps
+  (partitions) and 41.6 ps (top) off their mean at SS against 30 ps, and the store macros' clock pins at up to
+  103.9 ps of slew at TT against 60 ps. Sign-off's own clock bars are met.
+- Thin margins: the top's hold at FF is +1.76 ps at sign-off and +1.8 ps flat, on a scan hop with no logic
+  between two APB context registers (`g_context[6].stencil_front_q[27]` to `g_context[4].stencil_front_q[27]`),
+  whose launching half of a leaf was moved to its own buffer at global route. The top's ECO repairs hold to 0 ps
+  on the flow's parasitics and left it. The partition's hold at FF is +3.96 ps on scan hops between clock leaves;
+  its ECO puts a clock leaf back to RVT while a hop from it keeps under 5 ps, except a leaf swapped for port skew
+  (run eco_hold). Setup at SS: partition +15.5 ps, top +13.6 ps.
 - Estimates: every memory has a typical-only model, so timing through the memories, power and IR drop are
   estimates, and the memory cells in the GDS are empty.
 
 History: the layouts were first closed stage by stage (runs part_eco_5 and top_eco_2, SIGNOFF PASS at both levels,
-`runs/zls_part_signoff.txt` and `runs/zls_top_signoff.txt`). Three clean builds came before run release_1_0_try4: the
+`runs/zls_part_signoff.txt` and `runs/zls_top_signoff.txt`). Four clean builds came before build A: the
 first stopped at once on the make rules (run release_1_0_try1), the second failed flat timing on its budget
-reference (run release_1_0_try2), and the third failed the partition's clock slew on one leaf of 24 registers
-(run release_1_0_try3). After it, the first clean build with pins by name was stopped when its partition failed
-port skew (run record_1_0_try1). `runs/index.rst` lists every run.
+reference (run release_1_0_try2), the third failed the partition's clock slew on one leaf of 24 registers
+(run release_1_0_try3), and the fourth passed at the partition and failed the top's `record`, because every build
+drew another pin order (run release_1_0_try4). The first clean build with pins by name was stopped when its
+partition failed port skew (run record_1_0_try1), and the top built on its mended partition failed two clock bars
+(run record_1_0_preview) until its tree was mended (run top_tree_6). `runs/index.rst` lists every run.
 
 ## Using the repository
 
