@@ -34,8 +34,7 @@ stage-by-stage figure. With those four rows removed (commit c77539c), `signoff r
 databases gave SIGNOFF PASS at both levels (29 checks at the top, 28 at the partition, `record` itself not
 applicable while it writes).
 
-Its figures are now the record in `runs/signoff.csv` (`signoff run --record` at both levels on its databases).
-The build repeats: every database of both levels is the same file as in a build of the same layout in another
+Its figures are now the record in `runs/signoff.csv`. The build repeats: every database of both levels is the same file as in a build of the same layout in another
 folder (runs record_1_0_preview and top_tree_6), from synthesis through detailed routing, the ECOs and the views,
 but the top's global-route database, which differs in one list while the detailed route that follows is the same.
 The release build B, a second clean build of the commit that holds this record, must reproduce it.
