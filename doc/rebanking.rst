@@ -85,7 +85,7 @@ energy per macro, so the split doubles both. The clock pin's energy carries no c
 from write power. Every data, address and enable pin adds 0.013 pJ per transition. The data pins cost the same
 for one 128-bit word as for two 64-bit halves, while the address and enable pins are now doubled.
 
-Sign-off's power check on run release_1_0_try4 (TT, with the activity of the partition testbench's workload) gives
+Sign-off's power check on run release_1_0, the release build (TT, with the activity of the partition testbench's workload) gives
 2.57 mW for each ``fakeram_256x64`` by its Liberty (2.43 mW internal, 0.13 mW leakage), 5.13 mW for the two.
 By the same Liberty, one ``fakeram_256x128`` would take about 2.57 mW, so the split costs about 2.6 mW per
 partition and 10.3 mW for the block. Sign-off adds the 3.0 mW per ``fakeram_256x64`` that the specification sets
@@ -109,14 +109,14 @@ and the write enable of each row (``stage4_rows``). The merged read data and the
 one stage ahead of the compare, and the compare starts from a register.
 
 The paths below come from an OpenSTA session on sign-off's layout database and slow-corner parasitics of run
-release_1_0_try4, with the partition's functional constraints (``runs/rebanking_figures.tcl``). That session reads
-the same worst slack as sign-off, +14.2 ps. Figures are at SS and rest on the typical-only macro view with a 10%
+release_1_0, with the partition's functional constraints (``runs/rebanking_figures.tcl``). That session reads
+the same worst slack as sign-off, +15.5 ps. Figures are at SS and rest on the typical-only macro view with a 10%
 derate.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run release_1_0_try4)
+   * - figure (run release_1_0)
      - value
    * - partition outline
      - 108.864 x 86.400 um
@@ -127,32 +127,32 @@ derate.
    * - distance between the two pin faces
      - 73.3 um
    * - clock at the macro pins, after the partition's pin
-     - 384.6 ps at both, with 110.8 ps (``u_row0``) and 107.4 ps (``u_row1``) of slew
+     - 382.6 ps (``u_row0``) and 380.5 ps (``u_row1``), with 110.3 ps and 101.1 ps of slew
    * - macro read to ``stage3_stored``, worst of each row
-     - +671.9 ps (``u_row0``), +658.2 ps (``u_row1``)
+     - +641.2 ps (``u_row0``), +617.1 ps (``u_row1``)
    * - forwarding select to ``stage3_stored``
-     - +331.4 ps
+     - +312.2 ps
    * - forwarding data to ``stage3_stored``
-     - +822.1 ps
+     - +769.9 ps
    * - tests to ``stage4_data``
-     - +35.3 ps
+     - +37.2 ps
    * - tests to ``stage4_rows``, worst of the loop
-     - +23.4 ps
+     - +29.7 ps
    * - worst of the partition, not in the loop
-     - +14.2 ps (``u_resolve/u_out.read_pointer`` to the output ``return_out_res_data[46]``)
+     - +15.5 ps (``u_invalidation.u_out.read_pointer`` to the output ``return_out_inv_data[9]``)
 
-The worst path of the loop starts at ``u_pipeline/stage3_stored[93]``, which holds a bit of pixel 2's stored
-word. It passes two inverters, then eleven cells of pixel 2's tests (``OA211x2``, ``AO21x1``, ``MAJx2``,
-``AO221x2``, ``OR4x1``, ``AND3x1``, ``OA211x2``, ``OR3x1``, ``OR4x1`` and ``OA31x2``) and the ``OR3x1`` and
-``AND2x2`` that form the write enable of ``u_row1``, and ends at ``u_pipeline/stage4_rows[1]``. The data arrives
-at 1,308.1 ps against a required 1,331.5 ps. The launching register is clocked 334.2 ps after the partition's
-clock pin and the capturing one 270.0 ps after it (381.0 ps in the next cycle), so about 64 ps of the period go to
-skew between the gated trees of the two stages. The per-row write enable exists only because of the split, and
-it adds the last two gates of this path.
+The worst path of the loop starts at ``u_pipeline/stage3_stored[119]``, which holds a bit of pixel 3's stored
+word. It passes an inverter, then twelve cells of pixel 3's tests (``XOR2x2``, ``OR4x1``, ``OR4x1``, ``AND2x4``,
+``OR4x1``, ``OR3x1`` and ``NAND2x1`` in SLVT, ``AOI211x1``, ``OR4x1``, ``OR4x1``, ``OA31x2`` and ``AO21x2``) and
+the ``OR3x1`` and ``AND2x2`` that form the write enable of ``u_row1``, and ends at ``u_pipeline/stage4_rows[1]``.
+The data arrives at 1,318.5 ps against a required 1,348.2 ps. The launching register is clocked 325.0 ps after the
+partition's clock pin and the capturing one 285.6 ps after it (396.6 ps in the next cycle), so about 39 ps of the
+period go to skew between the gated trees of the two stages. The per-row write enable exists only because of the
+split, and it adds the last two gates of this path.
 
 The read side has margin. Each macro's clock pin has a ``BUFx8`` of its own, which the ECO's clock step swapped
 to its SLVT twin for the slew at the pin. Read data follows the clock by about 240 ps (218 ps in the Liberty with
-the 10% derate), and the worst read path of either row keeps more than 650 ps. On earlier layouts the forwarding
+the 10% derate), and the worst read path of either row keeps more than 610 ps. On earlier layouts the forwarding
 select carried the longest data wires into ``stage3_stored``, about 90 um from the address compare through two
 buffers to the mux bits (run part_eco_5).
 
@@ -173,15 +173,15 @@ registered at ``c+2`` and its result at ``c+3``, and is written at ``c+4``.
    * - ``store_latency_cycles`` (partition testbench, test ``latency``)
      - at most 5 cycles
      - 5
-     - release_1_0_try4 (sign-off's bench check)
+     - release_1_0 (sign-off's bench check)
    * - ``spread_quads_per_kcycle`` (top testbench, test ``workload``)
      - one quad per cycle, at least 980
      - 1000
-     - release_1_0_try4 (sign-off's bench check)
+     - release_1_0 (sign-off's bench check)
    * - ``single_quads_per_kcycle`` (top testbench, test ``workload``)
      - half a quad per cycle, at least 490
      - 500
-     - release_1_0_try4 (sign-off's bench check)
+     - release_1_0 (sign-off's bench check)
 
 The latency test sends quads to an idle partition on both clock parities, then streams at one quad every two
 cycles with some quads at distance two on one word, so the forwarding mux is in use. The throughput is counted

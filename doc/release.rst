@@ -6,13 +6,15 @@ of one shader core, built in ASAP7 at 900 MHz as one hard block, ``zls_top``, wi
 partition ``zls_part``. Every partition's tile store is two ``fakeram_256x64``, since the memory release withdrew
 ``fakeram_256x128``, and both levels are built and signed off on the restricted memory set.
 
-This is a draft: release 1.0 is not made. Its recorded build (build A, run record_1_0_try2, commit 51f8a8e, a
-clean checkout) gave SIGNOFF PASS at the partition, and at the top failed only on rows of ``tb/pending`` that
-excused nothing any more or stood for the old record. With those rows removed, ``signoff run --record`` on its
-databases gave SIGNOFF PASS at both levels, and its figures are the record in ``runs/signoff.csv``. Every
-database of that build is the same file as in builds of the same layout in other folders, but the top's
-global-route database. The release is the second clean build of the commit that holds this record, which must
-repeat it. The figures and hand-off views in the integration notes still come from run release_1_0_try4.
+Release 1.0 is tagged ``v1.0``. It was built by run release_1_0 (build B), one ``make signoff`` of commit cea6bce
+from a clean checkout, which gave SIGNOFF PASS at the partition and at the top, and ``signoff run --release``
+passed at both levels on its databases. Its figures are those recorded from build A (run record_1_0_try2, commit
+51f8a8e) in ``runs/signoff.csv``, which build B reproduced: every database of both levels and every hand-off file
+is the same file in both builds, but the top's global-route database, which differs in the preferred pin access
+points of one cell, while the detailed route after it is the same file. The tag sits on the commit that holds the
+release record. From the built commit to the tagged one only documents, pictures, run records with two scripts of
+their own in ``runs/`` that neither the build nor sign-off reads, the reasons in ``tb/pending`` and the README
+change (``runs/release_1_0.rst``).
 
 Contents
 --------
@@ -44,9 +46,63 @@ The release is one commit of the repository and the views that ``make handoff`` 
      - ``build/handoff`` after ``make handoff``; the Lautaret-ZLS integration notes, Hand-off views, list each
        view with its source and check
 
-The latency and throughput measured on the new memories are in the Lautaret-ZLS tile store rebanking note.
+The latency and throughput measured on the new memories are in the Lautaret-ZLS tile store rebanking note, and
+the hand-off files with their MD5 sums in the Lautaret-ZLS integration notes, Hand-off views.
 
-Figures of the release run are not yet in.
+Figures
+-------
+
+From run release_1_0 (sign-off's figures; the flat figures from ``make flat-timing``). Figures that involve the
+memories are estimates on their typical-only models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``zls_part``
+     - ``zls_top``
+   * - setup slack at SS, ``func``
+     - +15.5 ps
+     - +13.6 ps
+   * - hold slack at FF (worst mode)
+     - +3.96 ps (``shift``; +4.61 ps in ``func``)
+     - +1.76 ps
+   * - placed cells (sign-off's count)
+     - 25,217
+     - 26,673 (127,541 for the block)
+   * - SLVT share
+     - 1.3%
+     - 0.5%
+   * - cell area
+     - 3,890.7 um2
+     - 3,924.7 um2
+   * - outline
+     - 108.864 x 86.400 um
+     - 552.960 x 97.200 um
+   * - wire length
+     - 171,614 um
+     - 218,121 um
+   * - power at TT, workload
+     - 15.54 mW
+     - 87.30 mW (the block)
+   * - static IR drop
+     - 0.15% (1.05 mV)
+     - 1.93% (13.5 mV); 2.08% together
+   * - clock-pin slew at TT
+     - 47.1 ps
+     - 46.6 ps
+   * - port registers off the mean clock arrival at SS
+     - 41.8 ps
+     - 41.8 ps
+   * - flat timing across both levels
+     -
+     - setup +26.8 ps at SS, hold +1.8 ps at FF, worst hop +19.4 ps
+   * - store latency
+     - 5 cycles
+     -
+   * - throughput, spread and one partition
+     -
+     - 1000 and 500 quads per 1000 cycles
 
 Rebuilding
 ----------
@@ -68,28 +124,38 @@ give SIGNOFF PASS.
 The tools needed are the ``signoff`` command, OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys
 with its slang frontend, Verilator, Icarus Verilog, KLayout with its Python module and Python 3.
 
-Figures of the release run are not yet in.
+A rebuild repeats. Build A (run record_1_0_try2) and build B (run release_1_0) are the same build inputs built from
+clean checkouts in two folders whose paths differ in length, at 8 threads each: every stage's database of both
+levels, from synthesis through the detailed route, the ECOs, the timing views and the GDS, is the same file in
+both, and so are the 25 files of the hand-off, but the top's global-route database. There the flow's pin access at
+global route chose other access points for two pins of one cell; the route guides are the same, the detailed
+router computes its own pin access, and the detailed route that follows is the same file. The release record,
+``runs/release_1_0.rst``, lists the MD5 sum of every stage's database of both builds. The thread count is fixed at
+8 (``ZLS_CORES``), and the repeat was shown at that count only.
 
 Known limits
 ------------
 
-The figures below are from run release_1_0_try4, the latest clean build.
+The figures below are from run release_1_0.
 
-- Sign-off of the top. ``record`` fails: the top's wire length lies 2.6% below the figure recorded from the
-  stage-by-stage top (row ``zls_top:record:wire_length_um`` in ``tb/pending``). Each floorplan draws another pin
-  order (run folder_dependence), so no rebuild can be held to recorded figures until the build repeats.
 - Clock trees against the plan. ``make clock-skew`` fails on the plan's own targets, which are tighter than the
-  specification's, and stays in ``tb/pending`` as ``clock_skew``. The block's registers are reached 531.7 ps after
-  the ``clk`` pin at SS on average against 450 ps, and each partition's about 302 ps after its clock pin against
-  200 ps. The partitions' port registers lie up to 45.9 ps and the top's up to 49.1 ps off their mean at SS
-  against 30 ps, the partitions' clock pins within 24.7 ps of each other at FF against 20 ps, and the store
-  macros' clock pins have up to 104.6 ps of slew at TT against 60 ps. Sign-off's clock checks pass.
-- Views against flat timing. ``make port-timing`` passes since flat timing counts the coupling on partition port
-  nodes (run port_timing_trace_2). The Lautaret-ZLS integration notes, Timing views, give the figures.
-- Small margins. Hold at FF is +4.2 ps in the partition here, but the three earlier builds that reached sign-off
-  (runs part_eco_5, release_1_0_try2 and release_1_0_try3) read +0.29 to +0.57 ps, each on a scan hop out of a
-  clock leaf that the ECO swapped to SLVT. At the top sign-off reads +6.7 ps of hold at FF, and the ``clk`` port
-  registers lie 49.3 ps from their mean against 55.5 ps.
+  specification's, and stays in ``tb/pending`` as ``clock_skew``; it is the one step of ``make signoff`` that
+  fails. The block's registers are reached 537.2 ps after the ``clk`` pin at SS on average against 450 ps, and
+  each partition's about 307 ps after its clock pin against 200 ps. The partitions' port registers lie up to
+  41.8 ps and the top's up to 41.6 ps off their mean at SS against 30 ps, the partitions' clock pins within 23.9 ps
+  of each other at FF against 20 ps, and the store macros' clock pins have up to 103.9 ps of slew at TT against
+  60 ps. Sign-off's clock checks pass (port skew 41.8 ps against 55.5 ps, slew 47.1 ps against 60 ps). The
+  partition's tree needs one level fewer on its trunk and gated branches, and the top's center trees were not
+  rebuilt.
+- Thin margins. Hold at FF is +1.76 ps at the top, on a scan hop with no logic between two APB context registers
+  (``g_context[6].stencil_front_q[27]`` to ``g_context[4].stencil_front_q[27]``): the flow halved that clock leaf
+  at global route, and the launching half lost the wire delay that had held the hop; the top's ECO repairs hold
+  only to 0 ps on the flow's parasitics. The partition's hold at FF is +3.96 ps on scan hops between clock leaves.
+  Setup at SS is +15.5 ps in the partition and +13.6 ps at the top.
+- Pin access at the top's global route. In a build of the same layout in another folder (run top_tree_6), the
+  flow's pin access at global route chose other access points for one cell, so that stage's database is not
+  always the same file; the detailed route computes its own pin access and was the same file. Why the choice
+  differs was not traced.
 - Estimates. Every memory has a typical-only model, derated by 10% at SS and FF, so the timing views, the power
   figures and the macro figures of the rebanking note are estimates. The kit has no layout for its fake memories,
   and their cells in the GDS are empty.

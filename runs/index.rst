@@ -833,6 +833,20 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,890.7 (part), 3,924.7 (top)
      - 25,217 (part), 26,673 (top)
      - record_1_0.rst
+   * - release_1_0
+     - both
+     - build B, the release: ``make signoff`` from a clean checkout (cea6bce, holding build A's record) in another
+       folder: SIGNOFF PASS at both levels with ``record`` against build A, ``signoff run --release`` PASS at both
+       levels, ``scripts/signoff.sh`` 9 passed, 1 failed (``clock_skew``, pending); every database and hand-off file the same as build A's but the top's global route
+       (preferred pin access of one cell); tagged ``v1.0``
+     - +15.5 (part), +13.6 (top)
+     - 0
+     - +3.96 (part), +1.76 (top), FF
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,890.7 (part), 3,924.7 (top)
+     - 25,217 (part), 26,673 (top)
+     - release_1_0.rst
 
 Function checks
 ---------------

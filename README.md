@@ -12,37 +12,38 @@ three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the 
 ![Routed zls_top: four partitions as abstracts, the center region with the three register files along the north
 edge](doc/images/zls_top_routed.png)
 
-The picture is the routed top of run release_1_0_try4, an earlier clean build (`make picture` with `ZLS_TOP_PLACED`
-set to that run's top ECO database, drawn by `scripts/layout_picture.py`), with the wiring above M4 hidden. The
+The picture is the routed top of release 1.0 after its ECO (run release_1_0, commit cea6bce; `make picture`, drawn
+by `scripts/layout_picture.py`), with the wiring above M4 hidden. The
 partitions are shown as their abstracts, and the top's own logic stands in the center between them.
 
 ![Routed zls_part: the two store macros in the north corners, clock buffers and gates in red, port registers in
 blue, scan pins in green on the south edge](doc/images/zls_part_routed.png)
 
-The second picture is the routed partition of the same run (`make picture`, with the cells that drive clock
+The second picture is the routed partition of the same run after its ECO (`make picture`, with the cells that drive clock
 nets, the registers one timing stage from a data port and the scan pins marked by `scripts/picture_marks.tcl`),
 with the wiring above M4 hidden.
 
 ## Status
 
-**Not yet signed off; release 1.0 is not made.** The recorded build A, one `make signoff` of commit 51f8a8e
-from a clean checkout (run record_1_0_try2, `runs/record_1_0.rst`, 4 h 45 min at 8 threads),
-gave SIGNOFF PASS at the partition (29 checks). At the top every check passed but `clocks` and `record`, and
-both only on rows of `tb/pending`: three clock rows that nothing failed under any more after the top's tree was
-mended (run top_tree_6), and the record row, since the top's wire length (218,121 um) lay 4.2% below the
-stage-by-stage figure. With those four rows removed (commit c77539c), `signoff run --record` on the run's
-databases gave SIGNOFF PASS at both levels (29 checks at the top, 28 at the partition, `record` itself not
-applicable while it writes).
+**Release 1.0 (tag `v1.0`): SIGNOFF PASS at both levels on the release build.** The release build B, one
+`make signoff` of commit cea6bce from a clean checkout (run release_1_0, `runs/release_1_0.rst`, 3 h 59 min at 8
+threads), gave SIGNOFF PASS at the partition (29 checks) and at the top (30 checks), with `record`
+passing at both levels against the figures of the recorded build A, and `signoff run --release` passed at both
+levels on its databases. Of the project's own steps in `scripts/signoff.sh`, 9 passed and
+1 failed: `make clock-skew`, against the plan's clock targets, which is the row `clock_skew` of `tb/pending`
+(below). Scan shift, four-state reset simulation, IR split, flat timing, views against flat timing, the cell
+count and each check's bad input all passed.
 
-Its figures are now the record in `runs/signoff.csv`. The build repeats: every database of both levels is the same file as in a build of the same layout in another
-folder (runs record_1_0_preview and top_tree_6), from synthesis through detailed routing, the ECOs and the views,
-but the top's global-route database, which differs in one list while the detailed route that follows is the same.
-The release build B, a second clean build of the commit that holds this record, must reproduce it.
+The build repeats: build A (run record_1_0_try2, commit 51f8a8e, whose figures are `runs/signoff.csv`) and build
+B, the same build inputs in two folders with paths of different length, gave the same file at every stage of
+both levels but the top's global-route database, where the flow's pin access chose other access points for one
+cell. The detailed route that follows, every later database and all 25 hand-off files are the same
+(`runs/release_1_0.rst`).
 
 ## Targets and measured results
 
-Every figure is from build A, run record_1_0_try2 (commit 51f8a8e), unless the source says otherwise. Figures that involve the
-memories rest on their typical-only models and are estimates.
+Every figure is from the release build B, run release_1_0 (commit cea6bce), unless the source says otherwise;
+build A gave the same. Figures that involve the memories rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -69,15 +70,16 @@ memories rest on their typical-only models and are estimates.
 ## Closed and open
 
 Closed:
-- Build A, the recorded build (run record_1_0_try2): the partition SIGNOFF PASS (29 checks) in the run itself, and
-  both levels SIGNOFF PASS with `--record` once `tb/pending` had lost the four rows that excused nothing any more.
-  Its figures are in `runs/signoff.csv`, and the MD5 sum of every stage's database of both levels is in
-  `runs/record_1_0.rst`.
-- The build repeats: pins by name (`make pin-order-test` in CI), and build A's databases are the same files as
-  those of the same layout built in other folders (runs record_1_0_preview and top_tree_6), but the top's
-  global-route database (below).
-- The top's tree on the new layout (run top_tree_6): a leaf buffer for each register that the tree builder hangs
-  on a branch net, and leaves halved at global route. Port skew 41.8 ps at SS and clock-pin slew 46.6 ps at TT.
+- Release 1.0 (tag `v1.0`, `doc/release.rst`): the release build B (run release_1_0) SIGNOFF PASS at both levels,
+  `signoff run --release` passing at both levels, and its hand-off (`make handoff`), whose files and MD5 sums the
+  integration notes list.
+- The build repeats: build A's figures are the record in `runs/signoff.csv`, and build B reproduced build A.
+  Every database of both levels and every hand-off file is the same file in both builds, but the top's
+  global-route database, which differs in the preferred pin access points of one cell, while the detailed route
+  after it is the same file. Pins go by name at both levels (`make pin-order-test` in CI).
+- The top's tree on the pins-by-name layout (run top_tree_6): a leaf buffer for each register that the tree
+  builder hangs on a branch net, and leaves halved at global route. Port skew 41.8 ps at SS and clock-pin slew
+  46.6 ps at TT.
 - RTL freeze at commit 83ed19e (the plan, RTL freeze, with the outlines of both levels), the partition queue at
   13 entries.
 - Both benches pass every run on the RTL and on the routed netlists, and mutants pass at both levels with no
@@ -85,47 +87,37 @@ Closed:
   reset_release).
 - The restricted memory set, and the check that no netlist names `fakeram_256x128`.
 - The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
-- The project's own steps on build A: scan shift through every chain, four-state reset simulation, IR split
-  (2.08% of 3%), flat timing across both levels in both modes (setup +26.8 ps at SS, hold +1.8 ps at FF, the
-  worst hop +19.4 ps), views against flat timing, the cell count and SLVT share, and each of the project's checks
-  seen to fail on a bad input, all pass.
-- Views against flat timing (`make port-timing`): the four hold misses of run release_1_0_try4 were flat timing's
-  own, which dropped the coupling on partition port nodes (run port_timing_trace_2). The flat sessions now read
-  that coupling as ground capacitance, and the comparison passes on build A (bit 124's four
-  hops read hold at SS 1.0 to 15.1 ps worse on the views than flat).
+- The project's own steps on the release build: scan shift through every chain, four-state reset simulation, IR
+  split (2.08% of 3%), flat timing across both levels in both modes (setup +26.8 ps at SS, hold +1.8 ps at FF, the
+  worst hop +19.4 ps), views against flat timing (`make port-timing`), the cell count and SLVT share, and each of
+  the project's checks seen to fail on a bad input, all pass.
 
 Open:
-- Release 1.0: the release build B, a second clean build of the commit that holds build A's record, must give
-  SIGNOFF PASS at both levels with `record` within 2% of build A's figures, and the hand-off, the integration
-  notes, the rebanking note and the pictures then come from it. The hand-off views and notes in `doc/` are still
-  run release_1_0_try4's.
-- Build A's own `scripts/signoff.sh` reported the top as failing, on the four rows that `tb/pending` held at its
-  commit (three clock rows with nothing left to excuse, and `record` open against the stage-by-stage figures).
-- The top's global-route database of two builds in different folders differs in one list (28 bytes, run
-  record_1_0_try2 against run top_tree_6; one id repeated in run record_1_0_preview), while the route guides,
-  the stage's metrics and the detailed-route database that follows are equal; what the list holds was not found.
-- The plan's clock targets (`make clock-skew`, row `clock_skew` in `tb/pending`): on build A the top's registers at 537.2 ps of
-  insertion delay at SS against 450 ps, each partition's at about 307 ps from its pin against 200 ps, the
-  partitions' clock pins within 23.9 ps of each other at FF against 20 ps, port registers up to 41.8 ps
-  (partitions) and 41.6 ps (top) off their mean at SS against 30 ps, and the store macros' clock pins at up to
-  103.9 ps of slew at TT against 60 ps. Sign-off's own clock bars are met.
+- The plan's clock targets (`make clock-skew`, row `clock_skew` in `tb/pending`, the one step of
+  `scripts/signoff.sh` that fails): on the release build the top's registers at 537.2 ps of insertion delay at SS
+  against 450 ps, each partition's at about 307 ps from its pin against 200 ps, the partitions' clock pins within
+  23.9 ps of each other at FF against 20 ps, port registers up to 41.8 ps (partitions) and 41.6 ps (top) off
+  their mean at SS against 30 ps, and the store macros' clock pins at up to 103.9 ps of slew at TT against 60 ps.
+  Sign-off's own clock bars are met.
 - Thin margins: the top's hold at FF is +1.76 ps at sign-off and +1.8 ps flat, on a scan hop with no logic
   between two APB context registers (`g_context[6].stencil_front_q[27]` to `g_context[4].stencil_front_q[27]`),
   whose launching half of a leaf was moved to its own buffer at global route. The top's ECO repairs hold to 0 ps
   on the flow's parasitics and left it. The partition's hold at FF is +3.96 ps on scan hops between clock leaves;
   its ECO puts a clock leaf back to RVT while a hop from it keeps under 5 ps, except a leaf swapped for port skew
   (run eco_hold). Setup at SS: partition +15.5 ps, top +13.6 ps.
+- The flow's pin access at global route chose other access points for one cell of the top in a build of the same
+  layout in another folder (run top_tree_6 against build A), so that stage's database is not always the same
+  file; the detailed route, which computes its own pin access, was the same file. Why the choice differs was not
+  traced.
 - Estimates: every memory has a typical-only model, so timing through the memories, power and IR drop are
   estimates, and the memory cells in the GDS are empty.
 
 History: the layouts were first closed stage by stage (runs part_eco_5 and top_eco_2, SIGNOFF PASS at both levels,
-`runs/zls_part_signoff.txt` and `runs/zls_top_signoff.txt`). Four clean builds came before build A: the
-first stopped at once on the make rules (run release_1_0_try1), the second failed flat timing on its budget
-reference (run release_1_0_try2), the third failed the partition's clock slew on one leaf of 24 registers
-(run release_1_0_try3), and the fourth passed at the partition and failed the top's `record`, because every build
-drew another pin order (run release_1_0_try4). The first clean build with pins by name was stopped when its
-partition failed port skew (run record_1_0_try1), and the top built on its mended partition failed two clock bars
-(run record_1_0_preview) until its tree was mended (run top_tree_6). `runs/index.rst` lists every run.
+`runs/zls_part_signoff.txt` and `runs/zls_top_signoff.txt`). Four clean builds followed; the last of them (run
+release_1_0_try4) passed at the partition and failed the top's `record`, because every build drew another pin
+order (run folder_dependence). With pins by name, the first clean build was stopped on the partition's port skew
+(run record_1_0_try1), the top's tree was mended (runs record_1_0_preview and top_tree_6), and build A (run
+record_1_0_try2) made the record that build B, the release, reproduced. `runs/index.rst` lists every run.
 
 ## Using the repository
 
