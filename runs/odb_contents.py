@@ -1,5 +1,6 @@
-# Lists what an OpenDB database holds, one object per line, in a form that two databases can be compared by
-# (diff). Used to find what two stage databases with different MD5 sums differ in.
+# Lists what an OpenDB database holds (ports, instances with their ids, placement and preferred pin access points,
+# nets with their ids, guides and wires, the block's access points and modules), one object per line, in a form
+# that two databases can be compared by (diff). Used to find what two stage databases with different MD5 sums differ in.
 # Run: DB=file.odb OUT=listing.txt openroad -exit -no_init -python runs/odb_contents.py
 import os
 import sys
@@ -26,7 +27,7 @@ for port in block.getBTerms():
     pins = " ".join(box(p.getBBox()) for p in port.getBPins())
     out.write(f"port {port.getName()} {port.getIoType()} {pins}\n")
 for inst in block.getInsts():
-    out.write(f"instance {inst.getName()} {inst.getMaster().getName()} {inst.getLocation()} "
+    out.write(f"instance {inst.getName()} id {inst.getId()} {inst.getMaster().getName()} {inst.getLocation()} "
               f"{inst.getOrient()} {inst.getPlacementStatus()} access {inst.getPinAccessIdx()}\n")
     for iterm in inst.getITerms():
         points = iterm.getPrefAccessPoints()
@@ -37,10 +38,12 @@ for net in block.getNets():
     wire = net.getWire()
     length = wire.getLength() if wire is not None else 0
     terms = sorted(f"{t.getInst().getName()}/{t.getMTerm().getName()}" for t in net.getITerms())
-    out.write(f"net {net.getName()} {net.getSigType()} wire {length} special wires {len(net.getSWires())} "
+    out.write(f"net {net.getName()} id {net.getId()} {net.getSigType()} wire {length} special wires {len(net.getSWires())} "
               f"guides {len(net.getGuides())} pins {' '.join(terms)}\n")
     for guide in net.getGuides():
         out.write(f"  guide {guide.getLayer().getName()} {box(guide.getBox())}\n")
+for point in block.getAccessPoints():
+    out.write(f"access point {point.getPoint()} {point.getLayer().getName()}\n")
 for module in block.getModules():
     out.write(f"module {module.getName()} instances {len(module.getInsts())}\n")
 out.close()

@@ -269,20 +269,19 @@ The top's global-route database, traced
 
 The first file that differs between the builds is the top's global-route database, as between build A and run
 top_tree_6 (the same layout built from the clock tree on in another folder). ``runs/odb_contents.py`` lists what a
-database holds, one object a line: every port, instance with its placement and preferred pin access points, net
-with its route guides and wire, and module. The listings of build A and build B differ in two lines only, the
-preferred access points of two pins of one cell, ``_31165_`` (an ``OA211x2`` of the top's tile port, which drives ``u_tile_port.restore_active``): ``A2`` at
-(27, 81) in build A against (27, 117) in build B, and ``Y`` at (405, 45) against (405, 81), in the cell's own
-coordinates. Run top_tree_6's listing is the same as build B's. A second listing with each net's and instance's
-id, and the block's own access points, is the same in all three. The flow's global-route stage runs OpenROAD's
-``pin_access`` before the router and stores its choice in the database; the router's guides are the same in all
-three. The detailed router computes pin access again, and its
-database is the same file in both builds (above).
+database holds, one object a line: every port, instance with its id, placement and preferred pin access points, net
+with its id, route guides and wire, the block's own access points, and module. The listings of build A and build B
+differ in two lines only, the preferred access points of two pins of one cell, ``_31165_`` (an ``OA211x2`` of the
+top's tile port, which drives ``u_tile_port.restore_active``): ``A2`` at (27, 81) in build A against (27, 117) in
+build B, and ``Y`` at (405, 45) against (405, 81), in the cell's own coordinates. Run top_tree_6's listing is the
+same file as build B's. The flow's global-route stage runs OpenROAD's ``pin_access`` before the router and stores
+its choice in the database; the router's guides are the same in all three. The detailed router computes pin access
+again, and its database is the same file in both builds (above).
 
-The three files also differ in data that neither listing reaches: they are 39,187,972 (build A), 39,188,024
+The three files also differ in data that the listing does not reach: they are 39,187,972 (build A), 39,188,024
 (build B) and 39,188,000 bytes (run top_tree_6) long, and build B and run top_tree_6, whose listings are equal,
-first differ at byte 15,343,919. What that data is, and why ``pin_access`` chose other points for one cell, was
-not traced; ``pin_access`` runs on the flow's 8 threads.
+first differ at byte 15,343,919. What that data is, and why ``pin_access`` chose other points for one cell, was not
+traced; ``pin_access`` runs on the flow's 8 threads.
 
 Figures against the earlier builds
 ----------------------------------
