@@ -48,3 +48,11 @@ another, its own `--out`. The partition is signed off first, since the top's che
 
 Each run that decided something gets a record in `runs/` and a row in `runs/index.rst`: the tool's own lines,
 the cause, the fix and the figures before and after. The README's table names the run of each figure.
+
+A clock-tree trial is compared with release 1.0 (run release_1_0) by one table, which
+`python3 runs/clock_figures.py BUILD RUN` prints for the record: insertion delay, skew, port registers, the
+partitions' clock pins, clock-pin slew, the clock cells by master, power at TT and slack at sign-off, flat and on
+the hops. It reads the clock-skew and flat-timing logs, sign-off's reports and each level's newest database, and
+prints "not measured" with the reason wherever a trial stopped short of a figure. A full build must have every
+input, and a truncated log, or one older than its database, fails it. It takes under a minute at 2 threads
+(`--threads`).
