@@ -64,7 +64,8 @@ class Build:
         if not path.is_file():
             if self.full:
                 fail(f"{path}: missing in a full build")
-            stages = ", ".join(f"{level} at {self.stage(level)}" for level in levels)
+            stages = ", ".join(f"{level} at {self.stage(level)}" if level in self.databases else f"no {level} database"
+                               for level in levels)
             raise Missing(f"not measured: no {name} ({stages})")
         if path.stat().st_mtime < self.newest(levels):
             fail(f"{path} is older than the database it should measure")
@@ -212,6 +213,8 @@ def worst_slack(figures, kind, corner):
 def grt_metrics(build, level):
     database = build.folder / f"flow/results/asap7/{level}/base/5_1_grt.odb"
     path = build.folder / f"flow/logs/asap7/{level}/base/5_1_grt.json"
+    if level not in build.databases:
+        raise Missing(f"not measured: no database of {level}")
     if not database.is_file():
         raise Missing(f"not measured: {level} stopped at {build.stage(level)}")
     if not path.is_file() or path.stat().st_mtime < database.stat().st_mtime:
