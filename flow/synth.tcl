@@ -4,3 +4,10 @@
 set ::env(DONT_USE_CELLS) "$::env(DONT_USE_CELLS) *_ASAP7_75t_SL"
 
 source $::env(SCRIPTS_DIR)/synth.tcl
+
+# netlist without source locations
+# The src attributes name the build folder, so the netlist is written again without them. They are removed only
+# once the netlist is mapped, because removing them before mapping (SYNTH_REPEATABLE_BUILD) changed the mapping.
+setattr -unset src
+setattr -mod -unset src
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
