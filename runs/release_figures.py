@@ -31,6 +31,12 @@ FIGURES = [
     ("clock-pin slew at TT (ps)", "clock_slew_ps", 1, "{:.1f}"),
     ("timed endpoints", "timed_endpoints", 1, "{:,.0f}"),
 ]
+# A hold-buffer metric is what the last hold repair of its stage printed ("Inserted N hold buffers", RSZ-0032),
+# since every repair_timing call writes it afresh. It is no count of the hold buffers in the database. The tree
+# stage has one repair, the first on a built tree, and most of its buffers go to the store macros' data inputs and
+# the input port registers, whose misses of 60 to 85 ps depend on where the tree puts their clocks. So a new tree moves
+# it by a thousand. The top's global route repairs hold twice (flow/grt_post_top.tcl), and the figure is the second
+# repair's few buffers. The flow's own repair there inserted 1,123 in run release_1_0.
 METRICS = [
     ("hold buffers after the tree", "4_1_cts", "cts__design__instance__count__hold_buffer"),
     ("hold buffers after global route", "5_1_grt", "globalroute__design__instance__count__hold_buffer"),
