@@ -242,9 +242,11 @@ $(ZLS_TOP_RESULTS)/views/zls_top.lef: $(ZLS_TOP_VIEWS_SDC)
 # has one extraction corner, so the slow, typical and fast parasitics are one file under three names.
 ZLS_HANDOFF := build/handoff
 .PHONY: handoff
-# The top is placed on the partition's placed abstract before the partition's routed views replace it,
-# as in a build stage by stage, so that a clean build repeats that order.
-handoff: top-place part-views part-eco top-eco top-views
+# The top is built once, after the partition's routed views. Its synthesis and floorplan read the partition's
+# abstract, which the routed views rewrite, so a top placed before them on the placed abstract was built again
+# from synthesis (run release_1_0). The top's views are named as a file, because make top-views runs the flow's
+# finish again, and with it the GDS merge.
+handoff: part-views part-eco top-eco $(ZLS_TOP_RESULTS)/views/zls_top.lef
 	rm -rf $(ZLS_HANDOFF) && mkdir -p $(ZLS_HANDOFF)/zls_part $(ZLS_HANDOFF)/zls_top
 	for level in zls_part zls_top; do \
 		results=$(ZLS_WORK)/results/asap7/$$level/$(ZLS_VARIANT); \
