@@ -226,8 +226,8 @@ $(ZLS_TOP_VIEWS_SDC): constraints/zls_top.func.sdc $(ZLS_TOP_ECO_RESULTS)/6_fina
 	{ echo 'set ::clock_tree_built 1'; \
 	  sed '/^set_driving_cell/s/\[all_inputs\]/[all_inputs -no_clocks]/' constraints/zls_top.func.sdc; } > $@
 	grep -q 'all_inputs -no_clocks' $@
-	ln -sf $(ZLS_TOP_ECO_RESULTS)/6_final.odb $(ZLS_TOP_RESULTS)/6_views.odb
-	ln -sf $(ZLS_TOP_ECO_RESULTS)/6_final.spef $(ZLS_TOP_RESULTS)/6_views.spef
+	ln -sf ../eco/6_final.odb $(ZLS_TOP_RESULTS)/6_views.odb
+	ln -sf ../eco/6_final.spef $(ZLS_TOP_RESULTS)/6_views.spef
 
 $(ZLS_TOP_RESULTS)/views/zls_top.lef: $(ZLS_TOP_VIEWS_SDC)
 	mkdir -p $(ZLS_TOP_RESULTS)/views
