@@ -46,5 +46,8 @@ set_input_delay {*}$outside -min 0 [get_ports {rst_n part_id*}]
 # scan ports
 set_input_delay {*}$outside -max 711 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 711 [get_ports scan_out*]
+# A scan output feeds the top's lockup latch, which is open while clk is low, so the functional hop has half
+# a period, not a whole one. The partition keeps 250 ps of it, from its mean clock arrival to the pin, and the
+# top keeps the rest for its wire, the latch's setup and the uncertainty.
+set_output_delay {*}$outside -max 861 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -5,10 +5,12 @@
 # the leaf's flops, and the leaf's own net keeps its load and slew.
 # At the top, where most registers sit behind clock gates, the feed is instead the nearest net that clocks
 # clock gates (ZLS_MEMORY_FEED = gates), so that the memories are clocked about when the gated registers are.
+# Where ZLS_MEMORY_FEED is trunk, the branch script gives the memories a trunk buffer of their own instead.
 set block [ord::get_db_block]
 set memory_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set feed_gates [expr {[info exists ::env(ZLS_MEMORY_FEED)] && $::env(ZLS_MEMORY_FEED) eq "gates"}]
-foreach memory $::zls_macro_clocks {
+set feed_trunk [expr {[info exists ::env(ZLS_MEMORY_FEED)] && $::env(ZLS_MEMORY_FEED) eq "trunk"}]
+foreach memory [expr {$feed_trunk ? {} : $::zls_macro_clocks}] {
     lassign $memory name pin root
     set clock_pin [[$block findInst $name] findITerm $pin]
     set pin_box [$clock_pin getBBox]

@@ -1,14 +1,14 @@
 # Before the tree: the partition's clock gates on a planned trunk
 
-# The clock pin drives one BUFx12, which drives a BUFx12 for each quarter of the clock gates and one for the
-# registers that no gate clocks. Each gate sits at the centroid of its registers, and a gate of 100 registers
-# or more is an ICGx5, strong enough to drive the leaf buffers of its group once the tree above them is removed.
-# The tree builder then builds only the trees below the gates and below the free trunk buffer.
+# The clock pin drives a root buffer, which drives a trunk buffer for each group of clock gates and one for
+# the registers that no gate clocks. Each gate sits at the centroid of its registers. The tree
+# builder then builds only the leaves below the gates and the free trunk buffer. After the tree, the levels
+# that it put above the leaves are replaced by branch buffers of our own (flow/cts_balance_part.tcl). Every
+# clock cell is SLVT, so that the tree keeps its shape from SS to FF.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
-set trunk_master [$db findMaster BUFx12_ASAP7_75t_R]
-set strong_gate [$db findMaster ICGx5_ASAP7_75t_R]
+set trunk_master [$db findMaster $::env(ZLS_CTS_TRUNK_BUFFER)]
 set clock_net [[$block findBTerm clk] getNet]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 
@@ -23,18 +23,14 @@ proc trunk_buffer {block master name input x y} {
     return $output
 }
 
-proc centroid {insts} {
-    set x_sum 0
-    set y_sum 0
-    foreach inst $insts {
-        set box [$inst getBBox]
-        incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list [expr {$x_sum / [llength $insts]}] [expr {$y_sum / [llength $insts]}]]
-}
+source [file join [file dirname [info script]] cts_clusters.tcl]
 
-# gates at their centroids, large ones strong
+# A gate of more than four leaves drives branch buffers across the partition, so it takes the strongest gate.
+set strong_gate [$db findMaster $::env(ZLS_CTS_STRONG_GATE)]
+set small_gate [$db findMaster $::env(ZLS_CTS_GATE)]
+set strong_registers [expr {4 * $::env(CTS_CLUSTER_SIZE)}]
+
+# gates at their centroids
 set gates {}
 set free_sinks {}
 foreach iterm [$clock_net getITerms] {
@@ -52,13 +48,11 @@ foreach iterm [$clock_net getITerms] {
     lassign [centroid $registers] x y
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    if {[llength $registers] >= 100} {
-        $inst swapMaster $strong_gate
-    }
+    $inst swapMaster [expr {[llength $registers] >= $strong_registers ? $strong_gate : $small_gate}]
     lappend gates $inst
 }
 
-# trunk root beside the pin
+# root beside the pin
 set root_net [trunk_buffer $block $trunk_master clk_trunk $clock_net [$pin_box xMin] [expr {[$pin_box yMax] + $micron}]]
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_trunk"} {
@@ -66,19 +60,26 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-# one trunk buffer for each quarter of the gates, around their common centroid
-lassign [centroid $gates] middle_x middle_y
-set quarters {}
-foreach gate $gates {
-    lassign [$gate getLocation] x y
-    dict lappend quarters [expr {($x >= $middle_x) + 2 * ($y >= $middle_y)}] $gate
+# Gates in four groups by location, so that a trunk buffer's wire stays short, and each group cut into runs
+# of at most ZLS_CTS_TRUNK_GATES gates, so that its load stays light. Most large gates sit together near the
+# middle of the partition, where their registers' centroids fall (19 of the 32 in run part_tree_7, where that
+# group's trunk buffer set the latest branch), and the gates of the resolve and invalidation lanes near the
+# east and west edges.
+set quarters [dict create]
+set index 0
+foreach members [split_groups [location_groups $gates 4] $::env(ZLS_CTS_TRUNK_GATES)] {
+    dict set quarters $index $members
+    incr index
 }
-dict for {quarter members} $quarters {
+foreach quarter [lsort -integer [dict keys $quarters]] {
+    set members [dict get $quarters $quarter]
     lassign [centroid $members] x y
     set quarter_net [trunk_buffer $block $trunk_master "clk_trunk_gates_$quarter" $root_net $x $y]
     foreach gate $members {
         [$gate findITerm CLK] connect $quarter_net
     }
+    puts [format "Clock trunk group %d: %d gates around (%.1f, %.1f) um" $quarter [llength $members] \
+        [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
 }
 
 # free registers
@@ -91,10 +92,11 @@ foreach iterm $free_sinks {
 
 # The builder splits the names at spaces and takes the database's escaped brackets as they are.
 set tree_nets [list [$free_net getName]]
-foreach gate $gates {
+foreach gate [by_name $gates] {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -clk_nets [join $tree_nets " "]]
-puts "Clock trunk: [llength $gates] clock gates in [dict size $quarters] quarters, [llength $free_sinks] free sinks"
+set strong [llength [lmap gate $gates {expr {[$gate getMaster] eq $strong_gate ? 1 : [continue]}}]]
+puts "Clock trunk: [llength $gates] clock gates ($strong [$strong_gate getName]) in [dict size $quarters] groups, [llength $free_sinks] free sinks"

@@ -37,18 +37,26 @@ export PRE_RESIZE_TCL = $(ZLS_FLOW)/scan_stitch.tcl
 
 # clock tree: the store macros are hung on the register tree, and repair reads scan enable free
 export ZLS_CTS_MACRO_PINS = fakeram_256x64/clk
-export ZLS_MEMORY_BUFFER_AT = leaf
+export ZLS_MEMORY_FEED = trunk
+export ZLS_CTS_MEMORY_BUFFER = BUFx8_ASAP7_75t_SL
 export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_macros.tcl
 export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_part.repair.sdc
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 
-# A planned trunk drives the clock gates, and each large gate drives its leaf buffers itself. A leaf takes up
-# to 16 registers. Leaves of 24 read 49 ps of slew at TT at their registers (run part_tree_5) but spread with
-# the routing: in run release_1_0_try3 their worst pins read 42 ps on average and up to 71.4 ps, over sign-off's
-# 60, where leaves of 16 or fewer read 17 ps on average and at most 39.5.
+# Every clock cell is SLVT: a trunk of root, quarter and free buffers, the clock gates, the leaves and the
+# matching pads. A leaf takes up to 16 registers. Leaves of 24 read 49 ps of slew at TT at their registers
+# (run part_tree_5) but spread with the routing: in run release_1_0_try3 their worst pins read 42 ps on
+# average and up to 71.4 ps, over sign-off's 60, where leaves of 16 or fewer read 17 ps on average and at
+# most 39.5.
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 40
+export ZLS_CTS_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export ZLS_CTS_GATE = ICGx5_ASAP7_75t_SL
+export ZLS_CTS_STRONG_GATE = ICGx8DC_ASAP7_75t_SL
+export ZLS_CTS_PAD = BUFx2_ASAP7_75t_SL
+export ZLS_CTS_BRANCH_LEAVES = 6
+export ZLS_CTS_TRUNK_GATES = 6
 export ZLS_CTS_TRUNK_TCL = $(ZLS_FLOW)/cts_trunk_part.tcl
 export ZLS_CTS_BRANCH_TCL = $(ZLS_FLOW)/cts_balance_part.tcl
 
@@ -61,4 +69,5 @@ $(ZLS_RESULTS)/2_1_floorplan.odb: $(ZLS_FLOW)/floorplan_part.tcl $(ZLS_FLOW)/sca
 $(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl
 $(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch.tcl
 $(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
-	$(ZLS_FLOW)/zls_part.repair.sdc $(ZLS_FLOW)/scan_order.tcl $(ZLS_FLOW)/cts_trunk_part.tcl $(ZLS_FLOW)/cts_balance_part.tcl
+	$(ZLS_FLOW)/zls_part.repair.sdc $(ZLS_FLOW)/scan_order.tcl $(ZLS_FLOW)/cts_trunk_part.tcl $(ZLS_FLOW)/cts_balance_part.tcl \
+	$(ZLS_FLOW)/cts_clusters.tcl
