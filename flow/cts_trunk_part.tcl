@@ -90,12 +90,15 @@ foreach iterm $free_sinks {
     $iterm connect $free_net
 }
 
-# The builder splits the names at spaces and takes the database's escaped brackets as they are.
+# The builder splits the names at spaces and takes the database's escaped brackets as they are. Its own repair
+# of clock nets is left off: it leaves the resizer's list of drivers built, the buffers that the branch step
+# removes stay in that list, and the repair after the tree then stopped on ORD-2018 (run part_tree_9). It had
+# changed nothing in the trees of runs part_tree_6 to part_tree_8.
 set tree_nets [list [$free_net getName]]
 foreach gate [by_name $gates] {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -clk_nets [join $tree_nets " "]]
 set strong [llength [lmap gate $gates {expr {[$gate getMaster] eq $strong_gate ? 1 : [continue]}}]]
