@@ -99,26 +99,49 @@ $(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(
 
 # clock tree: the partition on its routed database, the top flat; clock-pin slew is judged at typical
 ZLS_SKEW_RUNS := part-slow part-fast part-typical top-slow top-fast top-typical
+
+# A trial is judged on its own database, named on make's command line with the parasitics that go with its
+# stage: placement after the tree (4_cts.odb), global_route after global route (5_1_grt.odb), or a SPEF.
+# Run part_tree_5 read its tree about 60 ps earlier at global route than routed, so a trial aims under the
+# target by the gap in runs/tree_measure.rst. Without ZLS_SKEW_PARASITICS each level reads its routed SPEF.
+# A top trial (ZLS_TOP_SKEW_ODB) times the top's database with the partitions as their views, and places
+# each partition's registers at its pin's arrival plus their arrivals in ZLS_SKEW_PART_ARRIVALS, which
+# clock-skew-part-CORNER writes.
+ZLS_SKEW_PARASITICS ?=
+ZLS_TOP_SKEW_ODB ?=
+ZLS_SKEW = $(ZLS_TIMING)/skew
+ZLS_SKEW_PART ?= $(ZLS_TIMING)/skew
+ZLS_SKEW_PART_ARRIVALS = $(ZLS_SKEW_PART)/part-$(1)/registers.tsv
+ZLS_SKEW_INPUTS = ZLS_PARASITICS=$(or $(ZLS_SKEW_PARASITICS),$(1)) ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl
 .PHONY: clock-skew $(addprefix clock-skew-,$(ZLS_SKEW_RUNS))
 clock-skew:
-	@rm -f $(addprefix $(ZLS_TIMING)/skew/,$(addsuffix .log,$(ZLS_SKEW_RUNS)))
+	@rm -f $(addprefix $(ZLS_SKEW)/,$(addsuffix .log,$(ZLS_SKEW_RUNS)))
 	@status=0; for run in $(ZLS_SKEW_RUNS); do \
 		$(MAKE) --no-print-directory clock-skew-$$run || status=1; done; \
 	echo; for run in $(ZLS_SKEW_RUNS); do \
-		grep -h '^[A-Z]* clock skew ' $(ZLS_TIMING)/skew/$$run.log || echo "FAIL clock skew $$run: no summary"; done; \
+		grep -h '^[A-Z]* clock skew ' $(ZLS_SKEW)/$$run.log || echo "FAIL clock skew $$run: no summary"; done; \
 	exit $$status
 
 $(addprefix clock-skew-,$(filter part-%,$(ZLS_SKEW_RUNS))): clock-skew-part-%:
-	@mkdir -p $(ZLS_TIMING)/skew
-	@ZLS_LEVEL=zls_part ZLS_CORNER=$* ZLS_SDC=constraints/zls_part.func.sdc ZLS_REPORTS=$(ZLS_TIMING)/skew/part-$* \
-	ZLS_LIBERTY='$(ZLS_LIBERTY_$*)' ZLS_ODB=$(ZLS_PART_SKEW_ODB) ZLS_SPEF=$(ZLS_PART_SPEF) \
-	$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl $(call ZLS_LOGGED,$(ZLS_TIMING)/skew/part-$*.log)
+	@mkdir -p $(ZLS_SKEW)
+	@ZLS_LEVEL=zls_part ZLS_CORNER=$* ZLS_SDC=constraints/zls_part.func.sdc ZLS_REPORTS=$(ZLS_SKEW)/part-$* \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_$*)' ZLS_ODB=$(ZLS_PART_SKEW_ODB) $(call ZLS_SKEW_INPUTS,$(ZLS_PART_SPEF)) \
+	$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl $(call ZLS_LOGGED,$(ZLS_SKEW)/part-$*.log)
 
+ifeq ($(strip $(ZLS_TOP_SKEW_ODB)),)
 $(addprefix clock-skew-,$(filter top-%,$(ZLS_SKEW_RUNS))): clock-skew-top-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_FLAT_SPEF)
-	@mkdir -p $(ZLS_TIMING)/skew
-	@ZLS_LEVEL=zls_top ZLS_CORNER=$* ZLS_SDC=constraints/zls_top.func.sdc ZLS_REPORTS=$(ZLS_TIMING)/skew/top-$* \
+	@mkdir -p $(ZLS_SKEW)
+	@ZLS_LEVEL=zls_top ZLS_CORNER=$* ZLS_SDC=constraints/zls_top.func.sdc ZLS_REPORTS=$(ZLS_SKEW)/top-$* \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$*)' $(ZLS_FLAT_INPUTS) \
-	$(ZLS_TIMING_STA) scripts/clock_skew.tcl $(call ZLS_LOGGED,$(ZLS_TIMING)/skew/top-$*.log)
+	$(ZLS_TIMING_STA) scripts/clock_skew.tcl $(call ZLS_LOGGED,$(ZLS_SKEW)/top-$*.log)
+else
+$(addprefix clock-skew-,$(filter top-%,$(ZLS_SKEW_RUNS))): clock-skew-top-%:
+	@mkdir -p $(ZLS_SKEW)
+	@ZLS_LEVEL=zls_top ZLS_CORNER=$* ZLS_SDC=constraints/zls_top.func.sdc ZLS_REPORTS=$(ZLS_SKEW)/top-$* \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_$*) $(call ZLS_VIEW_LIBERTY,$*)' ZLS_ODB=$(ZLS_TOP_SKEW_ODB) \
+	$(call ZLS_SKEW_INPUTS,$(ZLS_TOP_SPEF)) ZLS_PART_ARRIVALS=$(call ZLS_SKEW_PART_ARRIVALS,$*) \
+	$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl $(call ZLS_LOGGED,$(ZLS_SKEW)/top-$*.log)
+endif
 
 # Each script must reject its bad inputs, each for the reason expected: a missing SPEF, a partition
 # netlist that leaves the copies unlinked, a SPEF cut off after its first net, a missing database,
@@ -134,7 +157,7 @@ ZLS_FLAT_TEST = ZLS_MODE=func ZLS_CORNER=slow ZLS_SDC=constraints/zls_top.func.s
 ZLS_SKEW_TOP_TEST = ZLS_LEVEL=zls_top ZLS_CORNER=slow ZLS_SDC=constraints/zls_top.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
 	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) $(ZLS_FLAT_INPUTS)
 ZLS_SKEW_TEST = ZLS_LEVEL=zls_part ZLS_CORNER=slow ZLS_SDC=constraints/zls_part.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
-	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) ZLS_ODB=$(ZLS_PART_ODB) ZLS_SPEF=$(ZLS_PART_SPEF)
+	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) ZLS_ODB=$(ZLS_PART_ODB) ZLS_PARASITICS=$(ZLS_PART_SPEF)
 
 .PHONY: timing-scripts-test
 timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZLS_PART_SPEF) $(ZLS_PART_FLAT_SPEF) \

@@ -1,4 +1,4 @@
-# Clock insertion delay, port register arrivals and partition clock pins against the plan's clock tree
+# Clock insertion delay, port register arrivals, partition clock pins and macro clock slew against the plan's clock tree
 
 source [file join [file dirname [info script]] timing_setup.tcl]
 
@@ -24,9 +24,63 @@ set match_limit [limit ZLS_PIN_MATCH_PS 20]
 # pins out. They are held to the same limit here.
 set slew_limit [limit ZLS_CLOCK_SLEW_PS 60]
 
+# Parasitics of a database: a SPEF, or the flow's own estimate at the stage that wrote the database
+proc read_parasitics {database parasitics} {
+    switch -- $parasitics {
+        placement {
+            source [input_file ZLS_SET_RC]
+
+            # After the tree the flow estimates clock wires on M5, not at the platform's 51 ohm/um
+            # (flow/cts_post_macros.tcl).
+            set_wire_rc -clock -layer M5
+            estimate_parasitics -placement
+        }
+        global_route {
+            source [input_file ZLS_SET_RC]
+
+            # The global-route stage stores its final routes in the database as guides on each net, and
+            # grt::have_routes loads them into the router, so the estimate below is the flow's own at the
+            # end of that stage, with no second global route. A database written before global route has
+            # no guides to load (the top's clock-tree database keeps some from its branch matching, and
+            # has_routes still reads 0 there).
+            if {![grt::have_routes]} {
+                fail "ZLS_PARASITICS is global_route, and [file tail $database] holds no global routes ($database)"
+            }
+            estimate_parasitics -global_routing
+        }
+        default {
+            if {![file isfile $parasitics]} {
+                fail "ZLS_PARASITICS: no file $parasitics (placement, global_route or a SPEF)"
+            }
+            read_spef $parasitics
+        }
+    }
+}
+
+# a file as named in the logs, from the repository's root where it lies below it
+proc shown {path} {
+    set root [pwd]/
+    if {[string first $root $path] == 0} {
+        return [string range $path [string length $root] end]
+    }
+    return $path
+}
+
+proc parasitics_name {parasitics} {
+    switch -- $parasitics {
+        placement { return "placement estimate, clock wires on M5" }
+        global_route { return "global routes of the database" }
+        default { return "SPEF [shown $parasitics]" }
+    }
+}
+
 # design
+# The partition is read from a database. The top is read flat from its netlists and SPEFs for sign-off,
+# or for a trial from its own database with the partitions as macros of their timing views, and each
+# partition's registers at its clock pin's arrival plus their arrivals in a measure of the partition alone.
 read_libraries
-if {$level eq "zls_top"} {
+set trial [expr {$level eq "zls_top" && [info exists env(ZLS_ODB)] && [string trim $env(ZLS_ODB)] ne ""}]
+if {$level eq "zls_top" && !$trial} {
     read_flat_design
     read_flat_parasitics
     read_flat_constraints [input_file ZLS_SDC]
@@ -34,21 +88,35 @@ if {$level eq "zls_top"} {
     foreach partition $partitions {
         dict set scopes $partition $env(ZLS_PART_SPEF)
     }
+    set source [format "flat netlists %s and %s, SPEF %s and %s" [shown $env(ZLS_TOP_NETLIST)] \
+        [shown $env(ZLS_PART_NETLIST)] [shown $env(ZLS_TOP_SPEF)] [shown $env(ZLS_PART_SPEF)]]
 } else {
     if {[info commands read_db] eq ""} {
         fail "a level's database needs openroad"
     }
-    set outer zls_part
-    read_db [input_file ZLS_ODB]
-    read_spef [input_file ZLS_SPEF]
+    set database [input_file ZLS_ODB]
+    set parasitics [input ZLS_PARASITICS]
+    read_db $database
+    if {$trial} {
+        set partitions [lsort [lmap cell [get_cells -filter "ref_name == zls_part" *] {get_full_name $cell}]]
+        if {$partitions ne {u_part0 u_part1 u_part2 u_part3}} {
+            fail "partition macros found: [join $partitions {, }], planned u_part0 to u_part3 of their views"
+        }
+    } else {
+        set outer zls_part
+    }
+    puts "database   [shown $database]"
+    puts "parasitics [parasitics_name $parasitics]"
+    read_parasitics $database $parasitics
     set ::clock_tree_built 1
     read_sdc [input_file ZLS_SDC]
     set_propagated_clock [all_clocks]
     open_clock_gates
 
-    # The port loads set after the parasitics are timed wrongly until the SPEF is read again.
-    read_spef $env(ZLS_SPEF)
-    set scopes [dict create zls_part $env(ZLS_SPEF)]
+    # The port loads set after the parasitics are timed wrongly until they are read again.
+    read_parasitics $database $parasitics
+    set scopes [dict create $outer $parasitics]
+    set source "database [shown $database], parasitics [parasitics_name $parasitics]"
 }
 check_annotation $reports/annotation.rpt $scopes
 set clock [get_clocks -quiet clk]
@@ -105,6 +173,7 @@ foreach pin [all_registers -clock_pins] {
     if {![clocked_by_clk $pin]} continue
     set instance [get_cells -of_objects $pin]
     set name [get_full_name $instance]
+    if {[get_property $instance ref_name] eq "zls_part"} continue
     if {[get_property [get_lib_cells -of_objects $instance] is_memory]} {
         lappend macros [list $name [expr {[arrival $pin] - $root}]]
         dict set memories $name $instance
@@ -119,12 +188,16 @@ if {![dict size $registers]} {
     fail "no register is clocked by clk"
 }
 
-# partition clock pins, at their loads inside the copy
+# partition clock pins: in the flat netlist at their loads inside the copy, in a trial at the macro's pin
 set pin_arrival [dict create]
 foreach partition $partitions {
     set hierarchical [sta::find_pin $partition/clk]
     if {$hierarchical eq "NULL"} {
         fail "no pin $partition/clk"
+    }
+    if {$trial} {
+        dict set pin_arrival $partition [expr {[arrival $hierarchical] - $root}]
+        continue
     }
     set times {}
     set others [$hierarchical connected_pin_iterator]
@@ -139,6 +212,66 @@ foreach partition $partitions {
         fail "$partition/clk reaches no cell inside the copy"
     }
     dict set pin_arrival $partition [tcl::mathfunc::min {*}$times]
+}
+
+# clock-pin slew of the macros, with every clock pin of each (the register files' wclk is not among the
+# register clock pins above)
+set macro_slews {}
+dict for {name instance} $memories {
+    foreach pin [get_pins -of_objects $instance -filter "direction == input && is_clock == 1"] {
+        lappend macro_slews [list [get_full_name $pin] [slew $pin]]
+    }
+}
+
+# A trial's partitions: each partition register at its copy's clock pin plus its arrival in the table that
+# a measure of the partition alone writes at the same corner, so the partitions are taken as routed while
+# the top is a trial. Their port registers and macros come from that table too.
+set part_ports [dict create]
+if {$trial} {
+    set table [input_file ZLS_PART_ARRIVALS]
+    set channel [open $table]
+    set lines [split [string trimright [read $channel]] \n]
+    close $channel
+    if {![regexp {^source\tzls_part\t(\S+)\t(.+)$} [lindex $lines 0] -> table_corner table_source]} {
+        fail "[file tail $table]: no source line of a zls_part measure at its head"
+    }
+    if {$table_corner ne $corner} {
+        fail "[file tail $table] was measured at $table_corner, this session is at $corner"
+    }
+    puts "partitions at their clk pins plus the register arrivals of zls_part alone at $corner, $table_source ([shown $table])"
+    append source ", partitions from [shown $table]"
+    set inside [dict create]
+    set inside_ports {}
+    set inside_macros {}
+    set inside_slews {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        switch -- [lindex $fields 0] {
+            register { dict set inside [lindex $fields 1] [lindex $fields 2] }
+            port { lappend inside_ports [lindex $fields 1] }
+            macro { lappend inside_macros [lrange $fields 1 2] }
+            macro_pin { lappend inside_slews [lrange $fields 1 2] }
+            default { fail "[file tail $table]: unparsed line '$line'" }
+        }
+    }
+    if {![dict size $inside] || ![llength $inside_ports] || ![llength $inside_slews]} {
+        fail "[file tail $table] lists [dict size $inside] registers, [llength $inside_ports] port registers and [llength $inside_slews] macro clock pins"
+    }
+    foreach partition $partitions {
+        set offset [dict get $pin_arrival $partition]
+        dict for {name time} $inside {
+            dict set registers $partition/$name [list $partition [expr {$offset + $time}]]
+        }
+        foreach name $inside_ports {
+            dict set part_ports $partition/$name 1
+        }
+        foreach entry $inside_macros {
+            lappend macros [list $partition/[lindex $entry 0] [expr {$offset + [lindex $entry 1]}]]
+        }
+        foreach entry $inside_slews {
+            lappend macro_slews [list $partition/[lindex $entry 0] [lindex $entry 1]]
+        }
+    }
 }
 
 set faults 0
@@ -194,14 +327,7 @@ foreach entry [lsort -real -index 1 $macros] {
     note [format "macro clock pin %s at %.1f ps" {*}$entry]
 }
 
-# clock-pin slew, with every clock pin of each macro (the register files' wclk is not among the
-# register clock pins above)
-set macro_slews {}
-dict for {name instance} $memories {
-    foreach pin [get_pins -of_objects $instance -filter "direction == input && is_clock == 1"] {
-        lappend macro_slews [list [get_full_name $pin] [slew $pin]]
-    }
-}
+# clock-pin slew
 note [format "slowest register clock pin %s at %.1f ps of slew" [lindex $register_slew 1] [lindex $register_slew 0]]
 if {![llength $macro_slews]} {
     fail "no macro clock pin is clocked by clk"
@@ -222,20 +348,23 @@ if {$corner eq "typical"} {
 # registers on port paths
 # At the top these are the registers on the top's own ports and those at both ends of every chain
 # hop. A port counts when its worst path is an ordinary check, so ports held constant and
-# asynchronous inputs bounded only by set_max_delay are left out.
+# asynchronous inputs bounded only by set_max_delay are left out. A trial takes the partitions' own
+# from their table.
 proc budgeted {option port} {
     set end [lindex [find_timing_paths $option $port -path_delay max -group_path_count 1] 0]
     return [expr {$end ne "" && ![$end is_path_delay]}]
 }
 set sources [lmap port [all_inputs -no_clocks] {expr {[budgeted -from $port] ? $port : [continue]}}]
 set sinks [lmap port [all_outputs] {expr {[budgeted -to $port] ? $port : [continue]}}]
-foreach partition $partitions {
-    foreach pin [get_pins -filter "direction == input" $partition/*] {
-        if {[get_name $pin] ne "clk"} {
-            lappend sources $pin
+if {!$trial} {
+    foreach partition $partitions {
+        foreach pin [get_pins -filter "direction == input" $partition/*] {
+            if {[get_name $pin] ne "clk"} {
+                lappend sources $pin
+            }
         }
+        lappend sinks {*}[get_pins -filter "direction == output" $partition/*]
     }
-    lappend sinks {*}[get_pins -filter "direction == output" $partition/*]
 }
 set ends [concat [get_fanout -from $sources -endpoints_only -flat] [get_fanin -to $sinks -startpoints_only -flat]]
 set port_registers [dict create]
@@ -244,6 +373,9 @@ foreach pin $ends {
     if {[dict exists $registers $name]} {
         dict set port_registers $name [dict get $registers $name]
     }
+}
+dict for {name _} $part_ports {
+    dict set port_registers $name [dict get $registers $name]
 }
 if {![dict size $port_registers]} {
     fail "no register found on a port path"
@@ -270,14 +402,30 @@ dict for {scope entries} $deviations {
         $scope [llength $entries] [tcl::mathfunc::min {*}$offs] [tcl::mathfunc::max {*}$offs] \
         [dict get $scope_mean $scope] $worst_name $spread_limit]
 
-    # A level's own port registers are judged by signoff's clock check, so only the flat top judges here.
-    if {$level eq "zls_top"} {
-        judge [expr {$worst_distance <= $spread_limit}] $text
-    } else {
-        note $text
-    }
+    # judged at every corner at both levels, as sign-off judges its own port-register skew
+    judge [expr {$worst_distance <= $spread_limit}] $text
 }
 close $channel
+
+# The partition's own table, for a trial of the top: every register's and macro's clock arrival from the
+# clk port and every macro clock pin's slew
+if {$level eq "zls_part"} {
+    set channel [open $reports/registers.tsv w]
+    puts $channel "source\tzls_part\t$corner\t$source"
+    dict for {name entry} $registers {
+        puts $channel [format "register\t%s\t%.3f" $name [lindex $entry 1]]
+    }
+    dict for {name _} $port_registers {
+        puts $channel "port\t$name"
+    }
+    foreach entry $macros {
+        puts $channel [format "macro\t%s\t%.3f" {*}$entry]
+    }
+    foreach entry $macro_slews {
+        puts $channel [format "macro_pin\t%s\t%.3f" {*}$entry]
+    }
+    close $channel
+}
 
 # partition clock pins and the hops between them
 if {[llength $partitions]} {
@@ -307,6 +455,6 @@ if {[llength $partitions]} {
 }
 
 set verdict [expr {$faults ? "FAIL" : "PASS"}]
-puts [format "%s clock skew %s %s: %d registers, %d on port paths, %d misses, %d s" $verdict $level $corner \
-    [dict size $registers] [dict size $port_registers] $faults [expr {[clock seconds] - $started}]]
+puts [format "%s clock skew %s %s: %d registers, %d on port paths, %d misses, %d s, %s" $verdict $level $corner \
+    [dict size $registers] [dict size $port_registers] $faults [expr {[clock seconds] - $started}] $source]
 exit [expr {$faults ? 1 : 0}]
