@@ -146,7 +146,9 @@ endif
 # Each script must reject its bad inputs, each for the reason expected: a missing SPEF, a partition
 # netlist that leaves the copies unlinked, a SPEF cut off after its first net, a missing database,
 # limits set far below any tree, and a top SPEF whose read clock wire to u_payload1 has 100 times its
-# resistance.
+# resistance. The clock-tree trials must reject a database from before the tree, global-route parasitics
+# asked of the clock-tree database, a misspelt kind of parasitics, a partition table that is missing, of
+# another corner or with a line it cannot parse, and limits below the trees of both levels at global route.
 ZLS_TIMING_TEST := $(ZLS_TIMING)/test
 ZLS_EXPECT_FAIL = { $(2) > $(ZLS_TIMING_TEST)/$(1).log 2>&1; } && { echo "FAIL $(1): the script passed"; exit 1; }; \
 	grep -q '$(3)' $(ZLS_TIMING_TEST)/$(1).log || { tail -5 $(ZLS_TIMING_TEST)/$(1).log; \
@@ -159,9 +161,18 @@ ZLS_SKEW_TOP_TEST = ZLS_LEVEL=zls_top ZLS_CORNER=slow ZLS_SDC=constraints/zls_to
 ZLS_SKEW_TEST = ZLS_LEVEL=zls_part ZLS_CORNER=slow ZLS_SDC=constraints/zls_part.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
 	ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) ZLS_ODB=$(ZLS_PART_ODB) ZLS_PARASITICS=$(ZLS_PART_SPEF)
 
+# trial sessions at slow on the global-route databases, the top's with the table of the partition's session
+ZLS_SKEW_TRIAL_TEST = ZLS_CORNER=slow ZLS_REPORTS=$(ZLS_TIMING_TEST)/$(1) ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl ZLS_PARASITICS=global_route
+ZLS_SKEW_PART_TRIAL_TEST = ZLS_LEVEL=zls_part ZLS_SDC=constraints/zls_part.func.sdc ZLS_LIBERTY='$(ZLS_LIBERTY_slow)' \
+	ZLS_ODB=$(ZLS_PART_RESULTS)/5_1_grt.odb $(call ZLS_SKEW_TRIAL_TEST,$(1))
+ZLS_SKEW_TOP_TRIAL_TEST = ZLS_LEVEL=zls_top ZLS_SDC=constraints/zls_top.func.sdc \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_slow) $(call ZLS_VIEW_LIBERTY,slow)' ZLS_ODB=$(ZLS_TOP_RESULTS)/5_1_grt.odb \
+	ZLS_PART_ARRIVALS=$(ZLS_TIMING_TEST)/skew_part_tight_spread/registers.tsv $(call ZLS_SKEW_TRIAL_TEST,$(1))
+ZLS_SKEW_TRIAL_DATABASES = $(addprefix $(ZLS_PART_RESULTS)/,3_place.odb 4_cts.odb 5_1_grt.odb) $(ZLS_TOP_RESULTS)/5_1_grt.odb
+
 .PHONY: timing-scripts-test
 timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZLS_PART_SPEF) $(ZLS_PART_FLAT_SPEF) \
-		$(ZLS_TIMING)/references/func-slow.tsv
+		$(ZLS_TIMING)/references/func-slow.tsv $(ZLS_SKEW_TRIAL_DATABASES) $(call ZLS_VIEW_LIBERTY,slow)
 	@rm -rf $(ZLS_TIMING_TEST) && mkdir -p $(ZLS_TIMING_TEST)
 	@printf 'module zls_part_spare (clk);\n  input clk;\nendmodule\n' > $(ZLS_TIMING_TEST)/unlinked_partition.v
 	@awk '/^\*D_NET/ { nets++ } nets < 2' $(ZLS_PART_SPEF) > $(ZLS_TIMING_TEST)/truncated.spef
@@ -189,6 +200,29 @@ timing-scripts-test: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_ODB) $(ZL
 		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL insertion delay of zls_part: .* at most 1 ps)
 	@$(call ZLS_EXPECT_FAIL,skew_slow_macro_clock,$(ZLS_SKEW_TOP_TEST) ZLS_CORNER=typical ZLS_LIBERTY='$(ZLS_LIBERTY_typical)' \
 		ZLS_TOP_SPEF=$(ZLS_TIMING_TEST)/slow_macro_clock.spef $(ZLS_TIMING_STA) scripts/clock_skew.tcl,FAIL macro clock pins: .* slowest u_rob.u_payload.u_payload1/rclk)
+	@$(call ZLS_EXPECT_FAIL,skew_before_tree,$(call ZLS_SKEW_PART_TRIAL_TEST,skew_before_tree) \
+		ZLS_ODB=$(ZLS_PART_RESULTS)/3_place.odb ZLS_PARASITICS=placement \
+		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL the clk port drives .* register clock pins itself)
+	@$(call ZLS_EXPECT_FAIL,skew_no_global_routes,$(call ZLS_SKEW_PART_TRIAL_TEST,skew_no_global_routes) \
+		ZLS_ODB=$(ZLS_PART_RESULTS)/4_cts.odb $(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL 4_cts.odb holds no global routes)
+	@$(call ZLS_EXPECT_FAIL,skew_unknown_parasitics,$(call ZLS_SKEW_PART_TRIAL_TEST,skew_unknown_parasitics) \
+		ZLS_PARASITICS=global_routes $(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL ZLS_PARASITICS: no file global_routes)
+	@$(call ZLS_EXPECT_FAIL,skew_part_tight_spread,$(call ZLS_SKEW_PART_TRIAL_TEST,skew_part_tight_spread) ZLS_PORT_SPREAD_PS=0.01 \
+		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL port registers of zls_part: .* limit 0 ps)
+	@awk 'NR == 2 { print "register\tno_arrival" } { print }' $(ZLS_TIMING_TEST)/skew_part_tight_spread/registers.tsv \
+		> $(ZLS_TIMING_TEST)/unparsed_registers.tsv
+	@$(call ZLS_EXPECT_FAIL,skew_missing_table,$(call ZLS_SKEW_TOP_TRIAL_TEST,skew_missing_table) \
+		ZLS_PART_ARRIVALS=$(ZLS_TIMING_TEST)/missing.tsv $(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL ZLS_PART_ARRIVALS: no file)
+	@$(call ZLS_EXPECT_FAIL,skew_table_of_another_corner,$(call ZLS_SKEW_TOP_TRIAL_TEST,skew_table_of_another_corner) \
+		ZLS_CORNER=fast ZLS_LIBERTY='$(ZLS_LIBERTY_fast) $(call ZLS_VIEW_LIBERTY,fast)' \
+		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL registers.tsv was measured at slow. this session is at fast)
+	@$(call ZLS_EXPECT_FAIL,skew_unparsed_table,$(call ZLS_SKEW_TOP_TRIAL_TEST,skew_unparsed_table) \
+		ZLS_PART_ARRIVALS=$(ZLS_TIMING_TEST)/unparsed_registers.tsv \
+		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL unparsed_registers.tsv: unparsed line .register.no_arrival.)
+	@$(call ZLS_EXPECT_FAIL,skew_top_trial_tight_insertion,$(call ZLS_SKEW_TOP_TRIAL_TEST,skew_top_trial_tight_insertion) ZLS_INSERTION_PS=1 \
+		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL insertion delay of zls_top: .* at most 1 ps)
+	@$(call ZLS_EXPECT_FAIL,skew_top_trial_tight_spread,$(call ZLS_SKEW_TOP_TRIAL_TEST,skew_top_trial_tight_spread) ZLS_PORT_SPREAD_PS=0.01 \
+		$(ZLS_TIMING_OPENROAD) scripts/clock_skew.tcl,FAIL port registers of u_part0: .* limit 0 ps)
 	@echo "PASS each timing script rejected its bad inputs"
 
 # partition views against flat timing: the worst slack at every partition pin, one session per

@@ -44,7 +44,7 @@ proc read_parasitics {database parasitics} {
             # no guides to load (the top's clock-tree database keeps some from its branch matching, and
             # has_routes still reads 0 there).
             if {![grt::have_routes]} {
-                fail "ZLS_PARASITICS is global_route, and [file tail $database] holds no global routes ($database)"
+                fail "[file tail $database] holds no global routes for ZLS_PARASITICS=global_route ([shown $database])"
             }
             estimate_parasitics -global_routing
         }
@@ -74,12 +74,51 @@ proc parasitics_name {parasitics} {
     }
 }
 
+# A top trial places each partition register at its copy's clock pin plus its arrival in the table that a
+# measure of the partition alone writes at the same corner, so the partitions count as that measure found
+# them (routed, unless told otherwise) while the top is a trial. Their port registers and macros come from
+# the table too. It is read before the design, so that a bad table stops the session at once.
+set trial [expr {$level eq "zls_top" && [info exists env(ZLS_ODB)] && [string trim $env(ZLS_ODB)] ne ""}]
+if {$trial} {
+    set table [input_file ZLS_PART_ARRIVALS]
+    set channel [open $table]
+    set lines [split [string trimright [read $channel]] \n]
+    close $channel
+    if {![regexp {^source\tzls_part\t(\S+)\t(.+)$} [lindex $lines 0] -> table_corner table_source]} {
+        fail "[file tail $table]: no source line of a zls_part measure at its head"
+    }
+    if {$table_corner ne $corner} {
+        fail "[file tail $table] was measured at $table_corner, this session is at $corner"
+    }
+    set inside [dict create]
+    set inside_ports {}
+    set inside_macros {}
+    set inside_slews {}
+    set columns [dict create register 3 port 2 macro 3 macro_pin 3]
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        set kind [lindex $fields 0]
+        if {![dict exists $columns $kind] || [llength $fields] != [dict get $columns $kind]
+                || ($kind ne "port" && ![string is double -strict [lindex $fields 2]])} {
+            fail "[file tail $table]: unparsed line '$line'"
+        }
+        switch -- $kind {
+            register { dict set inside [lindex $fields 1] [lindex $fields 2] }
+            port { lappend inside_ports [lindex $fields 1] }
+            macro { lappend inside_macros [lrange $fields 1 2] }
+            macro_pin { lappend inside_slews [lrange $fields 1 2] }
+        }
+    }
+    if {![dict size $inside] || ![llength $inside_ports] || ![llength $inside_slews]} {
+        fail "[file tail $table] lists [dict size $inside] registers, [llength $inside_ports] port registers and [llength $inside_slews] macro clock pins"
+    }
+}
+
 # design
 # The partition is read from a database. The top is read flat from its netlists and SPEFs for sign-off,
 # or for a trial from its own database with the partitions as macros of their timing views, and each
 # partition's registers at its clock pin's arrival plus their arrivals in a measure of the partition alone.
 read_libraries
-set trial [expr {$level eq "zls_top" && [info exists env(ZLS_ODB)] && [string trim $env(ZLS_ODB)] ne ""}]
 if {$level eq "zls_top" && !$trial} {
     read_flat_design
     read_flat_parasitics
@@ -117,11 +156,29 @@ if {$level eq "zls_top" && !$trial} {
     read_parasitics $database $parasitics
     set scopes [dict create $outer $parasitics]
     set source "database [shown $database], parasitics [parasitics_name $parasitics]"
+    if {$trial} {
+        puts "partitions at their clk pins plus the arrivals of zls_part alone at $corner, $table_source ([shown $table])"
+        append source ", partitions from [shown $table]"
+    }
 }
 check_annotation $reports/annotation.rpt $scopes
 set clock [get_clocks -quiet clk]
 if {$clock eq "" || ![$clock is_propagated]} {
     fail "no propagated clock clk"
+}
+
+# A database from before the tree has registers on the clk port's own net, and would pass every target.
+set untreed 0
+set loads [[sta::find_pin clk] connected_pin_iterator]
+while {[$loads has_next]} {
+    set load [$loads next]
+    if {[$load is_leaf] && [$load is_load] && [get_property $load is_register_clock]} {
+        incr untreed
+    }
+}
+$loads finish
+if {$untreed} {
+    fail "the clk port drives $untreed register clock pins itself: no clock tree in [lindex [split $source ,] 0]"
 }
 
 # The arrival of a clock pin is taken midway between its early and late arrivals, so the 5% derates
@@ -223,40 +280,9 @@ dict for {name instance} $memories {
     }
 }
 
-# A trial's partitions: each partition register at its copy's clock pin plus its arrival in the table that
-# a measure of the partition alone writes at the same corner, so the partitions are taken as routed while
-# the top is a trial. Their port registers and macros come from that table too.
+# A trial's partitions, from their table
 set part_ports [dict create]
 if {$trial} {
-    set table [input_file ZLS_PART_ARRIVALS]
-    set channel [open $table]
-    set lines [split [string trimright [read $channel]] \n]
-    close $channel
-    if {![regexp {^source\tzls_part\t(\S+)\t(.+)$} [lindex $lines 0] -> table_corner table_source]} {
-        fail "[file tail $table]: no source line of a zls_part measure at its head"
-    }
-    if {$table_corner ne $corner} {
-        fail "[file tail $table] was measured at $table_corner, this session is at $corner"
-    }
-    puts "partitions at their clk pins plus the register arrivals of zls_part alone at $corner, $table_source ([shown $table])"
-    append source ", partitions from [shown $table]"
-    set inside [dict create]
-    set inside_ports {}
-    set inside_macros {}
-    set inside_slews {}
-    foreach line [lrange $lines 1 end] {
-        set fields [split $line \t]
-        switch -- [lindex $fields 0] {
-            register { dict set inside [lindex $fields 1] [lindex $fields 2] }
-            port { lappend inside_ports [lindex $fields 1] }
-            macro { lappend inside_macros [lrange $fields 1 2] }
-            macro_pin { lappend inside_slews [lrange $fields 1 2] }
-            default { fail "[file tail $table]: unparsed line '$line'" }
-        }
-    }
-    if {![dict size $inside] || ![llength $inside_ports] || ![llength $inside_slews]} {
-        fail "[file tail $table] lists [dict size $inside] registers, [llength $inside_ports] port registers and [llength $inside_slews] macro clock pins"
-    }
     foreach partition $partitions {
         set offset [dict get $pin_arrival $partition]
         dict for {name time} $inside {
