@@ -664,6 +664,25 @@ because sign-off's clock-pin check covers only registers. The builder alone, wit
 tree, had put 423 delay buffers into the tree and reached registers up to 2.5 ns after the pin (run record
 top_cts_trial).
 
+``make clock-skew`` measures the trees against these targets at SS, FF and TT. Without other inputs it reads the
+routed partition and the flat routed top, as ``scripts/signoff.sh`` needs. A trial names its own database on
+make's command line with the parasitics of its stage, ``placement`` after the tree or ``global_route`` after
+global route, so a tree can be judged before it is routed. For example, the partition's tree at global route is
+judged by::
+
+   make clock-skew-part-slow ZLS_SKEW=build/timing/skew_grt \
+       ZLS_PART_SKEW_ODB=build/flow/results/asap7/zls_part/base/5_1_grt.odb ZLS_SKEW_PARASITICS=global_route
+
+A trial of the top (``ZLS_TOP_SKEW_ODB``) times the top's own database with the partitions as their views, and
+places each partition register at its copy's clock pin plus the arrival found by the partition's own measure at
+the same corner. Every summary line names the database and parasitics that it read.
+
+On release 1.0's build both trial stages read the trees later than routed (run tree_measure). At SS the
+partition's mean arrival from its pin read 27.6 ps late at global route and 14.6 ps late after the tree, and the
+top's own registers 26.2 and 32.5 ps late, so a mean that meets its target in a trial will meet it routed. The
+partition clock pins are the exception. They are matched on global-route parasitics, where they read within
+15.8 ps at FF, and routed they spread to 23.9 ps, so a trial must match them to about 12 ps.
+
 Power and IR drop
 -----------------
 

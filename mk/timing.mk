@@ -102,11 +102,11 @@ ZLS_SKEW_RUNS := part-slow part-fast part-typical top-slow top-fast top-typical
 
 # A trial is judged on its own database, named on make's command line with the parasitics that go with its
 # stage: placement after the tree (4_cts.odb), global_route after global route (5_1_grt.odb), or a SPEF.
-# Run part_tree_5 read its tree about 60 ps earlier at global route than routed, so a trial aims under the
-# target by the gap in runs/tree_measure.rst. Without ZLS_SKEW_PARASITICS each level reads its routed SPEF.
+# Without ZLS_SKEW_PARASITICS each level reads its routed SPEF. Each stage reads the tree apart from the
+# routed one by the gaps of run tree_measure, and ZLS_SKEW gives a trial's logs a folder of their own.
 # A top trial (ZLS_TOP_SKEW_ODB) times the top's database with the partitions as their views, and places
-# each partition's registers at its pin's arrival plus their arrivals in ZLS_SKEW_PART_ARRIVALS, which
-# clock-skew-part-CORNER writes.
+# each partition's registers at its pin's arrival plus their arrivals in the table that
+# clock-skew-part-CORNER writes in ZLS_SKEW_PART, the routed measure's folder unless told otherwise.
 ZLS_SKEW_PARASITICS ?=
 ZLS_TOP_SKEW_ODB ?=
 ZLS_SKEW = $(ZLS_TIMING)/skew
