@@ -679,9 +679,10 @@ the same corner. Every summary line names the database and parasitics that it re
 
 On release 1.0's build both trial stages read the trees later than routed (run tree_measure). At SS the
 partition's mean arrival from its pin read 27.6 ps late at global route and 14.6 ps late after the tree, and the
-top's own registers 26.2 and 32.5 ps late, so a mean that meets its target in a trial will meet it routed. The
-partition clock pins are the exception. They are matched on global-route parasitics, where they read within
-15.8 ps at FF, and routed they spread to 23.9 ps, so a trial must match them to about 12 ps.
+top's own registers 26.2 and 32.5 ps late. On that evidence a mean that meets its target in a trial meets it
+routed, and the first routed build with the new trees is measured at all three stages again. The partition
+clock pins are the exception. They are matched on global-route parasitics, where they read within 15.8 ps at
+FF, and routed they spread to 23.9 ps, so a trial must match them to about 12 ps at global route.
 
 Power and IR drop
 -----------------

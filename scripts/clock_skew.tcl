@@ -42,7 +42,7 @@ proc read_parasitics {database parasitics} {
             # grt::have_routes loads them into the router, so the estimate below is the flow's own at the
             # end of that stage, with no second global route. A database written before global route has
             # no guides to load (the top's clock-tree database keeps some from its branch matching, and
-            # has_routes still reads 0 there).
+            # grt::have_routes still reads 0 there).
             if {![grt::have_routes]} {
                 fail "[file tail $database] holds no global routes for ZLS_PARASITICS=global_route ([shown $database])"
             }
@@ -115,9 +115,8 @@ if {$trial} {
 }
 
 # design
-# The partition is read from a database. The top is read flat from its netlists and SPEFs for sign-off,
-# or for a trial from its own database with the partitions as macros of their timing views, and each
-# partition's registers at its clock pin's arrival plus their arrivals in a measure of the partition alone.
+# The partition is read from a database. The top is read flat for sign-off, and for a trial from its own
+# database with the partitions as macros of their timing views.
 read_libraries
 if {$level eq "zls_top" && !$trial} {
     read_flat_design
@@ -168,17 +167,17 @@ if {$clock eq "" || ![$clock is_propagated]} {
 }
 
 # A database from before the tree has registers on the clk port's own net, and would pass every target.
-set untreed 0
+set direct_sinks 0
 set loads [[sta::find_pin clk] connected_pin_iterator]
 while {[$loads has_next]} {
     set load [$loads next]
     if {[$load is_leaf] && [$load is_load] && [get_property $load is_register_clock]} {
-        incr untreed
+        incr direct_sinks
     }
 }
 $loads finish
-if {$untreed} {
-    fail "the clk port drives $untreed register clock pins itself: no clock tree in [lindex [split $source ,] 0]"
+if {$direct_sinks} {
+    fail "the clk port drives $direct_sinks register clock pins itself: no clock tree in [lindex [split $source ,] 0]"
 }
 
 # The arrival of a clock pin is taken midway between its early and late arrivals, so the 5% derates
