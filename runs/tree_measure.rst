@@ -1,7 +1,8 @@
 Clock trees measured at each stage of release 1.0's build (run tree_measure)
 =============================================================================
 
-- Commits: c55f878 and a0e6ca1 (``scripts/clock_skew.tcl``, ``mk/timing.mk``).
+- Commits: c55f878, a0e6ca1 and a1a0649 (``scripts/clock_skew.tcl``, ``mk/timing.mk``). The bad inputs and the routed
+  measure were run again on the last of them, with the same lines.
 - Databases: the build of run release_1_0 (commit cea6bce), copied unchanged into our own build folder. The
   partition's ``4_cts.odb``, ``5_1_grt.odb``, ``6_final.odb`` and ``6_views.odb``, the top's ``4_cts.odb``,
   ``5_1_grt.odb`` and its ECO's ``6_final.odb``, with the routed SPEFs, netlists and timing views of that run.
