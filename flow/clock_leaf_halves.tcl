@@ -1,32 +1,13 @@
-# Leaf clock nets whose wire, not their driver, makes the slew: each is cut in two halves
+# A leaf clock net whose wire, not its driver, makes the slew is cut in two halves
 #
 # On the top built stage by stage on run record_1_0_try1's partition (run record_1_0_preview), the gated leaf
 # clkbuf_1_0__f_u_state_regs.u_apb.g_context[5].stencil_front_clock, a BUFx16f, clocked 16 registers spread
 # over 14 by 31 um. Its output slew was 16.7 ps, and its routed wire ran on M2 and M3 from one register to the
 # next, 20 ps of wire delay to the far end: 10 pins read up to 73.4 ps at TT against sign-off's 60 ps, and
-# 77.9 ps at SS. On a wire like that the slew hardly depends on the corner. The flow's global route had read
-# 77.4 ps at SS on the same pin, so the global route is the judge here. A stronger driver cannot help, so the
-# registers are cut in two halves across the longer side of their box; the half nearer the driver stays on
-# it, and the other gets a buffer of the driver's master at its own centre, fed from the driver's input net,
-# so that both halves are clocked at the same level of the tree.
-
-# the nets with a register clock pin over the limit on the parasitics estimated last, as a dict from the
-# database net to the worst slew; the slowest corner loaded sets each pin's slew
-proc zls_slow_leaf_nets {limit} {
-    set nets [dict create]
-    foreach pin [get_pins -of_objects [all_registers] -filter "is_clock == 1"] {
-        set slew [get_property $pin slew_max]
-        if {$slew eq "" || $slew <= $limit} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq ""} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {![dict exists $nets $net] || [dict get $nets $net] < $slew} {
-            dict set nets $net $slew
-        }
-    }
-    return $nets
-}
+# 77.9 ps at SS. A stronger driver cannot help, so the registers are cut in two halves across the longer side
+# of their box; the half nearer the driver stays on it, and the other gets a buffer of the driver's master at
+# its own centre, fed from the driver's input net, so that both halves are clocked at the same level of the
+# tree. The top's clock-tree stage calls it on its global routes (flow/cts_branches_top.tcl).
 
 # a register's clock pin: a core cell with a CLK pin that is not a clock gate
 proc zls_is_register_clock {iterm} {
@@ -105,32 +86,4 @@ proc zls_halve_leaf {block net} {
         [$net getName] [$driver getName] [llength [lindex $halves $moving]] [llength $registers] $name \
         [$master getName] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
     return $name
-}
-
-# Up to two rounds on the global routes: every leaf with a register clock pin over the limit is halved, the
-# new buffers are legalized and the changed nets routed again. Pins still over the limit are listed.
-proc zls_halve_slow_leaves {limit} {
-    set block [ord::get_db_block]
-    if {![info exists ::zls_leaf_halves]} {
-        set ::zls_leaf_halves 0
-    }
-    for {set round 1} {$round <= 2} {incr round} {
-        set nets [zls_slow_leaf_nets $limit]
-        if {![dict size $nets]} break
-        global_route -start_incremental
-        set halved 0
-        dict for {net slew} $nets {
-            if {[zls_halve_leaf $block $net] ne ""} {
-                incr halved
-            }
-        }
-        detailed_placement
-        global_route -end_incremental
-        estimate_parasitics -global_routing
-        utl::info FLW 989 "Leaf halves, round $round: [dict size $nets] nets with register clock pins over $limit ps, $halved halved"
-        if {!$halved} break
-    }
-    dict for {net slew} [zls_slow_leaf_nets $limit] {
-        utl::warn FLW 990 [format "Leaf %s keeps a register clock pin at %.1f ps, over %.1f ps" [$net getName] $slew $limit]
-    }
 }

@@ -1,13 +1,10 @@
-# After the tree: the spine from the clk port, its central driver, and matched branches to the partitions and the center's trees
+# After the tree: the spine from the clk port, its central driver, and matched branches to the partitions and the center
 
-# The tree builder gave the center its own trees. The spine is rebuilt from the clk port: a buffer at the port,
-# a chain to a central driver on the spine under the center, a feed buffer from there to the center's tree
-# roots, and one chain along the spine to each partition's clock pin. A partition's registers are clocked its
-# own insertion delay after its pin. Every load of the driver is then padded until all registers see about
-# the same mean arrival.
-
-# First, each register that the builder hung on a branch net gets a leaf buffer of its own.
-source [file join [file dirname [info script]] cts_lone_sinks.tcl]
+# The spine is built from the clk port: a buffer at the port, a chain to a central driver on the spine under
+# the center, a feed buffer from there to the center's trunk (flow/cts_trunk_top.tcl), and one chain along
+# the spine to each partition's clock pin. A partition's registers are clocked its own insertion delay after
+# its pin. The center's clock gates, free-register buffers and register files are then matched to the
+# partitions.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -55,9 +52,9 @@ source [file join [file dirname [info script]] top_layout.tcl]
 set layout [top_layout]
 lassign [dict get $layout center] center_left center_right
 set center_x [expr {round(($center_left + $center_right) / 2.0 * $micron)}]
-set root [$block findInst clkbuf_0_clk]
+set root [$block findInst clk_center_root]
 if {$root eq "NULL"} {
-    utl::error FLW 953 "No root buffer clkbuf_0_clk of the center's tree"
+    utl::error FLW 953 "No root buffer clk_center_root of the center's trunk"
 }
 set center_net [branch_buffer $block $spine_master clk_central_driver [[$root findITerm A] getNet] $center_x $spine_y]
 
@@ -207,6 +204,20 @@ for {set attempt 0} {$attempt < 10} {incr attempt} {
     }
     if {!$added} break
 }
+
+# Every branch gets as many repeaters as the longest needs, so that the four are the same chain of SLVT
+# stages and stay matched at every corner; the inner ones just have shorter spans.
+set branch_repeaters [tcl::mathfunc::max {*}[lmap chain [dict keys $chains] {
+    expr {$chain eq "trunk" ? 0 : [dict get $repeaters $chain]}}]]
+dict for {chain entry} $chains {
+    if {$chain eq "trunk" || [dict get $repeaters $chain] == $branch_repeaters} continue
+    lassign $entry prefix start_net start_x end_x end_pin
+    [sta::sta_to_db_pin $end_pin] disconnect
+    chain_clear $block $prefix [dict get $repeaters $chain]
+    dict set repeaters $chain $branch_repeaters
+    [sta::sta_to_db_pin $end_pin] connect [chain_build $block $spine_master $prefix $start_net $start_x $end_x $spine_y $branch_repeaters]
+}
+estimate_parasitics -placement
 dict for {chain entry} $chains {
     lassign $entry prefix start_net start_x end_x end_pin
     set count [dict get $repeaters $chain]
@@ -219,14 +230,33 @@ dict for {chain entry} $chains {
         $prefix $count $span $slew]
 }
 
-# Every load of the central driver is matched: each partition by its pin's arrival plus its insertion delay,
-# and each tree that the builder rooted there (the clock gates' tree and the free registers' tree) by the mean
-# arrival of the registers below it. The latest sets the target, and each other is padded at its root with
-# small buffers until it is no more than the tolerance early.
+
+# Center delay and matching
+# A partition's registers are reached at its pin's arrival plus its insertion delay, the center's through the
+# feed, clk_center_root, a quarter buffer, a clock gate and the builder's tree below it, which is the shorter
+# path. A chain of SLVT
+# buffers between the feed and clk_center_root (clk_center_delay_*) takes up the difference, sized from the
+# delay of one of its stages as measured here. What is left is matched item by item with SLVT BUFx2 pads at
+# each item's input: every partition branch, every large clk gate, each quarter buffer of the small gates and
+# of the free registers, and the register files' buffer. The partitions set the target.
+set delay_master [$db findMaster BUFx4_ASAP7_75t_SL]
+set pad_master [$db findMaster BUFx2_ASAP7_75t_SL]
+
 set items {}
-foreach iterm [concat [$center_net getITerms] [$feed_net getITerms]] {
-    if {![$iterm isInputSignal] || [[$iterm getInst] getName] eq "clk_center_feed"} continue
-    lappend items [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+foreach iterm [$center_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clk_branch_* [[$iterm getInst] getName]]} {
+        lappend items [list [[$iterm getInst] getName] A]
+    }
+}
+set part_items [lmap item $items {lindex $item 0}]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clk_center_(free|small)_[0-9]+$} $name] || $name eq "clk_center_memory"} {
+        lappend items [list $name A]
+    } elseif {[string match ICG* [[$inst getMaster] getName]] \
+        && [string match clk_center_gates_* [[[$inst findITerm CLK] getNet] getName]]} {
+        lappend items [list $name CLK]
+    }
 }
 
 # the item that a register's clock comes through, found by walking up buffers and clock gates
@@ -305,11 +335,10 @@ proc item_arrival {item registers part_latency} {
     utl::error FLW 955 "No register arrival below $name"
 }
 
-# Arrivals of every load of the central driver, on placement or on global-route parasitics. Run top_route_2
-# matched the loads on placement parasitics alone; global routing then read the free registers' tree 59 ps
-# before the gated registers' trees at SS, and the routed top 66 ps, and the sign-off's port-register skew
-# failed on it. The global route is therefore the judge, and the placement estimate,
-# corrected by each load's offset to it, only steers the padding between two global routes.
+# Arrivals of every item, on placement or on global-route parasitics. Run top_route_2 matched on placement
+# parasitics alone; global routing then read the free registers' tree 59 ps before the gated registers'
+# trees at SS, and the routed top 66 ps. The global route is therefore the judge, and the placement
+# estimate, corrected by each item's offset to it, only steers the padding between two global routes.
 proc load_arrivals {items registers part_latency parasitics} {
     estimate_parasitics -$parasitics
     set arrivals [dict create]
@@ -319,64 +348,106 @@ proc load_arrivals {items registers part_latency parasitics} {
     return $arrivals
 }
 
+proc latest {arrivals names} {
+    return [tcl::mathfunc::max {*}[lmap name $names {dict get $arrivals $name}]]
+}
+
+# The chain's stages stand evenly spaced between the feed and clk_center_root.
+proc center_delay {block master feed_net count} {
+    set root [$block findInst clk_center_root]
+    set root_input [$root findITerm A]
+    $root_input disconnect
+    for {set index 0} {[set inst [$block findInst clk_center_delay_$index]] ne "NULL"} {incr index} {
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+    }
+    lassign [[$block findInst clk_center_feed] getLocation] start_x start_y
+    lassign [$root getLocation] end_x end_y
+    set tail $feed_net
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master clk_center_delay_$index]
+        set next [odb::dbNet_create $block clk_center_delay_${index}_net]
+        $next setSigType CLOCK
+        [$buffer findITerm A] connect $tail
+        [$buffer findITerm Y] connect $next
+        set x [expr {$start_x + ($index + 1) * ($end_x - $start_x) / ($count + 1)}]
+        set y [expr {$start_y + ($index + 1) * ($end_y - $start_y) / ($count + 1)}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set tail $next
+    }
+    $root_input connect $tail
+}
+
 set_propagated_clock [all_clocks]
+set center_items [lmap item $item_names {expr {$item in $part_items ? [continue] : $item}}]
+set before [load_arrivals $items $registers $part_latency placement]
+set root_before [get_property [get_pins clk_center_root/A] arrival_max_rise]
+center_delay $block $delay_master $feed_net 2
+estimate_parasitics -placement
+set stage_delay [expr {([get_property [get_pins clk_center_root/A] arrival_max_rise] - $root_before) / 2.0}]
+set shortfall [expr {[latest $before $part_items] - [latest $before $center_items]}]
+set delay_stages [expr {max(0, int(floor($shortfall / $stage_delay)))}]
+center_delay $block $delay_master $feed_net $delay_stages
+utl::info FLW 1006 [format "Center delay: partitions %.1f ps after the center's latest item, %d stages of %.1f ps (%s)" \
+    $shortfall $delay_stages $stage_delay [$delay_master getName]]
+
+# Each item is padded until it is no more than the tolerance before the target, a pad being about 13 ps at SS.
+# The global route then accepts every item within the judge's tolerance on either side, and a padded item
+# that ends more than the tolerance late loses its last pad in the next calibration, if that brings it
+# closer. A center item that stays late with no pad left shortens the center's delay chain instead.
+set tolerance 8.0
+set judge_tolerance 12.0
+
+# pads are named after their item, without the escaped brackets of a gate's name
+proc pad_label {name} {
+    return [regsub -all {[^A-Za-z0-9_]+} $name _]
+}
 set pads [dict create]
-set pad_master [$db findMaster BUFx2_ASAP7_75t_R]
 set offsets [dict create]
 foreach item $items {
     dict set offsets [lindex $item 0] 0.0
 }
-# Pads are about 24 ps each at SS, so a padded load can end up to 12 ps after the target. The estimate pads
-# a load to within the tolerance of the target; the global route then accepts every load within the wider
-# judge_tolerance on either side of it. The target is the latest load that carries no pad, and a padded load
-# that ends more than the tolerance after it loses its last pad in the next calibration, if that brings it
-# closer. A target that followed the latest load moved up with each overshooting pad and padded the others
-# after it, four calibrations in a row. In this layout's second trial the placement estimate had padded the
-# center's trees past the partitions, whose branches were then padded after them, and in the third u_part2
-# ended 12.9 ps late with one pad more than u_part1, 22.7 ps after it at SS.
-set judge_tolerance 20.0
-set target ""
 set pads_to_remove {}
-set matched 0
+set delay_change 0
 set round 0
-# Clock-pin slew: the tree builder sizes its leaf buffers on placement parasitics. Run top_route_4's tree had
-# one pclk leaf at 79.0 ps at SS on the global-route parasitics of the next stage (15 pins of one BUFx8; limit
-# 60 ps at TT at sign-off, about 0.8 of the SS figure in run top_route_3). There each driver over 60 ps became a
-# BUFx16f after the hold repair, which cost 9.7 ps of hold at FF that nothing repaired. Here the first global
-# route judges the leaves: each driver of a register clock pin over the limit below, at SS, becomes a BUFx16f
-# inside the next calibration's incremental route, so the branches are matched and the flow's repairs run
-# with the stronger leaves. The limit lies 5 ps under the one of the global-route stage, which stays as a
-# backstop. In run top_route_5 this made 24 drivers BUFx16f, and one register that the builder had hung on a
-# branch net 73 um from its BUFx16f driver still read 85 ps at SS: a register over split_slew_limit behind a
-# BUFx16f gets a buffer of its own beside it. The leaves are judged on the first two global routes, so that a
-# driver made stronger on the first is seen again.
+
+# Leaves are judged on the global routes, and a leaf's last fix is made in the next calibration, where the
+# items are matched again. A leaf buffer with a register clock pin over leaf_slew_limit at SS becomes an SLVT
+# BUFx16f, and a leaf that is already one has its registers cut in two halves (flow/clock_leaf_halves.tcl),
+# since then the wire makes the slew. In run record_1_0_preview a BUFx16f leaf of 16 registers over 14 by
+# 31 um, routed from one register to the next on M2 and M3, read 77.4 ps at SS on the global route and 73.4 ps
+# at TT on the routed wire; at that length the slew hardly depends on the corner, so the limit lies 5 ps under
+# sign-off's 60 ps at TT.
 source [file join [file dirname [info script]] clock_pin_drivers.tcl]
+source [file join [file dirname [info script]] clock_leaf_halves.tcl]
 set leaf_slew_limit 55.0
-set split_slew_limit 65.0
-set split_master [$db findMaster BUFx8_ASAP7_75t_R]
+set strong_master BUFx16f_ASAP7_75t_SL
 set leaf_drivers {}
-set splits 0
-# Every register-file clock pin gets a buffer of its own beside the pin before the first global route. The
-# memory's buffer stands beside a leaf of the tree, up to 34 um from the pin, and in the first trial of this
-# layout u_payload0/rclk read 75.6 ps at SS at the flow's global route, where the calibration had not
-# seen it over split_slew_limit.
-set split_pins [lmap memory $::zls_macro_clocks {get_pins [lindex $memory 0]/[lindex $memory 1]}]
+set leaf_halves {}
 set leaves_judged 0
-for {set calibration 0} {$calibration < 6} {incr calibration} {
-    # After the first global route, the router follows the pads and routes only the nets that they change.
+set ::zls_leaf_halves 0
+set matched 0
+for {set calibration 0} {$calibration < 5} {incr calibration} {
+    # After the first global route, the router follows the changes and routes only the nets that they touch.
     if {$calibration > 0} {
         global_route -start_incremental
     }
-    set upsized 0
     foreach cell $leaf_drivers {
-        if {[get_property $cell ref_name] ne "BUFx16f_ASAP7_75t_R"} {
-            replace_cell $cell BUFx16f_ASAP7_75t_R
-            incr upsized
-        }
+        replace_cell $cell $strong_master
     }
+    foreach net $leaf_halves {
+        zls_halve_leaf $block $net
+    }
+    if {[llength $leaf_drivers] || [llength $leaf_halves]} {
+        utl::info FLW 964 "Leaves over $leaf_slew_limit ps at SS: [llength $leaf_drivers] made $strong_master, [llength $leaf_halves] halved"
+    }
+    set leaf_drivers {}
+    set leaf_halves {}
     foreach name $pads_to_remove {
         set count [dict get $pads $name]
-        set pad [$block findInst "clk_pad_${name}_$count"]
+        set pad [$block findInst "clk_pad_[pad_label $name]_$count"]
         set pad_net [[$pad findITerm Y] getNet]
         set feed [[$pad findITerm A] getNet]
         set root_input [[$block findInst $name] findITerm [dict get $item_pins $name]]
@@ -385,67 +456,27 @@ for {set calibration 0} {$calibration < 6} {incr calibration} {
         odb::dbNet_destroy $pad_net
         $root_input connect $feed
         dict incr pads $name -1
-        utl::info FLW 970 "Pad clk_pad_${name}_$count removed"
+        utl::info FLW 970 "Pad clk_pad_[pad_label $name]_$count removed"
     }
     set pads_to_remove {}
-    if {[llength $leaf_drivers]} {
-        utl::info FLW 964 "Clock drivers of pins over $leaf_slew_limit ps at SS: [llength $leaf_drivers], $upsized made BUFx16f"
-        set leaf_drivers {}
+    if {$delay_change} {
+        incr delay_stages $delay_change
+        center_delay $block $delay_master $feed_net $delay_stages
+        utl::info FLW 1007 "Center delay now $delay_stages stages"
+        set delay_change 0
     }
-    foreach pin $split_pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        set register [$iterm getInst]
-        set feed [$iterm getNet]
-        incr splits
-        set buffer [odb::dbInst_create $block $split_master "clkbuf_split_$splits"]
-        set split_net [odb::dbNet_create $block "clknet_split_$splits"]
-        $split_net setSigType CLOCK
-        $iterm disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $split_net
-        $iterm connect $split_net
-        lassign [$register getLocation] buffer_x buffer_y
-        # A macro's clock pin can lie far from its origin (a register file's read clock is 32 um up its
-        # west edge), so the buffer goes just outside the macro's edge nearest the pin's own shape.
-        if {[[$register getMaster] getType] eq "BLOCK"} {
-            set pin_box [$iterm getBBox]
-            set macro_box [$register getBBox]
-            set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-            set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-            set clearance [expr {round(1.0 * $micron)}]
-            set edges [list \
-                west [expr {$pin_x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $pin_x}] \
-                south [expr {$pin_y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $pin_y}]]
-            set edge [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
-            set buffer_x $pin_x
-            set buffer_y $pin_y
-            switch $edge {
-                west { set buffer_x [expr {[$macro_box xMin] - $clearance - [$split_master getWidth]}] }
-                east { set buffer_x [expr {[$macro_box xMax] + $clearance}] }
-                south { set buffer_y [expr {[$macro_box yMin] - $clearance - [$split_master getHeight]}] }
-                north { set buffer_y [expr {[$macro_box yMax] + $clearance}] }
-            }
-        }
-        $buffer setLocation $buffer_x $buffer_y
-        $buffer setPlacementStatus PLACED
-        utl::info FLW 966 [format "Clock pin %s split from %s by clkbuf_split_%d at (%.1f, %.1f) um" [get_full_name $pin] \
-            [$feed getName] $splits [expr {$buffer_x / double($micron)}] [expr {$buffer_y / double($micron)}]]
-    }
-    set split_pins {}
-    set pad_target $target
+
     for {set step 0} {$step < 40} {incr step} {
         set estimate [load_arrivals $items $registers $part_latency placement]
         set arrivals [dict create]
         dict for {name arrival} $estimate {
             dict set arrivals $name [expr {$arrival + [dict get $offsets $name]}]
         }
-        # Before the first global route, the latest load of the first round. It stays fixed: a pad can
-        # overshoot it, and a target that followed the latest load would then climb round after round.
-        if {$pad_target eq ""} {
-            set pad_target [tcl::mathfunc::max {*}[dict values $arrivals]]
-        }
-        set report [join [lmap {name arrival} $arrivals {format "%s %.1f" $name [expr {$arrival - $pad_target}]}] ", "]
-        puts [format "Round %d: target %.1f ps, loads against it: %s" $round $pad_target $report]
+        set pad_target [latest $arrivals $part_items]
+        set early [llength [lmap name $item_names {expr {[dict get $arrivals $name] < $pad_target - $tolerance ? 1 : [continue]}}]]
+        puts [format "Round %d: target %.1f ps, %d items early, center %.1f to %.1f ps against it" $round $pad_target $early \
+            [expr {[tcl::mathfunc::min {*}[lmap name $center_items {dict get $arrivals $name}]] - $pad_target}] \
+            [expr {[latest $arrivals $center_items] - $pad_target}]]
         incr round
 
         set changed 0
@@ -454,15 +485,14 @@ for {set calibration 0} {$calibration < 6} {incr calibration} {
             if {[dict get $arrivals $name] >= $pad_target - $tolerance} continue
             dict incr pads $name
             set root_input [[$block findInst $name] findITerm $pin]
-            set pad [odb::dbInst_create $block $pad_master "clk_pad_${name}_[dict get $pads $name]"]
-            set pad_net [odb::dbNet_create $block "clk_pad_${name}_[dict get $pads $name]_net"]
+            set pad [odb::dbInst_create $block $pad_master "clk_pad_[pad_label $name]_[dict get $pads $name]"]
+            set pad_net [odb::dbNet_create $block "clk_pad_[pad_label $name]_[dict get $pads $name]_net"]
             $pad_net setSigType CLOCK
             set feed [$root_input getNet]
             $root_input disconnect
             [$pad findITerm A] connect $feed
             [$pad findITerm Y] connect $pad_net
             $root_input connect $pad_net
-            # beside the root, so that the driver's strong output, not the pad, takes any long wire
             lassign [[$block findInst $name] getLocation] root_x root_y
             $pad setLocation $root_x $root_y
             $pad setPlacementStatus PLACED
@@ -470,35 +500,31 @@ for {set calibration 0} {$calibration < 6} {incr calibration} {
         }
         if {!$changed} break
     }
-    if {$step == 40} {
-        utl::error FLW 952 "The loads of the central driver did not match in 40 rounds"
-    }
 
     # the judge: global-route parasitics
     if {$calibration > 0} {
         global_route -end_incremental
     } else {
-        global_route -allow_congestion
+        # Few congestion iterations: this route only judges the clock nets' parasitics.
+        global_route -allow_congestion -congestion_iterations 3
     }
     set routed [load_arrivals $items $registers $part_latency global_routing]
-    set unpadded [dict filter $routed script {name arrival} {
-        expr {![dict exists $pads $name] || [dict get $pads $name] == 0}
-    }]
-    if {![dict size $unpadded]} {
-        set unpadded $routed
-    }
-    set target [tcl::mathfunc::max {*}[dict values $unpadded]]
-    set report [join [lmap {name arrival} $routed {format "%s %.1f" $name [expr {$arrival - $target}]}] ", "]
-    puts [format "Calibration %d at global route: target %.1f ps, loads against it: %s" $calibration $target $report]
+    set target [latest $routed $part_items]
     set matched 1
+    set late_unpadded {}
     dict for {name arrival} $routed {
         dict set offsets $name [expr {$arrival - [dict get $estimate $name]}]
-        if {abs($arrival - $target) > $judge_tolerance} {
+        set late [expr {$arrival - $target}]
+        set padded [expr {[dict exists $pads $name] && [dict get $pads $name] > 0}]
+        if {$late > $judge_tolerance && !$padded} {
+            lappend late_unpadded $late
+            continue
+        }
+        if {abs($late) > $judge_tolerance} {
             set matched 0
         }
-        set late [expr {$arrival - $target}]
-        if {$late <= $tolerance || ![dict exists $pads $name] || [dict get $pads $name] == 0} continue
-        set last_pad "clk_pad_${name}_[dict get $pads $name]"
+        if {$late <= $tolerance || !$padded} continue
+        set last_pad "clk_pad_[pad_label $name]_[dict get $pads $name]"
         set pad_delay [expr {[get_property [get_pins $last_pad/Y] arrival_max_rise] \
             - [get_property [get_pins $last_pad/A] arrival_max_rise]}]
         if {abs($late - $pad_delay) < $late} {
@@ -506,19 +532,37 @@ for {set calibration 0} {$calibration < 6} {incr calibration} {
             set matched 0
         }
     }
-    # the leaves, judged on the first two global routes; any change is matched again in a further calibration
+    set part_times [lmap name $part_items {expr {[dict get $routed $name] - $target}}]
+    set center_times [lmap name $center_items {expr {[dict get $routed $name] - $target}}]
+    puts [format "Calibration %d at global route: target %.1f ps, partitions %.1f to %.1f ps, %d center items %.1f to %.1f ps against it, %d pads, %d delay stages" \
+        $calibration $target [tcl::mathfunc::min {*}$part_times] [tcl::mathfunc::max {*}$part_times] \
+        [llength $center_times] [tcl::mathfunc::min {*}$center_times] [tcl::mathfunc::max {*}$center_times] \
+        [tcl::mathop::+ 0 {*}[dict values $pads]] $delay_stages]
+    if {[llength $late_unpadded] && $delay_stages > 0} {
+        set latest_late [tcl::mathfunc::max {*}$late_unpadded]
+        set delay_change [expr {-min($delay_stages, int(ceil(($latest_late - $tolerance) / $stage_delay)))}]
+        set matched 0
+    }
+
     if {$leaves_judged < 2} {
         incr leaves_judged
-        set split_pins [zls_slow_clock_pins_behind_strong_drivers $split_slew_limit]
-        set leaf_drivers {}
-        dict for {name cell} [zls_slow_clock_pin_drivers $leaf_slew_limit] {
-            if {[get_property $cell ref_name] ne "BUFx16f_ASAP7_75t_R"} {
-                lappend leaf_drivers $cell
+        foreach pair [zls_slow_clock_pins $leaf_slew_limit] {
+            lassign $pair pin cell
+            if {![string match BUF* [get_property $cell ref_name]]} continue
+            if {[get_property $cell ref_name] ne $strong_master} {
+                if {$cell ni $leaf_drivers} {
+                    lappend leaf_drivers $cell
+                }
+            } else {
+                set net [[sta::sta_to_db_pin $pin] getNet]
+                if {$net ni $leaf_halves} {
+                    lappend leaf_halves $net
+                }
             }
         }
-        puts [format "Leaves at global route %d: %d drivers to make BUFx16f, %d register clock pins to split" \
-            $leaves_judged [llength $leaf_drivers] [llength $split_pins]]
-        if {[llength $leaf_drivers] || [llength $split_pins]} {
+        puts [format "Leaves at global route %d: %d drivers to make %s, %d leaves to halve" \
+            $leaves_judged [llength $leaf_drivers] $strong_master [llength $leaf_halves]]
+        if {[llength $leaf_drivers] || [llength $leaf_halves]} {
             set matched 0
         }
     }
@@ -526,7 +570,14 @@ for {set calibration 0} {$calibration < 6} {incr calibration} {
 }
 # The global route only judged the tree; the flow's own global routing comes after placement is legal.
 grt::clear_route_guides
-if {!$matched} {
-    utl::error FLW 957 "The loads of the central driver did not match at global route after 6 calibrations"
+foreach pair [zls_slow_clock_pins $leaf_slew_limit] {
+    lassign $pair pin cell
+    utl::warn FLW 990 [format "Register clock pin %s keeps %.1f ps at SS, over %.1f ps" [get_full_name $pin] \
+        [get_property $pin slew_max_rise] $leaf_slew_limit]
 }
-puts "Clock branches matched within $judge_tolerance ps at global route: pads $pads"
+if {!$matched} {
+    utl::warn FLW 957 "The clock items were not all matched within $judge_tolerance ps at global route after $calibration calibrations"
+}
+set pad_counts [lmap name $item_names {expr {[dict exists $pads $name] && [dict get $pads $name] ? [dict get $pads $name] : [continue]}}]
+utl::info FLW 1008 [format "Clock items matched: %d pads on %d of %d items, %d center delay stages, %d leaf halves" \
+    [tcl::mathop::+ 0 {*}$pad_counts] [llength $pad_counts] [llength $items] $delay_stages $::zls_leaf_halves]

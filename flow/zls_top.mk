@@ -53,21 +53,22 @@ export POST_GLOBAL_ROUTE_TCL = $(ZLS_FLOW)/grt_post_top.tcl
 # setup margin for repair: in run top_route_1 the routed top read 20 ps worse in setup than at global route
 export SETUP_SLACK_MARGIN = 20
 
-# clock tree: the register files are hung on the register tree, and repair reads scan enable free
+# clock tree: the center's trunk is planned, the builder builds its leaves, and the spine, the register files'
+# feed and the matching follow; repair reads scan enable free
 export ZLS_CTS_MACRO_PINS = fakeregfile_128x64/rclk fakeregfile_128x64/wclk
-export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre_top.tcl
-export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_macros.tcl
-export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_top.repair.sdc
 export ZLS_CTS_BLOCK_PINS = zls_part/clk
-export ZLS_CTS_BRANCH_TCL = $(ZLS_FLOW)/cts_branches_top.tcl
-export ZLS_MEMORY_BUFFER_AT = leaf
-export ZLS_MEMORY_FEED = gates
+export PRE_CTS_TCL = $(ZLS_FLOW)/cts_pre_top.tcl
+export ZLS_CTS_TRUNK_TCL = $(ZLS_FLOW)/cts_trunk_top.tcl
+export POST_CTS_TCL = $(ZLS_FLOW)/cts_post_top.tcl
+export ZLS_REPAIR_SDC_FILE = $(ZLS_FLOW)/zls_top.repair.sdc
 export ZLS_PART_SLOW_LIB = $(ZLS_SLOW_BLOCK_LIBS)
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
-# Smaller clusters keep the center's leaves short: in trials on the placed top the registers' latest arrival fell
-# from 607 to 587 ps and the spread of the middle 90% from 82 to 71 ps.
-export CTS_CLUSTER_SIZE = 20
-export CTS_CLUSTER_DIAMETER = 40
+# Every clock cell below the central driver is SLVT, like the spine, so that what is matched at SS stays
+# matched at FF (an SLVT cell is about 1.7 times as fast at FF as at SS, an RVT one about 1.9 times).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# Leaves of up to 16 registers within 24 um: a leaf of 16 over 14 by 31 um read 73.4 ps of clock slew at TT
+# on its routed wire (run record_1_0_preview), and the partition's leaves of 16 read 43.4 ps.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 24
 
 # Detailed routing stopped improving at 24 markers, on chain pins at u_part0's east edge next to the top's
 # supply straps, after six passes (run top_route_1); the straps now stop short of the partitions' edges
@@ -93,6 +94,7 @@ $(ZLS_RESULTS)/3_1_place_gp_skip_io.odb: $(ZLS_FLOW)/place_blockages_top.tcl
 $(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl $(ZLS_FLOW)/place_post_top.tcl
 $(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/resize_pre_top.tcl $(ZLS_FLOW)/scan_stitch_top.tcl $(ZLS_FLOW)/port_buffers_top.tcl
 $(ZLS_RESULTS)/3_5_place_dp.odb: $(ZLS_FLOW)/off_blocks_top.tcl
-$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_pre_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
-	$(ZLS_FLOW)/zls_top.repair.sdc $(ZLS_FLOW)/cts_branches_top.tcl $(ZLS_FLOW)/clock_pin_drivers.tcl $(ZLS_FLOW)/cts_lone_sinks.tcl
-$(ZLS_RESULTS)/5_1_grt.odb: $(ZLS_FLOW)/grt_pre_top.tcl $(ZLS_FLOW)/grt_post_top.tcl $(ZLS_FLOW)/clock_pin_drivers.tcl $(ZLS_FLOW)/off_blocks_top.tcl $(ZLS_FLOW)/clock_leaf_halves.tcl
+$(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_pre_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl \
+	$(ZLS_FLOW)/cts_trunk_top.tcl $(ZLS_FLOW)/cts_post_top.tcl $(ZLS_FLOW)/zls_top.repair.sdc $(ZLS_FLOW)/cts_branches_top.tcl \
+	$(ZLS_FLOW)/clock_pin_drivers.tcl $(ZLS_FLOW)/clock_leaf_halves.tcl $(ZLS_FLOW)/cts_lone_sinks.tcl $(ZLS_FLOW)/top_layout.tcl
+$(ZLS_RESULTS)/5_1_grt.odb: $(ZLS_FLOW)/grt_pre_top.tcl $(ZLS_FLOW)/grt_post_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl
