@@ -393,7 +393,8 @@ center_delay $block $delay_master $feed_net $delay_stages
 utl::info FLW 1006 [format "Center delay: partitions %.1f ps after the center's latest item, %d stages of %.1f ps (%s)" \
     $shortfall $delay_stages $stage_delay [$delay_master getName]]
 
-# Each item is padded until it is no more than the tolerance before the target, a pad being about 13 ps at SS.
+# Each item is padded until it is no more than the tolerance before the target. A pad is a stage of the delay
+# chain while the item is more than one such stage early, and an SLVT BUFx2 (about 13 ps at SS) after that.
 # The global route then accepts every item within the judge's tolerance on either side, and a padded item
 # that ends more than the tolerance late loses its last pad in the next calibration, if that brings it
 # closer. A center item that stays late with no pad left shortens the center's delay chain instead.
@@ -412,6 +413,7 @@ foreach item $items {
 set pads_to_remove {}
 set delay_change 0
 set round 0
+set target ""
 
 # Leaves are judged on the global routes, and a leaf's last fix is made in the next calibration, where the
 # items are matched again. A leaf buffer with a register clock pin over leaf_slew_limit at SS becomes an SLVT
@@ -466,13 +468,18 @@ for {set calibration 0} {$calibration < 5} {incr calibration} {
         set delay_change 0
     }
 
+    set pad_target $target
     for {set step 0} {$step < 40} {incr step} {
         set estimate [load_arrivals $items $registers $part_latency placement]
         set arrivals [dict create]
         dict for {name arrival} $estimate {
             dict set arrivals $name [expr {$arrival + [dict get $offsets $name]}]
         }
-        set pad_target [latest $arrivals $part_items]
+        # The target stays fixed between two global routes: a padded partition would otherwise raise it,
+        # and every other item would be padded after it.
+        if {$pad_target eq ""} {
+            set pad_target [latest $arrivals $part_items]
+        }
         set early [llength [lmap name $item_names {expr {[dict get $arrivals $name] < $pad_target - $tolerance ? 1 : [continue]}}]]
         puts [format "Round %d: target %.1f ps, %d items early, center %.1f to %.1f ps against it" $round $pad_target $early \
             [expr {[tcl::mathfunc::min {*}[lmap name $center_items {dict get $arrivals $name}]] - $pad_target}] \
@@ -482,10 +489,12 @@ for {set calibration 0} {$calibration < 5} {incr calibration} {
         set changed 0
         foreach item $items {
             lassign $item name pin
-            if {[dict get $arrivals $name] >= $pad_target - $tolerance} continue
+            set early_by [expr {$pad_target - [dict get $arrivals $name]}]
+            if {$early_by <= $tolerance} continue
             dict incr pads $name
             set root_input [[$block findInst $name] findITerm $pin]
-            set pad [odb::dbInst_create $block $pad_master "clk_pad_[pad_label $name]_[dict get $pads $name]"]
+            set master [expr {$early_by > $stage_delay + $tolerance ? $delay_master : $pad_master}]
+            set pad [odb::dbInst_create $block $master "clk_pad_[pad_label $name]_[dict get $pads $name]"]
             set pad_net [odb::dbNet_create $block "clk_pad_[pad_label $name]_[dict get $pads $name]_net"]
             $pad_net setSigType CLOCK
             set feed [$root_input getNet]
@@ -509,7 +518,8 @@ for {set calibration 0} {$calibration < 5} {incr calibration} {
         global_route -allow_congestion -congestion_iterations 3
     }
     set routed [load_arrivals $items $registers $part_latency global_routing]
-    set target [latest $routed $part_items]
+    set unpadded [lmap name $part_items {expr {[dict exists $pads $name] && [dict get $pads $name] ? [continue] : $name}}]
+    set target [latest $routed [expr {[llength $unpadded] ? $unpadded : $part_items}]]
     set matched 1
     set late_unpadded {}
     dict for {name arrival} $routed {
