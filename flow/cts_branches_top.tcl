@@ -432,10 +432,6 @@ set leaves_judged 0
 set ::zls_leaf_halves 0
 set matched 0
 for {set calibration 0} {$calibration < 5} {incr calibration} {
-    # After the first global route, the router follows the changes and routes only the nets that they touch.
-    if {$calibration > 0} {
-        global_route -start_incremental
-    }
     foreach cell $leaf_drivers {
         replace_cell $cell $strong_master
     }
@@ -510,13 +506,11 @@ for {set calibration 0} {$calibration < 5} {incr calibration} {
         if {!$changed} break
     }
 
-    # the judge: global-route parasitics
-    if {$calibration > 0} {
-        global_route -end_incremental
-    } else {
-        # Few congestion iterations: this route only judges the clock nets' parasitics.
-        global_route -allow_congestion -congestion_iterations 3
-    }
+    # The judge: global-route parasitics. Each calibration routes the whole design again with few congestion
+    # iterations, since the route only judges the clock nets. An incremental route after such a first route
+    # spent over 15 minutes ripping up nets around the congestion that it had left (first attempt of run
+    # top_tree_7), where a whole route takes about two.
+    global_route -allow_congestion -congestion_iterations 3
     set routed [load_arrivals $items $registers $part_latency global_routing]
     set unpadded [lmap name $part_items {expr {[dict exists $pads $name] && [dict get $pads $name] ? [continue] : $name}}]
     set target [latest $routed [expr {[llength $unpadded] ? $unpadded : $part_items}]]
