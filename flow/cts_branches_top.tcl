@@ -313,14 +313,26 @@ foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filte
     dict lappend registers $item $pin
 }
 
+# A clock pin's arrival is taken midway between its early and late arrivals, as make clock-skew takes it. On
+# the late arrivals alone the center, whose registers carry the whole 5% late derate, was matched 13 ps early
+# at SS against the partitions' undrated insertion delay (run top_tree_7).
+proc pin_arrival {pin} {
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+        return ""
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
 proc item_arrival {item registers part_latency} {
     lassign $item name pin
     if {[dict exists $registers $name]} {
         set total 0.0
         set count 0
         foreach register_pin [dict get $registers $name] {
-            set arrival [get_property $register_pin arrival_max_rise]
-            if {$arrival eq "" || $arrival eq "INF"} continue
+            set arrival [pin_arrival $register_pin]
+            if {$arrival eq ""} continue
             set total [expr {$total + $arrival}]
             incr count
         }
@@ -330,7 +342,7 @@ proc item_arrival {item registers part_latency} {
     }
     if {[string match clk_branch_* $name]} {
         set partition [regsub {^clk_branch_(.*)_root$} $name {\1}]
-        return [expr {[get_property [get_pins $partition/clk] arrival_max_rise] + $part_latency}]
+        return [expr {[pin_arrival [get_pins $partition/clk]] + $part_latency}]
     }
     utl::error FLW 955 "No register arrival below $name"
 }
@@ -383,10 +395,10 @@ proc center_delay {block master feed_net count} {
 set_propagated_clock [all_clocks]
 set center_items [lmap item $item_names {expr {$item in $part_items ? [continue] : $item}}]
 set before [load_arrivals $items $registers $part_latency placement]
-set root_before [get_property [get_pins clk_center_root/A] arrival_max_rise]
+set root_before [pin_arrival [get_pins clk_center_root/A]]
 center_delay $block $delay_master $feed_net 2
 estimate_parasitics -placement
-set stage_delay [expr {([get_property [get_pins clk_center_root/A] arrival_max_rise] - $root_before) / 2.0}]
+set stage_delay [expr {([pin_arrival [get_pins clk_center_root/A]] - $root_before) / 2.0}]
 set shortfall [expr {[latest $before $part_items] - [latest $before $center_items]}]
 set delay_stages [expr {max(0, int(floor($shortfall / $stage_delay)))}]
 center_delay $block $delay_master $feed_net $delay_stages
@@ -415,8 +427,8 @@ set delay_change 0
 set round 0
 set target ""
 
-# Leaves are judged on the global routes, and a leaf's last fix is made in the next calibration, where the
-# items are matched again. A leaf buffer with a register clock pin over leaf_slew_limit at SS becomes an SLVT
+# Leaves are judged on the first four global routes, and a leaf's fix is made in the next calibration, where
+# the items are matched again. A leaf buffer with a register clock pin over leaf_slew_limit at SS becomes an SLVT
 # BUFx16f, and a leaf that is already one has its registers cut in two halves (flow/clock_leaf_halves.tcl),
 # since then the wire makes the slew. In run record_1_0_preview a BUFx16f leaf of 16 registers over 14 by
 # 31 um, routed from one register to the next on M2 and M3, read 77.4 ps at SS on the global route and 73.4 ps
@@ -426,12 +438,16 @@ source [file join [file dirname [info script]] clock_pin_drivers.tcl]
 source [file join [file dirname [info script]] clock_leaf_halves.tcl]
 set leaf_slew_limit 55.0
 set strong_master BUFx16f_ASAP7_75t_SL
+# A leaf more than halve_margin over the limit is made strong and halved in the same calibration: in run
+# top_tree_7 ten pclk leaves of BUFx8 read up to 94 ps at SS, and with only two rounds of one fix each,
+# 34 register clock pins were left over the limit.
+set halve_margin 10.0
 set leaf_drivers {}
 set leaf_halves {}
 set leaves_judged 0
 set ::zls_leaf_halves 0
 set matched 0
-for {set calibration 0} {$calibration < 5} {incr calibration} {
+for {set calibration 0} {$calibration < 6} {incr calibration} {
     foreach cell $leaf_drivers {
         replace_cell $cell $strong_master
     }
@@ -529,8 +545,7 @@ for {set calibration 0} {$calibration < 5} {incr calibration} {
         }
         if {$late <= $tolerance || !$padded} continue
         set last_pad "clk_pad_[pad_label $name]_[dict get $pads $name]"
-        set pad_delay [expr {[get_property [get_pins $last_pad/Y] arrival_max_rise] \
-            - [get_property [get_pins $last_pad/A] arrival_max_rise]}]
+        set pad_delay [expr {[pin_arrival [get_pins $last_pad/Y]] - [pin_arrival [get_pins $last_pad/A]]}]
         if {abs($late - $pad_delay) < $late} {
             lappend pads_to_remove $name
             set matched 0
@@ -548,16 +563,16 @@ for {set calibration 0} {$calibration < 5} {incr calibration} {
         set matched 0
     }
 
-    if {$leaves_judged < 2} {
+    if {$calibration < 4} {
         incr leaves_judged
         foreach pair [zls_slow_clock_pins $leaf_slew_limit] {
             lassign $pair pin cell
             if {![string match BUF* [get_property $cell ref_name]]} continue
-            if {[get_property $cell ref_name] ne $strong_master} {
-                if {$cell ni $leaf_drivers} {
-                    lappend leaf_drivers $cell
-                }
-            } else {
+            set strong [expr {[get_property $cell ref_name] eq $strong_master}]
+            if {!$strong && $cell ni $leaf_drivers} {
+                lappend leaf_drivers $cell
+            }
+            if {$strong || [get_property $pin slew_max_rise] > $leaf_slew_limit + $halve_margin} {
                 set net [[sta::sta_to_db_pin $pin] getNet]
                 if {$net ni $leaf_halves} {
                     lappend leaf_halves $net

@@ -65,10 +65,11 @@ export ZLS_PART_SLOW_LIB = $(ZLS_SLOW_BLOCK_LIBS)
 # Every clock cell below the central driver is SLVT, like the spine, so that what is matched at SS stays
 # matched at FF (an SLVT cell is about 1.7 times as fast at FF as at SS, an RVT one about 1.9 times).
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
-# Leaves of up to 16 registers within 24 um: a leaf of 16 over 14 by 31 um read 73.4 ps of clock slew at TT
-# on its routed wire (run record_1_0_preview), and the partition's leaves of 16 read 43.4 ps.
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 24
+# Leaves of up to 12 registers within 16 um: a leaf of 16 over 14 by 31 um read 73.4 ps of clock slew at TT
+# on its routed wire (run record_1_0_preview), and with 16 within 24 um the builder still made pclk leaves of
+# 16 registers over 18 by 27 um, up to 79.8 ps at TT at global route (run top_tree_7).
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 16
 
 # Detailed routing stopped improving at 24 markers, on chain pins at u_part0's east edge next to the top's
 # supply straps, after six passes (run top_route_1); the straps now stop short of the partitions' edges

@@ -82,7 +82,8 @@ proc slew {pin} {
     return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
 
-set root [arrival [get_ports clk]]
+# The clock has no source latency, so its arrival at the port is 0.
+set root 0.0
 
 # the top's own registers and macros on clk
 set top [dict create]
@@ -136,25 +137,31 @@ set all_mean [expr {($top_mean * $top_count + $part_mean * 4 * $part_registers) 
 puts [format "figure %s all_registers mean %.1f ps (%d top, 4 x %d partition), top against partitions %+.1f ps" $corner \
     $all_mean $top_count $part_registers [expr {$top_mean - $part_mean}]]
 
-# the top's registers on port paths: its own ports and both ends of every hop into or out of a partition
-proc budgeted {option port} {
-    set end [lindex [find_timing_paths $option $port -path_delay max -group_path_count 1] 0]
-    return [expr {$end ne "" && ![$end is_path_delay]}]
+# The top's registers on port paths: its own ports and both ends of every hop into or out of a partition.
+# Paths bounded only by set_max_delay (the asynchronous resets) are left out. get_fanin and get_fanout
+# stop on the partitions' pins, so the registers are taken from the paths themselves.
+proc path_cells {side args} {
+    set cells {}
+    foreach path [find_timing_paths {*}$args -path_delay max -group_path_count 100000] {
+        if {[$path is_path_delay]} continue
+        lappend cells [get_full_name [get_cells -of_objects [get_property $path $side]]]
+    }
+    return $cells
 }
-set launch [lmap port [all_inputs -no_clocks] {expr {[budgeted -from $port] ? $port : [continue]}}]
-set capture [lmap port [all_outputs] {expr {[budgeted -to $port] ? $port : [continue]}}]
+set part_inputs {}
+set part_outputs {}
 foreach partition {u_part0 u_part1 u_part2 u_part3} {
-    lappend launch {*}[get_pins -filter "direction == output" $partition/*]
+    lappend part_outputs {*}[get_pins -filter "direction == output" $partition/*]
     foreach pin [get_pins -filter "direction == input" $partition/*] {
         if {[get_name $pin] ne "clk"} {
-            lappend capture $pin
+            lappend part_inputs $pin
         }
     }
 }
-set ends [concat [get_fanout -from $launch -endpoints_only -flat] [get_fanin -to $capture -startpoints_only -flat]]
+set ends [concat [path_cells endpoint -from [all_inputs -no_clocks]] [path_cells endpoint -through $part_outputs] \
+    [path_cells startpoint -to [all_outputs]] [path_cells startpoint -to $part_inputs]]
 set offs {}
-foreach pin $ends {
-    set name [get_full_name [get_cells -of_objects $pin]]
+foreach name [lsort -unique $ends] {
     if {[dict exists $top $name]} {
         lappend offs [list $name [expr {[dict get $top $name] - $top_mean}]]
     }
@@ -170,10 +177,14 @@ puts [format "figure %s register_clock_slew %.1f ps at %s" $corner {*}$register_
 puts [format "figure %s register_file_clock_slew %.1f ps at %s" $corner {*}$macro_slew]
 puts [format "figure %s setup %.1f ps, hold %.1f ps (func)" $corner [worst_slack -max] [worst_slack -min]]
 foreach check {max min} {
-    set path [lindex [find_timing_paths -path_delay $check -group_path_count 1] 0]
-    if {$path ne ""} {
-        puts [format "figure %s worst_%s %s to %s" $corner $check [get_full_name [$path startpoint]] [get_full_name [$path endpoint]]]
+    set worst ""
+    foreach path [find_timing_paths -path_delay $check -group_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
     }
+    puts [format "figure %s worst_%s %.1f ps, %s to %s" $corner $check [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
 # clock cells below the central driver that are not SLVT
