@@ -85,7 +85,23 @@ module ICGx1_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
   assign GCLK = CLK & enable;
 endmodule
 
-// The partition's clock tree makes its large clock gates ICGx5.
+// The clock trees size their gates to their loads, up to ICGx8DC.
+module ICGx2_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx3_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx4_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
 module ICGx5_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
+  ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
+endmodule
+
+module ICGx8DC_ASAP7_75t_R (output GCLK, input ENA, SE, CLK);
   ICGx1_ASAP7_75t_R u_gate (.GCLK(GCLK), .ENA(ENA), .SE(SE), .CLK(CLK));
 endmodule
