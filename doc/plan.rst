@@ -611,22 +611,64 @@ central driver (270 um) and about 100 ps on each branch, built to the 210 um to 
 register of the block is then reached about 450 ps after the ``clk`` pin at SS. The center's tree is built to
 300 ps after the central driver to match. Registers on port paths stay within 30 ps of the mean arrival.
 
-As built, the partition's tree has a planned trunk. A ``BUFx12`` beside the clock pin drives one ``BUFx12`` for
-each quarter of the clock gates and one for the registers that no gate clocks. Each gate sits at the centroid of
-its registers, and the 24 gates with 100 registers or more are ``ICGx5``. The flow's tree builder builds only the
-trees below the gates and the free buffer, with leaves of up to 16 registers, and the root and branch buffers that
-it puts above the leaves of an ``ICGx5`` or of the free buffer are then removed, so the gate drives its leaves
-itself. Leaves of 24 registers, as first built, reached 71.4 ps of clock slew at TT over one build's routed wire
-(run release_1_0_try3), and leaves of 16 read 43.4 ps on the same placement. A small gate keeps the builder's tree.
-Every branch is matched to the latest by ``BUFx2`` pads at its root. The store macros are taken off the net before
-the tree is built, and each clock pin then gets a ``BUFx8`` of its own, placed beside the nearest leaf buffer of
-the free tree and fed from the free buffer.
+The partition's tree is built once, at the clock-tree stage, in six levels from its clock pin, and every clock
+cell in it is SLVT:
 
-A buffer level with its wire costs 45 to 68 ps at SS rather than the 40 ps assumed above, so this tree still
-misses the target. At global route it reaches the registers at 239 ps on average and at most 325 ps at SS (run
-part_tree_5), where the builder's own tree, with three levels above the gates and three below, reached 308 and
-371 ps. The signed-off partition, which has the builder's tree, reaches them 319.5 ps after the pin (run
-top_route_5).
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - placed at
+   * - root
+     - one ``BUFx16f``
+     - the clock pin
+   * - trunk
+     - a ``BUFx16f`` for each group of at most six clock gates, one for the free registers, one for the store macros
+     - the centroid of what it drives, the store trunk halfway between the two macro clock pins
+   * - pads
+     - ``BUFx2``, in front of a branch root that is early
+     - that root
+   * - clock gates
+     - ``ICGx8DC`` above 64 registers, ``ICGx5`` below
+     - the centroid of the gate's registers
+   * - branches
+     - a ``BUFx16f`` for each group of up to six leaves
+     - the centroid of its leaves
+   * - leaves
+     - ``BUFx16f``, up to 16 registers within 40 um
+     - by the tree builder
+
+The gates are first split into four groups by location, and each group is then cut into runs of at most six,
+each on its own trunk buffer. Most large gates stand together near the middle of the partition, where the
+centroids of their registers fall, and 19 of them on one trunk buffer made that branch the latest (run
+part_tree_7). A gate's registers are spread over the whole partition, since a queue entry or a pipeline stage
+holds one bit of every lane, so a gate drives a few branch buffers rather than its leaves. Without them its output
+wire spanned the partition, with 35 ps of wire delay and 120 ps of slew into the leaves at SS (run part_tree_6).
+The tree builder builds only the leaves, below each gate and below the free trunk buffer, and the levels that it
+puts above them are replaced by our branch buffers. Its own repair of clock nets is left off, because it keeps
+a list of drivers that the replaced buffers would stay in (run part_tree_9).
+
+Each store macro's clock pin has a ``BUFx8`` just outside the macro's edge beside the pin, fed from the store
+trunk. No register leaf carries a macro's wire, and the macros are matched like any other branch. Fed from the
+free registers' tree as in release 1.0, they sat below all of that branch's pads and were clocked about 55 ps
+after the registers (run part_tree_6).
+
+Every branch root (each gate, the free trunk and the store trunk) is matched to the latest root without a pad, on
+placement parasitics, by ``BUFx2`` pads in front of it, about 24 ps each. A pad's input is lighter than a large
+gate's clock pin, so padding some gates speeds up the others on their trunk buffer. The target is therefore read
+again after each round, and pads are only added, since removing them as well went back and forth (run
+part_tree_8).
+
+The number of levels follows from the stage delay. Routed at SS, an SLVT stage takes 20 to 29 ps in its cell, and
+the wire into it 1 to 6 ps, except the root's wire to the gate groups, which takes 28.5 ps because the root stands
+at the clock pin on the south edge and the groups up to 85 um from it (run part_tree_9, late arrivals with the 5%
+derate). Five such stages, root, trunk, gate, branch and leaf, come to 166 ps from the pin, and the pads add about
+30 ps to the mean. Halfway between early and late, as ``make clock-skew`` reads them, the registers are reached at
+179 ps on average (157 to 207 ps). An RVT stage in release 1.0's tree took 45 to 68 ps, and the same five levels
+would have missed 200 ps. Every clock cell is SLVT for a second reason: a tree of one threshold voltage keeps its
+shape between SS and FF, since an SLVT cell is about 1.7 times faster at FF than at SS and an RVT one about 1.9
+times. The tree has 604 SLVT cells, and the partition 627 in all, 2.6% of its cells (run part_tree_9).
 
 At the top, the tree builder clocks only the center, with the partitions' pins and the register files taken off
 the net. It builds one tree for the clock gates and one for the free registers, and delayed the second by about
