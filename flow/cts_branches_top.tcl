@@ -313,16 +313,18 @@ foreach pin [get_pins -of_objects [all_registers -clock [get_clocks clk]] -filte
     dict lappend registers $item $pin
 }
 
-# A clock pin's arrival is taken midway between its early and late arrivals, as make clock-skew takes it. On
-# the late arrivals alone the center, whose registers carry the whole 5% late derate, was matched 13 ps early
-# at SS against the partitions' undrated insertion delay (run top_tree_7).
+# A clock pin's arrival is taken midway between its early and late arrivals at SS, as make clock-skew takes it.
+# This session holds both corners, so the early arrival is FF's; the midpoint at SS is the late arrival over
+# the constraints' late derate of 1.05, which every clock cell and net carries. On the late arrivals alone the
+# center, whose registers carry the whole derate, was matched 13 ps early at SS against the partitions'
+# undrated insertion delay (run top_tree_7), and on the midpoint of FF's early and SS's late arrivals 69 ps
+# late (run top_tree_8).
 proc pin_arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    if {![string is double -strict $late] || abs($late) > 1e6} {
         return ""
     }
-    return [expr {($early + $late) / 2.0}]
+    return [expr {$late / 1.05}]
 }
 
 proc item_arrival {item registers part_latency} {
@@ -445,7 +447,6 @@ set halve_margin 10.0
 set leaf_drivers {}
 set leaf_halves {}
 set leaves_judged 0
-set ::zls_leaf_halves 0
 set matched 0
 for {set calibration 0} {$calibration < 6} {incr calibration} {
     foreach cell $leaf_drivers {

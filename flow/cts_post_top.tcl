@@ -8,6 +8,44 @@ set micron [$block getDbUnitsPerMicron]
 # Registers that the builder left on a net beside leaf buffers get a leaf of their own.
 source [file join [file dirname [info script]] cts_lone_sinks.tcl]
 
+# Every leaf of more than leaf_registers registers, or whose registers spread over more than leaf_span on the
+# longer side, is cut in two halves until none is (flow/clock_leaf_halves.tcl). The builder takes its cluster
+# size and diameter as guides only: with 12 registers within 16 um asked, it still made pclk leaves of 16
+# registers over 18 by 27 um, whose far pins read up to 68 ps of slew at SS on global routes (run top_tree_8).
+source [file join [file dirname [info script]] clock_leaf_halves.tcl]
+set leaf_registers $::env(CTS_CLUSTER_SIZE)
+set leaf_span [expr {$::env(CTS_CLUSTER_DIAMETER) * $micron}]
+set ::zls_leaf_halves 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set wide {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[zls_is_register_clock $iterm]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $xs] < 2} continue
+        set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+        if {[llength $xs] > $leaf_registers || $span > $leaf_span} {
+            lappend wide $net
+        }
+    }
+    if {![llength $wide]} break
+    foreach net $wide {
+        zls_halve_leaf $block $net
+    }
+}
+utl::info FLW 1009 "Leaves over $leaf_registers registers or $::env(CTS_CLUSTER_DIAMETER) um cut in halves: $::zls_leaf_halves"
+
 # Each clk gate becomes the SLVT gate that drives its loads: one size up for every two loads, up to x5.
 set gate_sizes [dict create]
 foreach inst [$block getInsts] {

@@ -124,7 +124,10 @@ foreach {prefix members smallest} [list clk_center_gates $large 2 clk_center_sma
 # The builder builds a tree on each listed net and nothing above them. pclk keeps the builder's own tree
 # from its port, with each of its gates listed.
 set tree_nets [concat $free_nets [dict get $gate_nets clk] pclk [dict get $gate_nets pclk]]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
+# Without -repair_clock_nets: the resizer keeps the drivers that it repaired in a list, and the buffers that
+# the scripts after the tree destroy stay in it, so a later repair_design can stop on ORD-2018, depending on
+# how the memory is reused (seen on the partition, run part_tree_9).
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -clk_nets [join $tree_nets " "]]
 utl::info FLW 1002 [format "Center trunk: %d large and %d small clk gates, %d free clk sinks, %d pclk gates" \
