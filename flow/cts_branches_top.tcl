@@ -13,7 +13,6 @@ set micron [$block getDbUnitsPerMicron]
 # the RVT one. The SLVT BUFx12f is 2 ps faster there but drives less, so the slew limit would cut its spans.
 set spine_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set spine_y [expr {round($::env(ZLS_SPINE) / 2.0 * $micron)}]
-set tolerance 12.0
 
 # insertion delay of the partition from its slow timing view, the mean of its shortest and longest path
 set view [open $::env(ZLS_PART_SLOW_LIB)]
@@ -446,7 +445,6 @@ set strong_master BUFx16f_ASAP7_75t_SL
 set halve_margin 10.0
 set leaf_drivers {}
 set leaf_halves {}
-set leaves_judged 0
 set matched 0
 for {set calibration 0} {$calibration < 6} {incr calibration} {
     foreach cell $leaf_drivers {
@@ -565,7 +563,6 @@ for {set calibration 0} {$calibration < 6} {incr calibration} {
     }
 
     if {$calibration < 4} {
-        incr leaves_judged
         foreach pair [zls_slow_clock_pins $leaf_slew_limit] {
             lassign $pair pin cell
             if {![string match BUF* [get_property $cell ref_name]]} continue
@@ -581,7 +578,7 @@ for {set calibration 0} {$calibration < 6} {incr calibration} {
             }
         }
         puts [format "Leaves at global route %d: %d drivers to make %s, %d leaves to halve" \
-            $leaves_judged [llength $leaf_drivers] $strong_master [llength $leaf_halves]]
+            [expr {$calibration + 1}] [llength $leaf_drivers] $strong_master [llength $leaf_halves]]
         if {[llength $leaf_drivers] || [llength $leaf_halves]} {
             set matched 0
         }

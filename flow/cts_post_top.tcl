@@ -11,7 +11,8 @@ source [file join [file dirname [info script]] cts_lone_sinks.tcl]
 # Every leaf of more than leaf_registers registers, or whose registers spread over more than leaf_span on the
 # longer side, is cut in two halves until none is (flow/clock_leaf_halves.tcl). The builder takes its cluster
 # size and diameter as guides only: with 12 registers within 16 um asked, it still made pclk leaves of 16
-# registers over 18 by 27 um, whose far pins read up to 68 ps of slew at SS on global routes (run top_tree_8).
+# registers over up to 22 by 26 um, whose far pins read up to 68 ps of slew at SS on the quick global routes of
+# the matching below and 119 ps on the flow's own global route (run top_tree_8).
 source [file join [file dirname [info script]] clock_leaf_halves.tcl]
 set leaf_registers $::env(CTS_CLUSTER_SIZE)
 set leaf_span [expr {$::env(CTS_CLUSTER_DIAMETER) * $micron}]
