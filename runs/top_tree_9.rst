@@ -105,7 +105,8 @@ flow's hold repair left every path at FF at +15.0 ps or more.
 
 The three ``pclk`` delay buffers (``delaybuf_0_`` to ``delaybuf_2_``, SLVT ``BUFx8``) are the builder's: they delay
 ``pclk``'s free registers to its gated ones. ``pclk`` is asynchronous to ``clk`` and its crossings are bounded
-without clock latency, so it is not matched to ``clk``.
+without clock latency, so it is not matched to ``clk``. Its 966 registers span 323.6 to 369.4 ps at SS, against
+351.4 to 396.7 ps in release 1.0 (midpoints, in a session of the same kind).
 
 What went unchecked
 -------------------
