@@ -2,7 +2,7 @@ The top's tree at the clock-tree stage, second trial (run top_tree_8)
 ====================================================================
 
 - Commit: 030b84e, on the databases and views of run top_tree_7, at 4 threads (``make top-grt ZLS_CORES=4``).
-  The clock tree took 6 minutes and global route 34.
+  The clock tree took 5 minutes and global route 34.
 - Figures: ``runs/top_tree_figures.tcl`` on the global-route database, as in run top_tree_7.
 
 Run top_tree_7 left a ``pclk`` leaf at 79.8 ps of clock slew at TT and matched the center 17.7 ps early at SS.
