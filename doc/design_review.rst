@@ -372,3 +372,140 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
      - The flat sessions read a copy of the partition's SPEF with that coupling grounded
        (``scripts/ground_port_coupling.py``). The row ``port_timing`` is dropped.
      - runs port_timing_trace_2 and record_1_0_preview; ``make port-timing``
+
+Release 1.1 clock trees
+-----------------------
+
+The plan to rebuild both clock trees to the targets of the plan's Clock tree section was reviewed in the same
+way, at limits, mode changes and budgets, before the trees were built (CK1 to CK5). The rows after them are the
+findings of the work itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - CK1
+     - New trees move area, wire length and power by more than the 2% that sign-off's ``record`` allows, so the
+       clean build would fail ``record`` against release 1.0's figures, and a record written after it would be
+       checked by nothing.
+     - high
+     - The stage-by-stage build of the release commit is recorded first (``signoff run --record`` at both
+       levels), and the clean build of the commit that holds that record must then pass ``record`` unchanged.
+     - run record_1_1; the release build's sign-off with ``record``
+   * - CK2
+     - ``make clock-skew`` read the routed partition and the flat routed top whatever had just been built, so a
+       tree could be judged only after detailed routing, and trials at global route were compared with figures
+       from other builds and other measures (239.2 ps at global route in run part_tree_5 against 297.4 ps at
+       sign-off in run part_eco_5).
+     - high
+     - The measure reads the database and parasitics named on make's command line (placement after the tree,
+       the stage's own global routes, or a SPEF) and names both in every summary line. On release 1.0's
+       databases both trial stages read the trees late, the partition's mean by 27.6 ps at global route at SS,
+       and run part_tree_9 read 12.7 ps late there, so a trial mean that meets the target meets it routed. The
+       partition clock pins read 15.8 ps at FF at global route against 23.9 ps routed, so a trial matches them
+       to about 12 ps.
+     - runs tree_measure and part_tree_9; ``make timing-scripts-test``
+   * - CK3
+     - Moving the store macros' clock feed to the pins puts a 58 um wire on a leaf net whose lateness once set the
+       port skew, and moves the macros' arrival against the store inputs' hold.
+     - medium
+     - The macros hang on a trunk buffer of their own fed from the root, each clock pin on a ``BUFx8`` beside the
+       macro, and that trunk is matched like any branch, so no register leaf carries a macro's wire. Routed, the
+       macro clock pins read 22.9 ps of slew at TT and the port registers stay within 22.4 ps of the mean at SS
+       (run part_tree_9).
+     - run part_tree_9; the partition's sign-off; macro clock pins in ``make clock-skew``
+   * - CK4
+     - The top's setup is set by the half-cycle functional hop from a partition's ``scan_out`` to the top's lockup
+       latch (+13.6 ps in release 1.0). New leaves reorder the chains, and the partition's budget on
+       ``scan_out`` allowed more than the hop has room for.
+     - medium
+     - In functional mode the partition keeps 250 ps of the half period for ``scan_out`` (an output delay of
+       861 ps), and the top keeps the rest for its wire, the latch's setup and the uncertainty.
+     - the partition's sign-off; flat timing; the top's sign-off
+   * - CK5
+     - The spine was matched at SS only. SLVT and RVT clock cells scale differently between SS and FF (about 1.7
+       against 1.9 times), so mixed trees drift apart at FF and take the hop's hold budget.
+     - medium
+     - Every clock cell below the central driver is SLVT at both levels, and the hold budget of a hop between
+       levels at FF is worked out in the plan's Clock tree section.
+     - the partition clock pins at FF in ``make clock-skew``; flat hold at FF
+   * - DR46
+     - A clock gate's registers are spread over the whole partition, since a queue entry or a pipeline stage holds
+       one bit of every lane, so a gate that drives its leaf buffers straight carries a wire across the partition:
+       35 ps of wire delay and 120 ps of slew into the leaves at SS at global route, with every clock cell SLVT
+       (run part_tree_6).
+     - medium
+     - A level of branch buffers below each gate, each driving up to six leaves of one area, placed at their
+       centroid.
+     - runs part_tree_7 to part_tree_9
+   * - DR47
+     - Most of the partition's gates stand together near its middle, where their registers' centroids fall, so a
+       split of the gates by location put 19 gates (113 fF of gate clock pins) on one trunk buffer, whose
+       branches were then the latest at 225.8 ps and set every other branch's pads (run part_tree_7).
+     - medium
+     - Gates are grouped by location and each group cut into runs of at most six gates, each run on a trunk
+       buffer of its own.
+     - runs part_tree_8 and part_tree_9
+   * - DR48
+     - A pad's input is lighter than a large gate's clock pin, so padding some gates speeds up the others on
+       their trunk buffer. Matching that also removed the pads of a branch that overshot went back and forth over
+       five pads for six rounds (run part_tree_8), and a target kept from the first round padded every branch up
+       to a latency that none had any more (run part_tree_6).
+     - low
+     - The target is the latest branch without a pad, read again after each round, and pads are only added.
+     - run part_tree_9
+   * - DR49
+     - The tree builder's own repair of clock nets leaves the resizer's list of drivers built. The branch step
+       then removes the builder's upper levels, those buffers stay in the list, and the repair after the tree
+       stopped on ORD-2018 (run part_tree_9, twice).
+     - medium
+     - The builder's repair of clock nets is left off in the partition. It had changed nothing in runs
+       part_tree_6 to part_tree_8.
+     - run part_tree_9
+   * - DR50
+     - A store macro fed from the free registers' tree sits below every pad of that branch, which matching makes
+       the earliest: in run part_tree_6 the macros' clock pins read 265 to 282 ps after the clock pin at SS
+       with placement parasitics, about 60 ps after the registers, which takes hold from the store's inputs and
+       setup from its read data.
+     - medium
+     - The macros hang on a trunk buffer of their own on the root, each clock pin on a repeater beside it, and that
+       trunk is matched like any branch.
+     - runs part_tree_7 to part_tree_9; macro clock pins in ``make clock-skew``
+   * - DR51
+     - The top's tree is matched on the clock-tree stage's own arrivals, and the stage holds both corners. Late
+       arrivals carry the 5% late derate, which the partitions' insertion delay from their views does not, so the
+       center ended 17.7 ps early at SS on ``make clock-skew``'s midpoints (run top_tree_7). The stage's early
+       arrivals are FF's, and their midpoint with SS's late arrival clocked the center 69.3 ps after the
+       partitions at SS (run top_tree_8).
+     - medium
+     - Items are matched on the late arrival at SS over the late derate of 1.05, the midpoint at SS.
+     - run top_tree_9 (the center 4.2 ps before the partitions at SS at global route)
+   * - DR52
+     - The tree builder takes its cluster size and diameter as guides only. At the top it made pclk leaves of 16
+       registers over up to 22 by 26 um, which read 113.5 ps of clock slew at TT at global route against 60 ps,
+       while the clock-tree stage's own matching routes had read them at 55 to 68 ps (run top_tree_8).
+     - high
+     - Every leaf over 12 registers or 16 um is cut in halves right after the builder, at the clock-tree stage.
+       The check of leaves on the matching routes stays as a backstop.
+     - run top_tree_9 (32.9 ps at TT at global route); sign-off's clock-pin slew
+   * - DR53
+     - An incremental global route inside the top's matching ran for over 15 minutes around the congestion of
+       the first route (``FastRouteCore::findNetsNearPosition`` under ``endIncremental``, seen in a backtrace).
+     - low
+     - Each calibration routes the whole design again with three congestion iterations, about 2 minutes.
+     - run top_tree_7
+   * - DR54
+     - The partition ECO's check of hold on paths that its swaps made faster reads port paths against the
+       reference register that its own three-corner session picks. It passed the ``rst_n`` input buffer's swap
+       to SLVT at 6.5 ps of hold at FF against its 5 ps margin, and sign-off read that path at 2.07 ps (run
+       part_tree_9). Its setup margin reads such paths 4.3 ps more optimistic than sign-off too.
+     - low
+     - None in release 1.1's record: both slacks pass sign-off, and the hops through these ports are timed
+       across both levels by flat timing. Open: the ECO should read port paths against sign-off's reference
+       register, one corner per session.
+     - run part_tree_9; the partition's sign-off

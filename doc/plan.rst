@@ -670,17 +670,45 @@ would have missed 200 ps. Every clock cell is SLVT for a second reason: a tree o
 shape between SS and FF, since an SLVT cell is about 1.7 times faster at FF than at SS and an RVT one about 1.9
 times. The tree has 604 SLVT cells, and the partition 627 in all, 2.6% of its cells (run part_tree_9).
 
-At the top, the tree builder clocks only the center, with the partitions' pins and the register files taken off
-the net. It builds one tree for the clock gates and one for the free registers, and delayed the second by about
-230 ps with buffers of its own (run record top_route_1). ``flow/cts_branches_top.tcl`` then builds the spine
-itself: a buffer beside the ``clk`` port, a chain to the central driver under the center, a feed buffer from
-there to the center's two tree roots, and one chain along the spine to each partition's clock pin, ending in a
-repeater under the pin. A partition's registers see its pin's arrival plus its insertion delay, which we take
-as the mean of the shortest and longest clock paths in its slow timing view, so the spine adapts to whatever
-latency the views give. Every load of the central driver (both center trees and the four branches) is then
-matched on global-route parasitics. The target is the latest load without a pad, an early load gets a
-``BUFx2`` pad (about 24 ps at SS) beside its root until it is no more than 12 ps early, and a padded load
-more than 12 ps late loses its last pad if that brings it closer.
+At the top, the whole tree is built once, at the clock-tree stage, and the global-route stage repairs only data
+nets on it. Every clock cell below the central driver is SLVT, like the spine and the partitions' trees, so that
+what is matched at SS stays matched at FF.
+
+Before the tree builder runs, ``flow/cts_trunk_top.tcl`` plans the center's trunk. Each clock gate is placed at the
+centroid of its registers. A root buffer, ``clk_center_root``, at the centroid of the center's sinks drives one
+SLVT ``BUFx16f`` for each quarter of the 17 large gates (100 registers or more), of the 136 small gates, and of the
+488 registers and lockup latches that no gate clocks. A quarter of fewer than 16 sinks joins the nearest other
+quarter, which leaves three for the free registers. The builder builds only the trees below each gate and each
+free-register buffer, from SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12``. It takes its limits of 12 registers within 16
+um as guides only, and made pclk leaves of 16 registers over 22 by 26 um with 113.5 ps of slew at TT at global
+route (run top_tree_8), so every leaf beyond either limit is then cut in two halves, the far half on a buffer of
+the same kind at its centre. A register that the builder left on a branch net gets a leaf buffer of its own. The
+gates then become ``ICGx1_ASAP7_75t_SL``. Each register-file clock pin gets an SLVT ``BUFx8`` just outside the
+macro edge nearest the pin, and the six are fed from ``clk_center_memory`` at their centroid.
+
+``flow/cts_branches_top.tcl`` builds the spine: a buffer beside the ``clk`` port, a chain to the central driver
+under the center, a feed buffer to the center's trunk, and one chain along the spine to each partition's clock pin,
+ending in a repeater under the pin. Every branch gets as many repeaters as the longest needs (one), so the four
+branches are the same chain of SLVT stages at every corner.
+
+A partition's registers are clocked at its pin's arrival plus its insertion delay, the mean of the shortest and
+longest clock paths in its slow view. The center's path is shorter, and a chain of SLVT ``BUFx4`` between the feed
+and ``clk_center_root`` (``clk_center_delay_*``) takes up the difference. Its length comes from one stage's delay
+measured in the stage, two stages of 24.9 ps on the partition of run part_tree_9. These are the only delay buffers
+of the clk tree.
+
+What is left is matched item by item: the four branches, each large gate, each quarter buffer of small gates and
+free registers, and ``clk_center_memory``. An item more than a chain stage early gets a ``BUFx4`` pad, then SLVT
+``BUFx2`` pads (about 13 ps at SS), until it is within 8 ps of the latest partition. Arrivals are midpoints at SS,
+as ``make clock-skew`` takes them. The stage holds both corners, so its early arrivals are FF's, and the midpoint
+is taken as the late arrival over the late derate of 1.05. Matching on late arrivals left the center 17.7 ps early
+at SS (run top_tree_7), and on the mixed midpoint 69.3 ps late (run top_tree_8). The judge is a global route of the
+whole design with three congestion iterations, repeated until every item is within 12 ps. On the same routes a leaf
+with a clock pin over 55 ps at SS gets an SLVT ``BUFx16f``, or is halved if it has one already.
+
+pclk keeps the builder's tree from its port, with its 40 gates listed. The builder's three delay buffers on it
+(``delaybuf_0_`` to ``delaybuf_2_``) delay its free registers to its gated ones, and are the only ones left at the
+top.
 
 The spine's stages are slow because of the buffers, not the wire. Non-leaf clock nets are routed on M6 and
 M7, and on M6 (11.9 ohm/um, 0.176 fF/um) a 100 um span adds about 10 ps of wire delay, while the driving
@@ -691,20 +719,10 @@ evenly spaced repeaters as keep every repeater input within 55 ps of slew on the
 repeater under each partition pin keeps the pin's 7.4 fF off the chain. That gives spans of 92 um on the trunk
 and 108 um to ``u_part0`` and ``u_part3`` (one repeater each), seven stages from the ``clk`` pin to
 ``u_part0/clk`` and 259 ps at SS at global route, against 521 ps with the earlier ``BUFx8`` every 60 um (run
-record top_tree_5). The top's registers are then reached about 594 ps after the ``clk`` pin, 259 ps of spine
-and the partition's 336 ps, and the plan's 450 ps waits on the partition's 200 ps. The center's own trees,
-unpadded, reach their registers about 500 ps after the pin, so the center will set the latency once the
-partition is near its target, and its structure (the builder's gated and free trees and its 19 delay buffers)
-has not been changed.
+record top_tree_5).
 
-The register files hang on the nearest net that clocks clock gates, each through a ``BUFx8`` of its own placed
-beside that net's leaf buffer, so they are clocked about when the gated registers are. That buffer can stand
-34 um from the register file's clock pin, which lies near the top of the macro's west edge, so each
-register-file clock pin also gets a ``BUFx8`` placed just outside the macro edge nearest the pin's shape.
-Macro clock pins are held to the same 60 ps of slew at TT as register clock pins, by ``make clock-skew``,
-because sign-off's clock-pin check covers only registers. The builder alone, with the partitions on its macro
-tree, had put 423 delay buffers into the tree and reached registers up to 2.5 ns after the pin (run record
-top_cts_trial).
+Macro clock pins are held to the same 60 ps of slew at TT as register clock pins, by ``make clock-skew``, because
+sign-off's clock-pin check covers only registers.
 
 ``make clock-skew`` measures the trees against these targets at SS, FF and TT. Without other inputs it reads the
 routed partition and the flat routed top, as ``scripts/signoff.sh`` needs. A trial names its own database on

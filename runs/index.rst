@@ -848,6 +848,111 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 25,217 (part), 26,673 (top)
      - release_1_0.rst
 
+   * - tree_measure
+     - both
+     - measure only, on release 1.0's clock-tree, global-route and routed databases: the trials read the trees
+       late (the partition's mean 27.6 ps at global route at SS), the partition clock pins 15.8 ps at FF at
+       global route against 23.9 ps routed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - unchanged from release_1_0
+     - unchanged from release_1_0
+     - tree_measure.rst
+   * - flow_items_1_1
+     - both
+     - synthesis of both levels (the partition in two folders) and the top's floorplan at 3 threads, seeded
+       from release_1_0; dry runs of ``make signoff``; no layout built
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - flow_items_1_1.rst
+   * - part_tree_6
+     - zls_part
+     - global route: release 1.0's tree structure in SLVT, 202.5 ps mean insertion at SS
+     - -0.3
+     - 0
+     - +10.0 (flow)
+     - 0
+     - not routed
+     - 3,921.2
+     - 24,864
+     - part_tree_6.rst
+   * - part_tree_7
+     - zls_part
+     - global route: branch buffers below the gates, a trunk of the store macros, 207.0 ps
+     - +0.0
+     - 0
+     - +10.0 (flow)
+     - 0
+     - not routed
+     - 3,888.3
+     - 24,175
+     - part_tree_6.rst
+   * - part_tree_8
+     - zls_part
+     - global route: gate groups of at most six, 186.6 ps
+     - +0.0
+     - 0
+     - +10.1 (flow)
+     - 0
+     - not routed
+     - 3,873.1
+     - 23,962
+     - part_tree_6.rst
+   * - part_tree_9
+     - zls_part
+     - the committed tree (28f5112, ECO 4725d8b) from synthesis to its ECO and views, 179.2 ps routed;
+       ``signoff run --record``: SIGNOFF PASS
+     - +3.1
+     - 0
+     - +2.07 (FF)
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,859.4
+     - 23,877
+     - part_tree_6.rst
+   * - top_tree_7
+     - zls_top
+     - global route after repair (own sessions, functional constraints) on release 1.0's placed top and views,
+       4 threads
+     - +16.2
+     - 0
+     - +15.0 (FF)
+     - 0
+     - not routed
+     - 3,933.9
+     - 26,755
+     - top_tree_7.rst
+   * - top_tree_8
+     - zls_top
+     - same, the mixed-corner matching
+     - +19.7
+     - 0
+     - +15.0 (FF)
+     - 0
+     - not routed
+     - 4,041.1
+     - 26,700
+     - top_tree_8.rst
+   * - top_tree_9
+     - zls_top
+     - same, on the views of run part_tree_9
+     - +26.0
+     - 0
+     - +15.0 (FF)
+     - 0
+     - not routed
+     - 3,952.7
+     - 26,695
+     - top_tree_9.rst
+
 Function checks
 ---------------
 

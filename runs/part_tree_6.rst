@@ -340,3 +340,28 @@ An unpadded gated path is 166 ps late at SS (5.5 ps of wire to the root, then 22
 
 The ECO made ten threshold-voltage swaps of data cells (setup -9.9 ps before it in its three-corner session),
 and no clock cell. Hold between registers at FF after the swaps was +7.5 ps in that session.
+
+Sign-off
+--------
+
+``signoff run signoff/zls_part.toml --record -j 4`` on run part_tree_9's ECO database::
+
+   SIGNOFF PASS zls_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... power_mw=15.952 ... setup_slack_ns=0.00308 hold_slack_ns=0.002068 timed_endpoints=23870 ...
+
+Two slacks ended lower than release 1.0's (+15.5 ps of setup at SS and +3.96 ps of hold at FF):
+
+- Setup at SS +3.1 ps, from ``u_resolve/u_out.read_pointer`` to the output ``return_out_res_data[32]``, whose
+  budget counts from the mean clock arrival. The resolve lane's read pointer fans out through a buffer of 27
+  loads to every data bit. The ECO swaps threshold voltage until its own three-corner session reads 6 ps of
+  margin (7.4 ps there on this path), and sign-off's one-corner session reads port paths against another
+  reference register, 4.3 ps less here. Release 1.0's worst path was of the same kind, on the invalidation
+  lane's output.
+- Hold at FF +2.07 ps, from the input ``rst_n`` to ``passed``, an input whose budget counts from the mean clock
+  arrival with a minimum delay of 0. The ECO made the ``rst_n`` input buffer ``input420`` SLVT for setup on other
+  ``rst_n`` paths, and its check of paths that its swaps made faster read this one at 6.5 ps at FF, over its
+  5 ps margin, against 2.07 ps at sign-off for the same reason as above.
+
+Both are port paths, and the hops through them are timed again across both levels by flat timing.
+
+``make scan-shift-part`` passed on the routed partition (4 chains of 1,411 or 1,412 flops, 48 lockup latches).
