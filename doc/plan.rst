@@ -721,6 +721,20 @@ and 108 um to ``u_part0`` and ``u_part3`` (one repeater each), seven stages from
 ``u_part0/clk`` and 259 ps at SS at global route, against 521 ps with the earlier ``BUFx8`` every 60 um (run
 record top_tree_5).
 
+As built (run record_1_1), every register of the block is reached 389.4 ps after the ``clk`` pin at SS on average
+(353.5 to 424.4 ps), each partition's registers 179.2 ps after the partition's own pin, and the top's own registers
+383.3 ps after ``clk``. The four partition clock pins lie within 15.6 ps of each other at FF, where global route
+had read them within 7.8 ps, the top's port registers stand within 29.8 ps of its mean at SS, and the slowest
+register-file clock pin reads 24.9 ps of slew at TT.
+
+A hop between levels holds at FF while the capturing register's clock is later than the launching one's by less
+than the data takes to change. Data leaves a port register about 45 ps after its clock at FF. The hold uncertainty
+takes 8 ps, and the 5% derates on the clock paths that the two ends do not share, about 150 ps at FF on each side
+from the central driver, about 15 ps. That leaves about 22 ps for the capturing clock to be late, against which the
+partition clock pins are matched within 20 ps at FF. Every clock cell below the central driver is SLVT, so what is
+matched at SS stays matched at FF, and the worst hop between levels keeps 37.8 ps of hold at FF in flat timing
+(19.4 ps in release 1.0).
+
 Macro clock pins are held to the same 60 ps of slew at TT as register clock pins, by ``make clock-skew``, because
 sign-off's clock-pin check covers only registers.
 

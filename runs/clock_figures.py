@@ -91,7 +91,7 @@ def skew_log(build, level, corner):
     levels = ("zls_part",) if level == "zls_part" else LEVELS
     path = build.input(f"timing/skew/{SHORT[level]}-{corner}.log", levels)
     text = path.read_text(errors="replace")
-    search(rf"^(PASS|FAIL) clock skew {level} {corner}: \d+ registers, \d+ on port paths, \d+ misses, \d+ s$",
+    search(rf"^(PASS|FAIL) clock skew {level} {corner}: \d+ registers, \d+ on port paths, \d+ misses, \d+ s(, (database|flat netlists) .+)?$",
            text, path)
     build.inside(text, path)
     log = {"path": path}

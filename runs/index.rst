@@ -953,6 +953,20 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 26,695
      - top_tree_9.rst
 
+   * - record_1_1
+     - both
+     - release 1.1's build stage by stage: the partition of run part_tree_9 and the top on its views, to the
+       ECOs and the hand-off; ``signoff run --record`` SIGNOFF PASS at both levels; ``make clock-skew`` passes,
+       ``make port-timing`` fails (views 1.15 ps optimistic in hold on scan inputs, pending)
+     - +3.1 (part), +35.2 (top)
+     - 0
+     - +2.07 (part), +9.0 (top), FF
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,859.4 (part), 3,997.7 (top)
+     - 23,877 (part), 27,283 (top)
+     - record_1_1.rst
+
 Function checks
 ---------------
 

@@ -27,7 +27,7 @@ The partition comes first, since the top reads its routed views:
 |---|---|---|
 | partition to GDS | `make part-final` | 45 min |
 | partition setup ECO and views | `make part-eco part-views` | 10 min |
-| top to GDS | `make top-final` | 100 min, 70 of them in detailed routing |
+| top to GDS | `make top-final` | 125 min, 90 of them in detailed routing |
 | hand-off views | `make handoff` | 3 min |
 | sign-off of both levels and the project's own scripts | `scripts/signoff.sh` | 30 min |
 

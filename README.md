@@ -12,103 +12,100 @@ three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the 
 ![Routed zls_top: four partitions as abstracts, the center region with the three register files along the north
 edge](doc/images/zls_top_routed.png)
 
-The picture is the routed top of release 1.0 after its ECO (run release_1_0, commit cea6bce; `make picture`, drawn
-by `scripts/layout_picture.py`), with the wiring above M4 hidden. The
-partitions are shown as their abstracts, and the top's own logic stands in the center between them.
+The picture is the routed top of release 1.1's recorded build after its ECO (run record_1_1; `make picture`, drawn
+by `scripts/layout_picture.py`), with the wiring above M4 hidden. The partitions are shown as their abstracts,
+and the top's own logic stands in the center between them.
 
 ![Routed zls_part: the two store macros in the north corners, clock buffers and gates in red, port registers in
 blue, scan pins in green on the south edge](doc/images/zls_part_routed.png)
 
-The second picture is the routed partition of the same run after its ECO (`make picture`, with the cells that drive clock
-nets, the registers one timing stage from a data port and the scan pins marked by `scripts/picture_marks.tcl`),
-with the wiring above M4 hidden.
+The second picture is the routed partition of the same run after its ECO (`make picture`, with the cells that drive
+clock nets, the registers one timing stage from a data port and the scan pins marked by
+`scripts/picture_marks.tcl`), with the wiring above M4 hidden.
 
 ## Status
 
-**Release 1.0 (tag `v1.0`): SIGNOFF PASS at both levels on the release build.** The release build B, one
-`make signoff` of commit cea6bce from a clean checkout (run release_1_0, `runs/release_1_0.rst`, 3 h 59 min at 8
-threads), gave SIGNOFF PASS at the partition (29 checks) and at the top (30 checks), with `record`
-passing at both levels against the figures of the recorded build A, and `signoff run --release` passed at both
-levels on its databases. Of the project's own steps in `scripts/signoff.sh`, 9 passed and
-1 failed: `make clock-skew`, against the plan's clock targets, which is the row `clock_skew` of `tb/pending`
-(below). Scan shift, four-state reset simulation, IR split, flat timing, views against flat timing, the cell
-count and each check's bad input all passed.
+**Release 1.0 (tag `v1.0`) is signed off at both levels. Release 1.1 is recorded and waits for its clean
+build.** Release 1.1 rebuilds both clock trees to the plan's Clock tree section, each once at the clock-tree stage
+and with every clock cell SLVT, and changes no function and no port. Its build stage by stage (run record_1_1,
+`runs/record_1_1.rst`) gave SIGNOFF PASS at both levels with `signoff run --record`, whose figures are now
+`runs/signoff.csv`, and `make clock-skew` passes on it against every clock target of the plan. The release is the
+clean build of the commit that holds that record, held to it by `record`; it has not been run yet.
 
-The build repeats: build A (run record_1_0_try2, commit 51f8a8e, whose figures are `runs/signoff.csv`) and build
-B, the same build inputs in two folders with paths of different length, gave the same file at every stage of
-both levels but the top's global-route database, where the flow's pin access chose other access points for one
-cell. The detailed route that follows, every later database and all 25 hand-off files are the same
-(`runs/release_1_0.rst`).
+Release 1.0's release build B (run release_1_0, commit cea6bce, `runs/release_1_0.rst`) gave SIGNOFF PASS at
+both levels with `record`, and `signoff run --release` passed at both levels. Its one failing step of
+`scripts/signoff.sh` was `make clock-skew`, which release 1.1 closes.
 
 ## Targets and measured results
 
-Every figure is from the release build B, run release_1_0 (commit cea6bce), unless the source says otherwise;
-build A gave the same. Figures that involve the memories rest on their typical-only models and are estimates.
+Every figure is from release 1.1's recorded build, run record_1_1 (the partition of run part_tree_9), unless the
+source says otherwise; release 1.0's figure follows in brackets where it differs. Figures that involve the
+memories rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition +15.5 ps and top +13.6 ps at sign-off (the partitions timed by their Liberty views); flat across both levels +26.8 ps | `signoff run`, `make flat-timing` |
-| hold, FF corner | no violation | partition +3.96 ps and top +1.76 ps at sign-off; flat +1.8 ps, the worst hop between levels +19.4 ps | `signoff run`, `make flat-timing` |
-| partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 20,997 after synthesis at `QUEUE_DEPTH` 13; 25,217 at sign-off with the clock tree, scan and repair | `signoff run`, `make count-cells` |
-| top cells | about 12,000 | 19,625 after synthesis; 26,673 at sign-off | `signoff run`, `make count-cells` |
-| whole block | about 100,000 placed cells, 11 macros | 127,541 at sign-off (the top and four partitions; standard cells without taps, fill and decaps, as the plan's Cell count defines), 11 macros | `make count-cells` |
+| clock `clk` | 1111 ps (900 MHz), SS 0.63 V 100 C | partition +3.1 ps (+15.5) and top +35.2 ps (+13.6) at sign-off (the partitions timed by their Liberty views); flat across both levels +20.4 ps (+26.8) | `signoff run`, `make flat-timing` |
+| hold, FF corner | no violation | partition +2.07 ps (+3.96) and top +9.0 ps (+1.76) at sign-off; flat +7.5 ps (+1.8), the worst hop between levels +37.8 ps (+19.4) | `signoff run`, `make flat-timing` |
+| partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 20,997 after synthesis at `QUEUE_DEPTH` 13; 23,877 at sign-off with the clock tree, scan and repair (25,217) | `signoff run`, `make count-cells` |
+| top cells | about 12,000 | 19,625 after synthesis; 27,283 at sign-off (26,673) | `signoff run`, `make count-cells` |
+| whole block | about 100,000 placed cells, 11 macros | 122,791 at sign-off (the top and four partitions; standard cells without taps, fill and decaps, as the plan's Cell count defines), 11 macros (127,541) | `make count-cells` |
 | starting utilization | 54% | partition 53.9%, top center 53.5% | `make check-floorplan` (in CI) |
-| SLVT share | at most 25% of cells | partition 1.3% (331 cells), top 0.5% (125 cells) | `make count-cells` |
+| SLVT share | at most 25% of cells | partition 2.6% (627 cells, 604 of them the clock tree), top 5.9% (1,622 cells) | `make count-cells` |
 | store latency | at most 5 cycles | 5 | partition bench, test=latency, in sign-off's bench check |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload, in sign-off's bench check |
 | throughput, one partition | half rate (at least 490 per 1000 cycles) | 500 | top bench, test=workload, in sign-off's bench check |
-| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top 1.93% (13.5 mV); together 2.08% | `signoff run`, `scripts/ir_split.py` |
+| static IR drop | 3% per rail (0.5% partition, 2.5% top) | partition 0.15% (1.05 mV); top 1.94% (13.6 mV); together 2.09% | `signoff run`, `scripts/ir_split.py` |
 | setup uncertainty, hold uncertainty, OCV | 35 ps, 8 ps, 5% | in the constraints of both modes | `signoff run --early` in CI |
-| port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival` | `signoff run --early` in CI |
+| port budgets | export 445 ps, allocation 555 ps, tile port 500 ps, invalidation 555 ps, APB 4.0 ns | in the constraints through `at_mean_arrival`; a partition's `scan_out` keeps 250 ps of the half period in functional mode | `signoff run --early` in CI |
 | routing | no overflow, no DRC marker; partition M2 to M6, top to M7 | both levels: no router marker, no short, the DRC deck clean, LVS clean | `signoff run` |
-| clock slew at registers | at most 60 ps at TT | partition 47.1 ps; top 46.6 ps | `signoff run` |
-| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 41.8 ps at SS; top 41.8 ps | `signoff run` |
+| clock slew at registers | at most 60 ps at TT | partition 33.7 ps (47.1); top 29.4 ps (46.6) | `signoff run` |
+| port registers against the mean clock arrival | within 5% of the period (55.5 ps) | partition 22.5 ps (41.8); top 29.9 ps (41.8) | `signoff run` |
+| plan's clock targets, SS | registers about 200 ps after a partition's pin and 450 ps after `clk`; port registers within 30 ps of their level's mean | partitions 179.2 ps (310.8), every register of the block 389.4 ps (537.2) on average; port registers within 22.5 ps (partitions) and 29.8 ps (top) | `make clock-skew` |
+| plan's clock targets, FF and TT | partition clock pins within 20 ps at FF; macro clock pins at most 60 ps of slew at TT | 15.6 ps (23.9); 24.9 ps at the register files, 22.9 ps at the store macros (103.9) | `make clock-skew` |
 | outline | partition at most 9,406 um2, top at most 53,748 um2 | 9,405.8 um2 and 53,747.7 um2 | `signoff run` (goals) |
-| power | (figure only) | the whole block 87.3 mW at TT, with each partition at the 15.5 mW of its own workload (an estimate over two workloads, memories by their Liberty) | `signoff run` |
+| power | (figure only) | the whole block 89.7 mW at TT (87.3), with each partition at the 15.95 mW of its own workload, of which 1.36 mW is its clock tree (0.76); an estimate over two workloads, memories by their Liberty | `signoff run` |
 | withdrawn memory | no netlist references `fakeram_256x128` | both netlists clean | `make check-withdrawn` in CI, `make handoff` |
 
 ## Closed and open
 
 Closed:
 - Release 1.0 (tag `v1.0`, `doc/release.rst`): the release build B (run release_1_0) SIGNOFF PASS at both levels,
-  `signoff run --release` passing at both levels, and its hand-off (`make handoff`), whose files and MD5 sums the
-  integration notes list.
-- The build repeats: build A's figures are the record in `runs/signoff.csv`, and build B reproduced build A.
-  Every database of both levels and every hand-off file is the same file in both builds, but the top's
-  global-route database, which differs in the preferred pin access points of one cell, while the detailed route
-  after it is the same file. Pins go by name at both levels (`make pin-order-test` in CI).
-- The top's tree on the pins-by-name layout (run top_tree_6): a leaf buffer for each register that the tree
-  builder hangs on a branch net, and leaves halved at global route. Port skew 41.8 ps at SS and clock-pin slew
-  46.6 ps at TT.
-- RTL freeze at commit 83ed19e (the plan, RTL freeze, with the outlines of both levels), the partition queue at
-  13 entries.
-- Both benches pass every run on the RTL and on the routed netlists, and mutants pass at both levels with no
-  survivor. The interface gives every reset release exactly, and both benches check it on both sides (run record
-  reset_release).
-- The restricted memory set, and the check that no netlist names `fakeram_256x128`.
-- The Murphi models of the tile-slot protocol and the partition pipeline (`make model`, outside CI).
-- The project's own steps on the release build: scan shift through every chain, four-state reset simulation, IR
-  split (2.08% of 3%), flat timing across both levels in both modes (setup +26.8 ps at SS, hold +1.8 ps at FF, the
-  worst hop +19.4 ps), views against flat timing (`make port-timing`), the cell count and SLVT share, and each of
-  the project's checks seen to fail on a bad input, all pass.
+  `signoff run --release` passing at both levels, and its hand-off, whose files and MD5 sums the integration
+  notes list. Build B reproduced build A at every stage but the top's global-route database.
+- Release 1.1's trees, built once at the clock-tree stage (the plan, Clock tree). The partition's tree has six
+  levels, root, gate groups of at most six, gates at their registers' centroid, branch buffers, the builder's
+  leaves and the store macros' own trunk with a repeater at each macro pin (runs part_tree_6 to part_tree_9).
+  The top's center trunk is planned, its leaves are halved right after the builder, one delay stage matches the
+  center to the partitions, and the spine is unchanged (runs top_tree_7 to top_tree_9). Every clock cell below
+  the central driver is SLVT at both levels. Global route no longer changes a tree, and the partition's ECO no
+  longer swaps clock leaves.
+- Release 1.1's recorded build (run record_1_1): SIGNOFF PASS at both levels with `signoff run --record`, and
+  `make clock-skew`, flat timing, scan shift through every chain, four-state reset simulation, the IR split, the
+  cell count and each own check's bad input pass on it.
+- The trial measure: `make clock-skew` reads the database and parasitics named on make's command line, so a tree
+  is judged at the clock-tree stage or at global route (run tree_measure).
+- Flow items of release 1.0: the synthesized netlist no longer names the build folder, the top is built once in
+  a clean build, the equivalence check's one unproved point is explained in the integration notes, and the
+  hold-buffer metric is explained (run flow_items_1_1).
+- RTL freeze at commit 83ed19e, the restricted memory set, both benches and mutants with no survivor, the Murphi
+  models, as in release 1.0.
 
 Open:
-- The plan's clock targets (`make clock-skew`, row `clock_skew` in `tb/pending`, the one step of
-  `scripts/signoff.sh` that fails): on the release build the top's registers at 537.2 ps of insertion delay at SS
-  against 450 ps, each partition's at about 307 ps from its pin against 200 ps, the partitions' clock pins within
-  23.9 ps of each other at FF against 20 ps, port registers up to 41.8 ps (partitions) and 41.6 ps (top) off
-  their mean at SS against 30 ps, and the store macros' clock pins at up to 103.9 ps of slew at TT against 60 ps.
-  Sign-off's own clock bars are met.
-- Thin margins: the top's hold at FF is +1.76 ps at sign-off and +1.8 ps flat, on a scan hop with no logic
-  between two APB context registers (`g_context[6].stencil_front_q[27]` to `g_context[4].stencil_front_q[27]`),
-  whose launching half of a leaf was moved to its own buffer at global route. The top's ECO repairs hold to 0 ps
-  on the flow's parasitics and left it. The partition's hold at FF is +3.96 ps on scan hops between clock leaves;
-  its ECO puts a clock leaf back to RVT while a hop from it keeps under 5 ps, except a leaf swapped for port skew
-  (run eco_hold). Setup at SS: partition +15.5 ps, top +13.6 ps.
-- The flow's pin access at global route chose other access points for one cell of the top in a build of the same
-  layout in another folder (run top_tree_6 against build A), so that stage's database is not always the same
-  file; the detailed route, which computes its own pin access, was the same file. Why the choice differs was not
-  traced.
+- The release of 1.1: the clean build of the commit that holds the record, held to it by `record`,
+  `signoff run --release` at both levels, `scripts/signoff.sh` whole, the hand-off, the release notes and the tag
+  `v1.1`.
+- Views against flat timing (`make port-timing`, row `port_timing` of `tb/pending`): on the recorded build the
+  partition's fast view reads hold up to 1.15 ps more optimistically than flat timing on the 16 partition scan
+  inputs (`u_part2/scan_in[0]`, 196.43 against 195.28 ps), each with at least 35 ps of hold. Every other pin
+  passes the comparison. The cause was not traced.
+- Slacks lower than release 1.0's, each passing: the partition's setup at SS +3.1 ps, on the resolve lane's output
+  `return_out_res_data[32]`, and its hold at FF +2.07 ps, from the input `rst_n` to `passed`, whose input buffer
+  the ECO made SLVT. The ECO reads port paths against another reference register than sign-off (design review
+  DR54). Flat setup at SS is +20.4 ps, inside a partition on the queue's read pointer to `stage2_reference[7]`.
+- The top's port registers stand up to 29.8 ps from their mean at SS, against the plan's 30 ps, and the partition
+  clock pins spread to 15.6 ps at FF routed against 7.8 ps at global route.
+- Clock power: each partition's tree takes 1.36 mW at TT against 0.76 mW in release 1.0, since its leaves and
+  branches are SLVT `BUFx16f`.
 - Estimates: every memory has a typical-only model, so timing through the memories, power and IR drop are
   estimates, and the memory cells in the GDS are empty.
 
@@ -117,7 +114,9 @@ History: the layouts were first closed stage by stage (runs part_eco_5 and top_e
 release_1_0_try4) passed at the partition and failed the top's `record`, because every build drew another pin
 order (run folder_dependence). With pins by name, the first clean build was stopped on the partition's port skew
 (run record_1_0_try1), the top's tree was mended (runs record_1_0_preview and top_tree_6), and build A (run
-record_1_0_try2) made the record that build B, the release, reproduced. `runs/index.rst` lists every run.
+record_1_0_try2) made the record that build B, the release, reproduced. Release 1.1's trees were judged at global
+route in runs part_tree_6 to part_tree_9 and top_tree_7 to top_tree_9, and built stage by stage in run
+record_1_1. `runs/index.rst` lists every run.
 
 ## Using the repository
 
