@@ -5,9 +5,11 @@ Release 1.0's partition reached its registers 310.8 ps after its clock pin at SS
 against the plan's 200 ps, and its store macros' clock pins read up to 103.9 ps of slew at TT
 (``make clock-skew`` in run release_1_0). Four runs rebuilt the tree at the clock-tree stage, each judged at
 global route with ``make clock-skew`` on its own ``5_1_grt.odb`` and the flow's global routes (the trial measure
-of run tree_measure), all at 8 threads from the same placed database. Runs part_tree_6 to part_tree_8 started
-from the placement of ``make part-place`` with the scan output budget below; run part_tree_9 is the build of the
-committed scripts from synthesis to GDS.
+of run tree_measure), all at 8 threads from the same placed database, made with the new functional budget of ``scan_out`` (250 ps
+inside the partition, design review CK4). Run part_tree_9 is the build of the committed scripts from synthesis to
+GDS. Its synthesis gave release 1.0's ``1_synth.odb``, and its first round of matching read the same branch means as
+part_tree_8's (145.4 to 199.3 ps), so its placement is taken to be the trials'; their placed databases were not
+kept to compare.
 
 Release 1.0
 -----------
