@@ -6,17 +6,7 @@
 #   ZLS_SDC=constraints/zls_top.func.sdc ZLS_SET_RC=build/platform/asap7/setRC.tcl ZLS_PART_REGISTERS=5066
 #   openroad -exit -no_init -threads 1 runs/top_tree_figures.tcl
 
-proc fail {text} {
-    puts "FAIL $text"
-    exit 1
-}
-
-proc input {name} {
-    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-        fail "$name is not set"
-    }
-    return [string trim $::env($name)]
-}
+source [file join [file dirname [info script]] .. scripts timing_setup.tcl]
 
 set corner [input ZLS_CORNER]
 set database [input ZLS_ODB]
