@@ -283,13 +283,8 @@ def need(value):
     return value
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("build", help="build folder (flow/, timing/ and signoff/ below it)")
-    parser.add_argument("run", help="the run that the table's caption names")
-    parser.add_argument("--threads", type=int, default=2)
-    arguments = parser.parse_args()
-    build = Build(arguments.build)
+def table(folder, threads):
+    build = Build(folder)
 
     # every input, or the reason it is missing
     skew = {(level, corner): attempt(skew_log, build, level, corner)
@@ -299,9 +294,9 @@ def main():
     signoff = {level: attempt(signoff_figures, build, level) for level in LEVELS}
     grt = {level: attempt(grt_metrics, build, level) for level in LEVELS}
     with tempfile.TemporaryDirectory() as scratch:
-        cells = {level: attempt(clock_cells, build, level, scratch, arguments.threads) for level in LEVELS}
+        cells = {level: attempt(clock_cells, build, level, scratch, threads) for level in LEVELS}
         watts = {level: attempt(lambda level: power(build, level, need(cells[level])["cells"], scratch,
-                                                    arguments.threads), level) for level in LEVELS}
+                                                    threads), level) for level in LEVELS}
     tables = {level: attempt(lambda level: cell_rows(need(cells[level])), level) for level in LEVELS}
     slow = lambda level: need(skew[level, "slow"])
     figures = lambda level: need(signoff[level])[1]
@@ -312,7 +307,7 @@ def main():
         values = []
         for level, compute in zip(LEVELS, (part, top)):
             values.append("n/a" if compute is None else str(attempt(compute, level)))
-        rows.append([escaped(text) for text in (name, *values, source)])
+        rows.append((name, source, values))
 
     def stage(level):
         text = build.stage(level)
@@ -460,10 +455,36 @@ def main():
     row("flow's own worst setup / hold at global route (ps)", "flow/logs/asap7/*/base/5_1_grt.json",
         grt_slack, grt_slack)
 
-    print(f".. list-table:: Clock figures of run {arguments.run}\n   :header-rows: 1\n")
-    print("   * - figure\n     - zls_part\n     - zls_top\n     - source")
-    for entry in rows:
-        print("   * - " + "\n     - ".join(entry))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("builds", nargs="+", metavar="BUILD RUN",
+                        help="build folder (flow/, timing/ and signoff/ below it) and the run that it holds, "
+                             "once for each column")
+    parser.add_argument("--threads", type=int, default=2)
+    arguments = parser.parse_args()
+    if len(arguments.builds) % 2:
+        parser.error("give a run after each build folder")
+    pairs = list(zip(arguments.builds[0::2], arguments.builds[1::2]))
+    tables = [table(folder, arguments.threads) for folder, _ in pairs]
+    names = [[(name, source) for name, source, _ in rows] for rows in tables]
+    if any(entry != names[0] for entry in names):
+        fail("the builds gave different rows")
+
+    # columns by level, then by run
+    runs = [run for _, run in pairs]
+    if len(runs) == 1:
+        print(f".. list-table:: Clock figures of run {runs[0]}\n   :header-rows: 1\n")
+        heads = list(LEVELS)
+    else:
+        print(f".. list-table:: Clock figures of runs {', '.join(runs)}\n   :header-rows: 1\n")
+        heads = [f"{level}, {run}" for level in LEVELS for run in runs]
+    print("   * - figure\n" + "".join(f"     - {head}\n" for head in heads) + "     - source")
+    for index, (name, source) in enumerate(names[0]):
+        values = [rows[index][2][column] for column in range(len(LEVELS)) for rows in tables]
+        print("   * - " + "\n     - ".join(escaped(text) for text in (name, *values, source)))
 
 
 if __name__ == "__main__":
