@@ -1,5 +1,6 @@
 # Lists what an OpenDB database holds (ports, instances with their ids, placement and preferred pin access points,
-# nets with their ids, guides and wires, the block's access points and modules), one object per line, in a form
+# nets with their ids, terminals in their stored order, guides and wires, the block's access points, modules and
+# the global router's congestion markers), one object per line, in a form
 # that two databases can be compared by (diff). Used to find what two stage databases with different MD5 sums differ in.
 # Run: DB=file.odb OUT=listing.txt openroad -exit -no_init -python runs/odb_contents.py
 import os
@@ -40,10 +41,25 @@ for net in block.getNets():
     terms = sorted(f"{t.getInst().getName()}/{t.getMTerm().getName()}" for t in net.getITerms())
     out.write(f"net {net.getName()} id {net.getId()} {net.getSigType()} wire {length} special wires {len(net.getSWires())} "
               f"guides {len(net.getGuides())} pins {' '.join(terms)}\n")
+    out.write("  order " + " ".join(f"{t.getInst().getName()}/{t.getMTerm().getName()}" for t in net.getITerms()) + "\n")
     for guide in net.getGuides():
-        out.write(f"  guide {guide.getLayer().getName()} {box(guide.getBox())}\n")
+        out.write(f"  guide {guide.getLayer().getName()} {box(guide.getBox())} congested {guide.isCongested()} "
+                  f"jumper {guide.isJumper()} to terminal {guide.isConnectedToTerm()}\n")
 for point in block.getAccessPoints():
     out.write(f"access point {point.getPoint()} {point.getLayer().getName()}\n")
 for module in block.getModules():
     out.write(f"module {module.getName()} instances {len(module.getInsts())}\n")
+
+
+def markers(category, depth):
+    out.write(f"{'  ' * depth}markers {category.getName()} {category.getMarkerCount()}\n")
+    for marker in category.getMarkers():
+        layer = marker.getTechLayer().getName() if marker.getTechLayer() else "-"
+        out.write(f"{'  ' * depth}  marker {marker.getName()} {layer} {box(marker.getBBox())} {marker.getComment()}\n")
+    for child in category.getMarkerCategories():
+        markers(child, depth + 1)
+
+
+for category in block.getMarkerCategories():
+    markers(category, 0)
 out.close()
