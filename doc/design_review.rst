@@ -396,7 +396,7 @@ findings of the work itself.
      - high
      - The stage-by-stage build of the release commit is recorded first (``signoff run --record`` at both
        levels), and the clean build of the commit that holds that record must then pass ``record`` unchanged.
-     - run record_1_1; the release build's sign-off with ``record``
+     - run record_1_1; run release_1_1, whose sign-off passed ``record`` at both levels against it
    * - CK2
      - ``make clock-skew`` read the routed partition and the flat routed top whatever had just been built, so a
        tree could be judged only after detailed routing, and trials at global route were compared with figures
@@ -409,7 +409,7 @@ findings of the work itself.
        and run part_tree_9 read 12.7 ps late there, so a trial mean that meets the target meets it routed. The
        partition clock pins read 15.8 ps at FF at global route against 23.9 ps routed, so a trial matches them
        to about 12 ps.
-     - runs tree_measure and part_tree_9; ``make timing-scripts-test``
+     - runs tree_measure and part_tree_9; ``make timing-scripts-test``; ``make clock-skew`` in run release_1_1
    * - CK3
      - Moving the store macros' clock feed to the pins puts a 58 um wire on a leaf net whose lateness once set the
        port skew, and moves the macros' arrival against the store inputs' hold.
@@ -418,7 +418,7 @@ findings of the work itself.
        macro, and that trunk is matched like any branch, so no register leaf carries a macro's wire. Routed, the
        macro clock pins read 22.9 ps of slew at TT and the port registers stay within 22.4 ps of the mean at SS
        (run part_tree_9).
-     - run part_tree_9; the partition's sign-off; macro clock pins in ``make clock-skew``
+     - run part_tree_9; the partition's sign-off; macro clock pins in ``make clock-skew`` (run release_1_1)
    * - CK4
      - The top's setup is set by the half-cycle functional hop from a partition's ``scan_out`` to the top's lockup
        latch (+13.6 ps in release 1.0). New leaves reorder the chains, and the partition's budget on
@@ -426,14 +426,14 @@ findings of the work itself.
      - medium
      - In functional mode the partition keeps 250 ps of the half period for ``scan_out`` (an output delay of
        861 ps), and the top keeps the rest for its wire, the latch's setup and the uncertainty.
-     - the partition's sign-off; flat timing; the top's sign-off
+     - the partition's sign-off; flat timing; the top's sign-off (run release_1_1)
    * - CK5
      - The spine was matched at SS only. SLVT and RVT clock cells scale differently between SS and FF (about 1.7
        against 1.9 times), so mixed trees drift apart at FF and take the hop's hold budget.
      - medium
      - Every clock cell below the central driver is SLVT at both levels, and the hold budget of a hop between
        levels at FF is worked out in the plan's Clock tree section.
-     - the partition clock pins at FF in ``make clock-skew``; flat hold at FF
+     - the partition clock pins at FF in ``make clock-skew``; flat hold at FF (run release_1_1)
    * - DR46
      - A clock gate's registers are spread over the whole partition, since a queue entry or a pipeline stage holds
        one bit of every lane, so a gate that drives its leaf buffers straight carries a wire across the partition:
@@ -509,3 +509,13 @@ findings of the work itself.
        across both levels by flat timing. Open: the ECO should read port paths against sign-off's reference
        register, one corner per session.
      - run part_tree_9; the partition's sign-off
+   * - DR55
+     - Two builds of the same inputs write different top global-route databases: 48 bytes more in run record_1_1
+       than in run release_1_1, first in a count of object ids after the access points (329 against 330). The
+       flow's logs, every listed object, the preferred pin access points and the router's congestion markers are
+       the same, and release 1.0's two builds differed there too.
+     - low
+     - None: the detailed router computes its own pin access, and its database and every later file are the same
+       in both builds. The lists of access points that pin access keeps per pin are not exposed to OpenROAD's
+       Python interface and were not read.
+     - run release_1_1 (``runs/build_digest.py``, ``runs/odb_contents.py``)

@@ -4,11 +4,12 @@ Lautaret-ZLS integration notes
 Lautaret-ZLS is delivered as one hard block, ``zls_top``, with four copies of the hardened partition ``zls_part``
 inside. It sits between the shader core and HSR on its north edge and the tile memory engine on its south edge.
 The behaviour at its ports is specified in the Lautaret-ZLS interface, and the structure behind it in the
-Lautaret-ZLS plan. These notes describe release 1.0. Its figures come from the release build, run release_1_0, a
-clean build of commit cea6bce: the partition's setup ECO and the top's hold ECO, each on its routed layout. That
-build gave SIGNOFF PASS at both levels, and the recorded build A (run record_1_0_try2), a clean build of the same
+Lautaret-ZLS plan. These notes describe release 1.1. Its figures come from the release build, run release_1_1, a
+clean build of commit 7a207cc: the partition's setup ECO and the top's hold ECO, each on its routed layout. That
+build gave SIGNOFF PASS at both levels, and the recorded build (run record_1_1), built stage by stage from the same
 inputs in another folder, gave the same databases and hand-off files but one intermediate database (the
-Lautaret-ZLS release notes, Rebuilding).
+Lautaret-ZLS release notes, release 1.1). Release 1.1 changed the clock trees of both levels and no port, pin or
+function of release 1.0.
 
 Instantiation
 -------------
@@ -82,13 +83,13 @@ The static IR drop is shared between the levels: at most 0.5% inside a partition
 rail in all. The top was analysed with bumps at most 40 um apart on each rail, each modelled as a 16 um pad that
 feeds the M9 strap below it. That is 56 ``VDD`` bumps on the straps at x = 27.08 + 40 n and 52 ``VSS`` bumps on
 the straps at x = 45.08 + 40 n, in four rows at y = 8.0, 35.1, 62.1 and 89.2 um. With that feed sign-off read
-1.93% (13.5 mV) in the top and 0.15% (1.05 mV) in the partition, 2.08% in all (run release_1_0). A
+1.94% (13.6 mV) in the top and 0.15% (1.05 mV) in the partition, 2.09% in all (run release_1_1). A
 chip grid that feeds the block more sparsely than this must repeat the analysis.
 
-Sign-off's power check at TT, with each testbench's workload, gives 15.5 mW for one partition and 87.3 mW
-for the top (run release_1_0). The top's figure counts each partition copy with the 15.5 mW of the partition's
-own run, so it covers the whole block. Of it, 25.1 mW is the top's own cells and register files, and each
-register file counts with 2.0 mW on top of its Liberty power. The block therefore takes about 87 mW
+Sign-off's power check at TT, with each testbench's workload, gives 15.95 mW for one partition and 89.7 mW
+for the top (run release_1_1). The top's figure counts each partition copy with the 15.95 mW of the partition's
+own run, so it covers the whole block. Of it, 25.9 mW is the top's own cells and register files, and each
+register file counts with 2.0 mW on top of its Liberty power. The block therefore takes about 90 mW
 at 900 MHz. This is an estimate, since every memory has a typical-only model and the two workloads differ.
 
 Clocks and resets
@@ -112,13 +113,12 @@ Each reset may be applied alone. What that does to the other domain's traffic, a
 follow, is given in the Lautaret-ZLS interface, Resets. Note that the core reset clears the active copies of the
 eight draw contexts, so software commits every context again after it.
 
-The block's ``clk`` tree starts at the west pin. At SS its registers are reached 468 to 609 ps after
-the pin, 510 ps on average for the top's registers, and at FF 296 ps on average for the top's
-registers (run release_1_0, sign-off's mean clock arrival, with the range from ``make clock-skew``). The chip's
+The block's ``clk`` tree starts at the west pin. At SS its registers are reached 354 to 424 ps after
+the pin, 383 ps on average for the top's registers, and at FF 257 ps on average for the top's
+registers (run release_1_1, sign-off's mean clock arrival, with the range from ``make clock-skew``). The chip's
 tree should treat the ``clk`` pin as one sink with that insertion delay, because the port delays below count from
-the clock at the block's port registers and not from the pin. The plan aimed at 450 ps, and the longer tree is
-listed under Open items. The ``pclk`` tree reaches the top's registers 340 ps after its pin at SS and
-195 ps at FF on average.
+the clock at the block's port registers and not from the pin. The ``pclk`` tree reaches the top's registers
+315 ps after its pin at SS and 201 ps at FF on average.
 
 Port timing
 -----------
@@ -186,13 +186,13 @@ within the same cycle, so the latches add no shift cycles.
    * - 0 to 15
      - ``clk``
      - 1,674 to 1,676 (1,411 or 1,412 in the partition, 263 or 264 in the top)
-     - 25 to 42 (27, 31, 41 or 24 in the partition for ``scan_in[0]`` to ``scan_in[3]``, and one in the top)
+     - 7 to 21 (6, 7, 20 or 15 in the partition for ``scan_in[0]`` to ``scan_in[3]``, and one in the top)
    * - 16, 17
      - ``pclk``
      - 482, 483
      - none
 
-The block holds 27,762 scan flops and 508 lockup latches in all. Shift runs at 10 ns on both clocks with
+The block holds 27,762 scan flops and 208 lockup latches in all. Shift runs at 10 ns on both clocks with
 ``scan_en`` high, so the longest chain shifts in 16.8 us. ``test_mode`` is 1 for the whole scan test and bypasses
 both reset synchronizers, so the resets come straight from the pins. Clock gates pass the clock while ``scan_en``
 is high. Only shift is constrained and signed off. Capture at speed was not timed, so a pattern set that captures
@@ -201,7 +201,7 @@ at 900 MHz needs its own timing.
 The chain lists of the hand-off give each chain's flops and lockup latches in shift order from ``scan_in`` to
 ``scan_out``. The top's list holds only its own flops, and its segment list gives the order of partition chain,
 lockup latch and top flops on each chain. Our scan shift simulation passes through all 18 chains of the routed top
-and the four of the partition (run release_1_0).
+and the four of the partition (run release_1_1).
 
 Timing views
 ------------
@@ -235,9 +235,14 @@ on that bit runs 35 um on M6 beside another net, and the extractor puts that cou
 on the port node. When the partition's SPEF is read into the flat design, OpenSTA drops coupling on a port node,
 so flat timing drove the net too lightly and read the hop's hold 16.6 ps low. The flat sessions now read a copy
 of the partition's SPEF with that coupling grounded (``scripts/ground_port_coupling.py``), and the views then
-read every pin at least as pessimistically as flat timing, on that layout and on the release layout (run
-release_1_0). There setup reads every pin at least 9.71 ps worse on the views at SS and 4.08 ps worse at FF, and
-hold at least 0.33 ps worse at SS and 0.85 ps worse at FF.
+read every pin at least as pessimistically as flat timing, on that layout and on release 1.0's (run
+release_1_0). On release 1.1's layout (run release_1_1) setup reads every pin at least 8.24 ps worse on the views
+at SS and 3.78 ps worse at FF, and hold at least 0.59 ps worse at SS. At FF the views read hold up to 1.15 ps
+better than flat timing on the 16 partition scan inputs, each with at least 35 ps of hold, and ``make
+port-timing`` fails there. That is a third fault of the comparison and not of the views. The views session
+picked its own reference register for the top's input delays, 2.24 ps later than sign-off's, and with sign-off's
+register the view reads ``u_part2/scan_in[0]`` 1.09 ps worse than flat timing. The comparison's fix and its record
+(run port_trace_1) follow the release.
 
 Two faults of the comparison itself were found on the way. Its flat session first picked its own reference
 register for the top's input budgets, which read hold on the scan inputs 50.07 ps better on the views at SS (run
@@ -253,10 +258,10 @@ first load inside, is covered by the 1 ps on every hold point. The shift mode an
 compared.
 
 The hop with the least hold margin on the release layout runs from the top into ``u_part2``, where flat timing
-reads +19.4 ps at FF. Between two partitions the least is +62.5 ps at FF (``u_part1`` to ``u_part0``). Flat timing
-reads +26.8 ps of setup at SS, where sign-off reads +13.6 ps at the top and +15.5 ps in the partition, and +1.8 ps
-of hold at FF, where sign-off reads +1.76 ps at the top. Where flat timing reads lower than sign-off, the flat
-figure is the top's result.
+reads +37.8 ps at FF. Between two partitions the least is +61.1 ps at FF (``u_part1`` to ``u_part0``). Flat timing
+reads +20.4 ps of setup at SS, inside a partition, where sign-off reads +35.2 ps at the top and +3.1 ps in the
+partition alone, and +7.5 ps of hold at FF, where sign-off reads +9.0 ps at the top. Where flat timing reads lower
+than sign-off, the flat figure is the top's result.
 
 Hand-off views
 --------------
@@ -277,60 +282,60 @@ replaced by the memory release's layouts at chip assembly.
    * - top layout
      - ``zls_top.gds``
      - ``make top-eco``, the hold ECO on the routed top, with the partition's ECO layout merged
-     - release_1_0, cea6bce
-     - sign-off's DRC and LVS (run release_1_0); ``scripts/gds_cells.py`` in ``make handoff``
+     - release_1_1, 7a207cc
+     - sign-off's DRC and LVS (run release_1_1); ``scripts/gds_cells.py`` in ``make handoff``
    * - partition layout
      - ``zls_part.gds``
      - ``make part-eco``
-     - release_1_0, cea6bce
-     - sign-off's DRC and LVS (run release_1_0)
+     - release_1_1, 7a207cc
+     - sign-off's DRC and LVS (run release_1_1)
    * - top abstract
      - ``zls_top.lef``
      - ``make top-views``, from the ECO's database
-     - release_1_0, cea6bce
+     - release_1_1, 7a207cc
      - not checked on its own
    * - partition abstract
      - ``zls_part.lef``
      - ``make part-views``, from the routed database with the ECO's swaps
-     - release_1_0, cea6bce
-     - sign-off's macro and levels checks at the top (run release_1_0)
+     - release_1_1, 7a207cc
+     - sign-off's macro and levels checks at the top (run release_1_1)
    * - timing views, SS, TT, FF (estimates)
      - ``zls_top_slow.lib``, ``zls_top_typical.lib``, ``zls_top_fast.lib`` and the same for ``zls_part``
      - ``make top-views``, ``make part-views``
-     - release_1_0, cea6bce
-     - the partition's by sign-off at the top and by flat timing across both levels (run release_1_0); the
+     - release_1_1, 7a207cc
+     - the partition's by sign-off at the top and by flat timing across both levels (run release_1_1); the
        top's are not compared
    * - scan-inserted netlists
      - ``zls_top.v``, ``zls_part.v`` (each with its ECO's changes)
      - ``make top-eco``, ``make part-eco``
-     - release_1_0, cea6bce
+     - release_1_1, 7a207cc
      - sign-off's LVS, equivalence and gate-level simulation; ``scripts/check_withdrawn.tcl`` in ``make
        handoff``
    * - parasitics, SS, TT, FF
      - ``zls_top_slow.spef`` and the same for typical and fast, and for ``zls_part``
      - the flow's extraction in ``make top-eco`` and ``make part-eco``
-     - release_1_0, cea6bce
+     - release_1_1, 7a207cc
      - equal to sign-off's own extraction except for the header and the hierarchy divider
    * - constraints by mode
      - ``zls_top.func.sdc``, ``zls_top.shift.sdc`` and the same for ``zls_part``
      - ``make handoff`` (``scripts/write_constraints.tcl`` on each level's routed database with its ECO, SS)
-     - release_1_0, cea6bce
+     - release_1_1, 7a207cc
      - sign-off's constraint checks on the source constraints; the written files were not timed again
    * - scan chain lists
      - ``scan_chains.tsv`` of each level, and ``scan_segments.tsv`` of the top
      - stitching in the placement stage (``make top-place``), and for the partition the order by leaf clock
        net in its clock-tree stage (``make part-cts``)
-     - release_1_0, cea6bce
-     - our scan shift simulation through every chain (run release_1_0)
+     - release_1_1, 7a207cc
+     - our scan shift simulation through every chain (run release_1_1)
 
-``make handoff`` wrote these views in the release run (run release_1_0, commit cea6bce; the top's LEF and timing
+``make handoff`` wrote these views in the release run (run release_1_1, commit 7a207cc; the top's LEF and timing
 views by ``make top-views`` on the ECO's database). Its checks passed: neither netlist names ``fakeram_256x128``,
 and the top's GDS holds 4 partitions, 8 store macros and 3 register files. The top's timing views were not compared
 with flat timing.
 
 The files of the release hand-off, with their MD5 sums (``runs/handoff_manifest.py``; a GDS is summed with its time
 records set to zero and a SPEF without its date line, since both carry the time they were written). The recorded
-build A (run record_1_0_try2) wrote the same files with the same sums.
+build (run record_1_1) wrote the same files with the same sums. The top's LEF is the same file as release 1.0's.
 
 .. include:: handoff_files.rst
 
@@ -345,25 +350,16 @@ insertion delay given under Clocks and resets.
 Open items
 ----------
 
-- The clock trees are longer than planned (``make clock-skew`` on run release_1_0). At SS the block's registers
-  are reached 537.2 ps after the ``clk`` pin on average against the plan's 450 ps, and each partition's about
-  307 ps after its clock pin against 200 ps. The partitions' port registers lie up to 41.8 ps and the top's up to
-  41.6 ps off their mean at SS against 30 ps, the partitions' clock pins lie within 23.9 ps of each other at FF
-  against 20 ps, and the store macros' clock pins have up to 103.9 ps of slew at TT against 60 ps. Sign-off's own
-  limits are met. The partition's tree needs one level fewer on its trunk and on its gated branches to reach
-  200 ps, and the top's center trees were not rebuilt.
-- The margins. At the top sign-off reads +1.76 ps of hold at FF, on a scan hop with no logic between two APB
-  context registers (``g_context[6].stencil_front_q[27]`` to ``g_context[4].stencil_front_q[27]``), whose
-  launching half of a clock leaf was moved to a buffer of its own at global route; the top's ECO repairs hold
-  only to 0 ps on the flow's parasitics. The partition reads +3.96 ps of hold at FF on scan hops between clock
-  leaves. Setup at SS is +15.5 ps in the partition and +13.6 ps at the top, and the port registers of both
-  levels lie 41.8 ps from their mean against sign-off's 55.5 ps.
+- The margins. The partition reads +3.1 ps of setup at SS, on the resolve lane's output
+  ``return_out_res_data[32]``, and +2.07 ps of hold at FF, from the input ``rst_n`` to ``passed`` through an input
+  buffer that its ECO made SLVT. The top reads +35.2 ps of setup at SS and +9.0 ps of hold at FF. The top's port
+  registers lie up to 29.8 ps from their mean at SS, and the partitions' 22.5 ps, against sign-off's 55.5 ps.
 - Every memory model is typical-only, so all timing and power figures that involve the memories are estimates,
   and the memory cells of the GDS are empty.
 - Sign-off's check of the top's netlist against the RTL (``rtl``) proves every compare point but one, the next
-  state of ``u_dispatch.west_data[3]``, which rests on its 64 random runs of 20,000 cycles (no difference) in both
-  release builds. A tile operation takes the west chain only with partition bit 1 at 0, so synthesis feeds this
-  register bit with ``retire_quad[4]`` gated by "no west tile operation" and drops the tile operation's partition
+  state of ``u_dispatch.west_data[3]``, which rests on its 64 random runs of 20,000 cycles (no difference) in every
+  release build (runs release_1_0 and release_1_1). A tile operation takes the west chain only with partition
+  bit 1 at 0, so synthesis feeds this register bit with ``retire_quad[4]`` gated by "no west tile operation" and drops the tile operation's partition
   bit. That bit comes from the head of the tile port's three-entry write FIFO, and at read index 3, which the FIFO
   never reaches, the RTL reads an unknown value where the netlist reads 0 and can still take the west chain. The
   only states in which the two differ therefore pass through an unknown of the RTL, which the check lets match

@@ -331,20 +331,24 @@ levels, so it is lower.
      - signed off
      - runs
    * - ``zls_part``
-     - 21,365
-     - 24,741
-     - part_eco_5
+     - 21,367
+     - 23,877
+     - release_1_1
    * - ``zls_top`` (own cells)
-     - 20,242
-     - 26,615
-     - top_route_6, top_eco_2
+     - 20,216
+     - 27,283
+     - release_1_1
    * - whole block (top and four partitions)
-     - 105,702
-     - 125,579
-     - part_eco_5, top_route_6, top_eco_2
+     - 105,684
+     - 122,791
+     - release_1_1
 
-Sign-off's ``all_levels_cells`` for the same databases is 97,028 (18,248 top and 4 x 19,695 partition logic cells).
-Flat timing of run top_eco_2 reports 125,590 cells, 11 more than this count, which was not traced.
+Release 1.0 (run release_1_0) signed off 25,217 partition and 26,673 top cells, 127,541 in all, so release 1.1
+has 1,340 cells fewer in each partition and 610 more in the top. Its clock cells by kind are in the clock figures
+of ``runs/release_1_1.rst``; the rest of the difference was not broken down by kind. Sign-off's ``all_levels_cells`` for the release
+databases is 97,028 (18,248 top and 4 x 19,695 partition logic cells), as in release 1.0. Flat timing of the
+release reports 122,802 cells, 11 more than this count (3 in the top's netlist and 2 in each partition's), which
+was not traced.
 
 Floorplan
 ---------

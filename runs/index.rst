@@ -966,6 +966,19 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,859.4 (part), 3,997.7 (top)
      - 23,877 (part), 27,283 (top)
      - record_1_1.rst
+   * - release_1_1
+     - both
+     - release 1.1's release build: ``make signoff`` of commit 7a207cc in a fresh clone; SIGNOFF PASS at both
+       levels with ``record`` against run record_1_1 and with ``--release``; every file the same as run
+       record_1_1's but the top's global-route database; ``make port-timing`` fails as in run record_1_1
+     - +3.1 (part), +35.2 (top)
+     - 0
+     - +2.07 (part), +9.0 (top), FF
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,859.4 (part), 3,997.7 (top)
+     - 23,877 (part), 27,283 (top)
+     - release_1_1.rst
 
 Function checks
 ---------------

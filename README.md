@@ -12,9 +12,9 @@ three two-port SRAMs. Each partition's store is two `fakeram_256x64`, since the 
 ![Routed zls_top: four partitions as abstracts, the center region with the three register files along the north
 edge](doc/images/zls_top_routed.png)
 
-The picture is the routed top of release 1.1's recorded build after its ECO (run record_1_1; `make picture`, drawn
-by `scripts/layout_picture.py`), with the wiring above M4 hidden. The partitions are shown as their abstracts,
-and the top's own logic stands in the center between them.
+The picture is the routed top of release 1.1 after its ECO (drawn on run record_1_1, whose layout run release_1_1
+built again file for file; `make picture`, drawn by `scripts/layout_picture.py`), with the wiring above M4
+hidden. The partitions are shown as their abstracts, and the top's own logic stands in the center between them.
 
 ![Routed zls_part: the two store macros in the north corners, clock buffers and gates in red, port registers in
 blue, scan pins in green on the south edge](doc/images/zls_part_routed.png)
@@ -25,22 +25,23 @@ clock nets, the registers one timing stage from a data port and the scan pins ma
 
 ## Status
 
-**Release 1.0 (tag `v1.0`) is signed off at both levels. Release 1.1 is recorded and waits for its clean
-build.** Release 1.1 rebuilds both clock trees to the plan's Clock tree section, each once at the clock-tree stage
-and with every clock cell SLVT, and changes no function and no port. Its build stage by stage (run record_1_1,
-`runs/record_1_1.rst`) gave SIGNOFF PASS at both levels with `signoff run --record`, whose figures are now
-`runs/signoff.csv`, and `make clock-skew` passes on it against every clock target of the plan. The release is the
-clean build of the commit that holds that record, held to it by `record`; it has not been run yet.
+**Release 1.1 (tag `v1.1`) is signed off at both levels.** Release 1.1 rebuilds both clock trees to the plan's
+Clock tree section, each once at the clock-tree stage and with every clock cell SLVT, and changes no function and
+no port. Its release build (run release_1_1, `runs/release_1_1.rst`), one `make signoff` of commit 7a207cc from a
+clean checkout, gave SIGNOFF PASS at both levels with `record` passing against the figures of 1.1's recorded build
+(run record_1_1), and `signoff run --release` passed at both levels. Every database and hand-off file is the same
+file as in the recorded build but the top's global-route database. `make clock-skew` passes against every clock
+target of the plan. The one failing step of `scripts/signoff.sh` is `make port-timing` (row `port_timing`), whose
+cause was traced to the comparison itself, on copies of run record_1_1's files. The fix changes scripts that
+`make signoff` runs, so it follows the tag with its record (run port_trace_1).
 
-Release 1.0's release build B (run release_1_0, commit cea6bce, `runs/release_1_0.rst`) gave SIGNOFF PASS at
-both levels with `record`, and `signoff run --release` passed at both levels. Its one failing step of
-`scripts/signoff.sh` was `make clock-skew`, which release 1.1 closes.
+Release 1.0 (tag `v1.0`, run release_1_0, `doc/release.rst`) stays as it was signed off.
 
 ## Targets and measured results
 
-Every figure is from release 1.1's recorded build, run record_1_1 (the partition of run part_tree_9), unless the
-source says otherwise; release 1.0's figure follows in brackets where it differs. Figures that involve the
-memories rest on their typical-only models and are estimates.
+Every figure is from release 1.1's release build, run release_1_1, whose files are those of the recorded build
+(run record_1_1), unless the source says otherwise; release 1.0's figure (run release_1_0) follows in brackets
+where it differs. Figures that involve the memories rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -69,6 +70,10 @@ memories rest on their typical-only models and are estimates.
 ## Closed and open
 
 Closed:
+- Release 1.1 (tag `v1.1`, `doc/release.rst`): the release build (run release_1_1) SIGNOFF PASS at both levels with
+  `record` against run record_1_1, `signoff run --release` passing at both levels, and its hand-off, whose files
+  and MD5 sums the integration notes list. Every database and hand-off file is the same file as in the recorded
+  build but the top's global-route database (traced as far as the listing reaches, `runs/release_1_1.rst`).
 - Release 1.0 (tag `v1.0`, `doc/release.rst`): the release build B (run release_1_0) SIGNOFF PASS at both levels,
   `signoff run --release` passing at both levels, and its hand-off, whose files and MD5 sums the integration
   notes list. Build B reproduced build A at every stage but the top's global-route database.
@@ -79,9 +84,9 @@ Closed:
   center to the partitions, and the spine is unchanged (runs top_tree_7 to top_tree_9). Every clock cell below
   the central driver is SLVT at both levels. Global route no longer changes a tree, and the partition's ECO no
   longer swaps clock leaves.
-- Release 1.1's recorded build (run record_1_1): SIGNOFF PASS at both levels with `signoff run --record`, and
-  `make clock-skew`, flat timing, scan shift through every chain, four-state reset simulation, the IR split, the
-  cell count and each own check's bad input pass on it.
+- Release 1.1's recorded build (run record_1_1): SIGNOFF PASS at both levels with `signoff run --record`. In the
+  release build `make clock-skew`, flat timing, scan shift through every chain, four-state reset simulation, the
+  IR split, the cell count and each own check's bad input pass (`scripts/signoff.sh`).
 - The trial measure: `make clock-skew` reads the database and parasitics named on make's command line, so a tree
   is judged at the clock-tree stage or at global route (run tree_measure).
 - Flow items of release 1.0: the synthesized netlist no longer names the build folder, the top is built once in
@@ -91,13 +96,13 @@ Closed:
   models, as in release 1.0.
 
 Open:
-- The release of 1.1: the clean build of the commit that holds the record, held to it by `record`,
-  `signoff run --release` at both levels, `scripts/signoff.sh` whole, the hand-off, the release notes and the tag
-  `v1.1`.
-- Views against flat timing (`make port-timing`, row `port_timing` of `tb/pending`): on the recorded build the
-  partition's fast view reads hold up to 1.15 ps more optimistically than flat timing on the 16 partition scan
-  inputs (`u_part2/scan_in[0]`, 196.43 against 195.28 ps), each with at least 35 ps of hold. Every other pin
-  passes the comparison. The cause was not traced.
+- Views against flat timing (`make port-timing`, row `port_timing` of `tb/pending`): in the release build, as in
+  the recorded one, the partition's fast view reads hold up to 1.15 ps more optimistically than flat timing on the
+  16 partition scan inputs (`u_part2/scan_in[0]`, 196.43 against 195.28 ps), each with at least 35 ps of hold.
+  Every other pin passes the comparison. The cause was traced to the comparison: its views session picked its
+  own reference register for the top's input delays, 2.24 ps later than sign-off's, and with sign-off's register
+  the view reads that pin 1.09 ps worse than flat timing. The fix and its record (run port_trace_1) follow the
+  tag.
 - Slacks lower than release 1.0's, each passing: the partition's setup at SS +3.1 ps, on the resolve lane's output
   `return_out_res_data[32]`, and its hold at FF +2.07 ps, from the input `rst_n` to `passed`, whose input buffer
   the ECO made SLVT. The ECO reads port paths against another reference register than sign-off (design review
@@ -115,8 +120,8 @@ release_1_0_try4) passed at the partition and failed the top's `record`, because
 order (run folder_dependence). With pins by name, the first clean build was stopped on the partition's port skew
 (run record_1_0_try1), the top's tree was mended (runs record_1_0_preview and top_tree_6), and build A (run
 record_1_0_try2) made the record that build B, the release, reproduced. Release 1.1's trees were judged at global
-route in runs part_tree_6 to part_tree_9 and top_tree_7 to top_tree_9, and built stage by stage in run
-record_1_1. `runs/index.rst` lists every run.
+route in runs part_tree_6 to part_tree_9 and top_tree_7 to top_tree_9, built stage by stage in run record_1_1, and
+built again from a clean checkout in run release_1_1, the release. `runs/index.rst` lists every run.
 
 ## Using the repository
 
