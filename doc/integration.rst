@@ -357,11 +357,12 @@ Open items
 - Every memory model is typical-only, so all timing and power figures that involve the memories are estimates,
   and the memory cells of the GDS are empty.
 - Sign-off's check of the top's netlist against the RTL (``rtl``) proves every compare point but one, the next
-  state of ``u_dispatch.west_data[3]``, which rests on its 64 random runs of 20,000 cycles (no difference) in every
-  release build (runs release_1_0 and release_1_1). A tile operation takes the west chain only with partition
-  bit 1 at 0, so synthesis feeds this register bit with ``retire_quad[4]`` gated by "no west tile operation" and drops the tile operation's partition
-  bit. That bit comes from the head of the tile port's three-entry write FIFO, and at read index 3, which the FIFO
-  never reaches, the RTL reads an unknown value where the netlist reads 0 and can still take the west chain. The
-  only states in which the two differ therefore pass through an unknown of the RTL, which the check lets match
-  either value, so it can neither prove the point nor report a difference. The east chain's bit 3 is proved,
-  because at that index the netlist never takes the east chain.
+  state of ``u_dispatch.west_data[3]``, which rests on its 64 random runs of 20,000 cycles (no difference) in
+  every release build (runs release_1_0 and release_1_1). A tile operation takes the west chain only with
+  partition bit 1 at 0, so synthesis feeds this register bit with ``retire_quad[4]`` gated by "no west tile
+  operation" and drops the tile operation's partition bit. That bit comes from the head of the tile port's
+  three-entry write FIFO, and at read index 3, which the FIFO never reaches, the RTL reads an unknown value where
+  the netlist reads 0 and can still take the west chain. The only states in which the two differ therefore pass
+  through an unknown of the RTL, which the check lets match either value, so it can neither prove the point nor
+  report a difference. The east chain's bit 3 is proved, because at that index the netlist never takes the east
+  chain.
