@@ -735,7 +735,30 @@ prints the table of run record_1_1 line for line.
 From the built commit to the tag
 --------------------------------
 
-TAG_DIFF
+The tag ``v1.1`` sits on the commit that adds this record. ``git diff --stat 7a207cc v1.1``:
+
+.. code-block:: text
+
+    README.md             |  59 ++++---
+    doc/design_review.rst |  20 ++-
+    doc/handoff_files.rst |  92 +++++-----
+    doc/integration.rst   | 121 +++++++------
+    doc/plan.rst          |  28 +--
+    doc/release.rst       | 165 +++++++++++++++++
+    runs/clock_figures.py |  49 ++++--
+    runs/index.rst        |  13 ++
+    runs/odb_contents.py  |  20 ++-
+    runs/release_1_1.rst  | 772 ++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++++
+    runs/stage_times.py   |  71 ++++++++
+    tb/pending            |   2 +-
+    12 files changed, 1243 insertions(+), 169 deletions(-)
+
+Documents, the run index and records, three scripts of the run records in ``runs/`` (``runs/clock_figures.py``
+now prints several builds side by side, ``runs/stage_times.py`` writes the stage times above and
+``runs/odb_contents.py`` lists more of a database for the trace above), the hand-off list of the integration
+notes, the reason of the row ``port_timing`` in ``tb/pending`` (its key unchanged) and the README. Neither the
+build nor sign-off reads any of them but ``tb/pending``, and ``runs/signoff.csv`` stays as run record_1_1 wrote
+it.
 
 Not done
 --------
