@@ -86,9 +86,9 @@ $(ZLS_TIMING)/references/%.tsv: $(ZLS_TOP_ODB) $(ZLS_TOP_SPEF) $(call ZLS_VIEW_L
 # open by case analysis only after its constraints are read, so at_mean_arrival would see the gated
 # registers unclocked. Sign-off picked the same registers in both modes on run release_1_0_try2 (the
 # reference pins of its effective constraints).
-# The views' comparison's flat sessions read them too.
-$(foreach corner,slow fast,$(eval flat-timing-func-$(corner) flat-timing-shift-$(corner) port-timing-flat-$(corner): \
-	$(ZLS_TIMING)/references/func-$(corner).tsv))
+# Both sessions of the views' comparison read them too.
+$(foreach corner,slow fast,$(eval flat-timing-func-$(corner) flat-timing-shift-$(corner) port-timing-flat-$(corner) \
+	port-timing-views-$(corner): $(ZLS_TIMING)/references/func-$(corner).tsv))
 $(addprefix flat-timing-,$(ZLS_FLAT_RUNS)): flat-timing-%: $(ZLS_TOP_NETLIST) $(ZLS_PART_NETLIST) $(ZLS_PART_FLAT_SPEF)
 	@mkdir -p $(ZLS_TIMING)/flat
 	@ZLS_MODE=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
@@ -239,17 +239,20 @@ $(addprefix port-timing-,$(ZLS_PORT_RUNS)): port-timing-%: $(ZLS_TOP_NETLIST) $(
 	@mkdir -p $(ZLS_PORT_TIMING)
 	@ZLS_LEVEL=$(firstword $(subst -, ,$*)) ZLS_CORNER=$(lastword $(subst -, ,$*)) \
 	ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_PORT_TIMING)/$*.tsv \
-	$(if $(filter flat-%,$*),ZLS_REFERENCES=$(call ZLS_REFERENCES,func-$(lastword $(subst -, ,$*)))) \
+	ZLS_REFERENCES=$(call ZLS_REFERENCES,func-$(lastword $(subst -, ,$*))) \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_$(lastword $(subst -, ,$*))) $(if $(filter views-%,$*),$(call ZLS_VIEW_LIBERTY,$(lastword $(subst -, ,$*))))' \
 	$(ZLS_FLAT_INPUTS) $(ZLS_TIMING_STA) scripts/port_timing.tcl $(call ZLS_LOGGED,$(ZLS_PORT_TIMING)/$*.log)
 
-# A flat session of the comparison with its inputs, for the tests below
+# Sessions of the comparison with their inputs, for the tests below
 ZLS_PORT_TEST = ZLS_LEVEL=flat ZLS_CORNER=fast ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_TIMING_TEST)/ports/flat.tsv \
 	ZLS_LIBERTY='$(ZLS_LIBERTY_fast)' $(ZLS_FLAT_INPUTS)
+ZLS_PORT_VIEWS_TEST = ZLS_LEVEL=views ZLS_CORNER=fast ZLS_SDC=constraints/zls_top.func.sdc ZLS_TABLE=$(ZLS_TIMING_TEST)/ports/views.tsv \
+	ZLS_LIBERTY='$(ZLS_LIBERTY_fast) $(call ZLS_VIEW_LIBERTY,fast)' $(ZLS_FLAT_INPUTS)
 
 # The comparison must reject views that read one pin 1 ps better than flat timing, a pin that the
-# views leave open, and a missing table; its flat session must stop without the reference registers,
-# on an unparsed line of them, and on a register that the design lacks.
+# views leave open, and a missing table. Its flat session must stop without the reference registers,
+# on an unparsed line of them, and on a register that the design lacks, and its views session without
+# them and on a register that the top lacks.
 .PHONY: port-timing-test
 port-timing-test: $(ZLS_PORT_TIMING)/flat-fast.tsv
 	@rm -rf $(ZLS_TIMING_TEST)/ports && mkdir -p $(ZLS_TIMING_TEST)/ports
@@ -267,5 +270,9 @@ port-timing-test: $(ZLS_PORT_TIMING)/flat-fast.tsv
 	@$(call ZLS_EXPECT_FAIL,ports/unparsed_references,$(ZLS_PORT_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/unparsed.references \
 		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL unparsed.references: unparsed line)
 	@$(call ZLS_EXPECT_FAIL,ports/absent_register,$(ZLS_PORT_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/absent.references \
+		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL absent.references: no pin no_such_register/CLK)
+	@$(call ZLS_EXPECT_FAIL,ports/views_missing_references,$(ZLS_PORT_VIEWS_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/missing.references \
+		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL ZLS_REFERENCES: no file)
+	@$(call ZLS_EXPECT_FAIL,ports/views_absent_register,$(ZLS_PORT_VIEWS_TEST) ZLS_REFERENCES=$(ZLS_TIMING_TEST)/ports/absent.references \
 		$(ZLS_TIMING_STA) scripts/port_timing.tcl,FAIL absent.references: no pin no_such_register/CLK)
 	@echo "PASS the port comparison rejected its bad inputs"

@@ -11,19 +11,19 @@ if {$level ni {flat views}} {
 }
 puts "port timing, $level, corner $corner"
 
-# The flat session reads the top's constraints with the registers that sign-off picks for
-# at_mean_arrival (ZLS_REFERENCES, written by scripts/reference_registers.tcl), which the views session
-# picks too, so that both launch the top's inputs at the same time (run port_timing_trace).
+# Both sessions count the top's port delays from the registers that sign-off picks for at_mean_arrival
+# (ZLS_REFERENCES, from scripts/reference_registers.tcl). The views session has no database and picked
+# another register at FF, 2.24 ps later, so it read the partitions' scan inputs up to 1.15 ps better than
+# flat timing (run port_trace_1).
+set references [input ZLS_REFERENCES]
+set chosen [read_references $references]
+set constraints [file rootname $table].sdc
 
 # design
-if {$level eq "flat"} {
-    set references [input ZLS_REFERENCES]
-    set chosen [read_references $references]
-}
 read_libraries
 if {$level eq "flat"} {
     read_flat_design
-    read_referenced_constraints [input_file ZLS_SDC] $chosen $references [file rootname $table].sdc
+    read_referenced_constraints [input_file ZLS_SDC] $chosen $references $constraints
 } else {
     # The partitions are the macros of their Liberty view, so only the top's netlist and SPEF are read.
     read_verilog [input_file ZLS_TOP_NETLIST]
@@ -47,7 +47,7 @@ if {$level eq "flat"} {
     }
     read_spef [input_file ZLS_TOP_SPEF]
     set ::clock_tree_built 1
-    read_sdc [input_file ZLS_SDC]
+    read_sdc [referenced_constraints [input_file ZLS_SDC] $chosen $references $constraints]
     set_propagated_clock [all_clocks]
     open_clock_gates
     read_spef $env(ZLS_TOP_SPEF)

@@ -5,8 +5,8 @@
 # own registers count. A flat session would count the partitions' registers too and pick another register
 # (run port_timing_trace: 50.75 ps apart at SS when picked before the parasitics, 18.36 ps after), and so
 # judge other budgets than sign-off's. This session times the top on the views, as sign-off does, and
-# writes each clock's register; the flat sessions read the constraints with those registers in place of
-# at_mean_arrival (read_referenced_constraints in timing_setup.tcl).
+# writes each clock's register. The flat sessions and both sessions of the views' comparison read the
+# constraints with those registers in place of at_mean_arrival (referenced_constraints in timing_setup.tcl).
 
 source [file join [file dirname [info script]] timing_setup.tcl]
 

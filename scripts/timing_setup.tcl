@@ -282,12 +282,11 @@ proc read_references {references} {
     return $chosen
 }
 
-# The flat design's constraints with those registers in place of at_mean_arrival, written to copy and
-# read as read_flat_constraints reads them
-proc read_referenced_constraints {sdc chosen references copy} {
+# The top's constraints with those registers in place of at_mean_arrival, written to copy
+proc referenced_constraints {sdc chosen references copy} {
     dict for {clock pin} $chosen {
         if {[get_pins -quiet $pin] eq ""} {
-            fail "[file tail $references]: no pin $pin in the flat design"
+            fail "[file tail $references]: no pin $pin in the design"
         }
     }
     set channel [open $sdc]
@@ -307,5 +306,10 @@ proc read_referenced_constraints {sdc chosen references copy} {
     set channel [open $copy w]
     puts -nonewline $channel $text
     close $channel
-    read_flat_constraints $copy
+    return $copy
+}
+
+# The same, read into the flat design as read_flat_constraints reads them
+proc read_referenced_constraints {sdc chosen references copy} {
+    read_flat_constraints [referenced_constraints $sdc $chosen $references $copy]
 }
