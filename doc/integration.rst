@@ -244,7 +244,7 @@ picked its own reference register for the top's input delays, 2.24 ps later than
 register the view reads ``u_part2/scan_in[0]`` 1.09 ps worse than flat timing. The comparison's fix and its record
 (run port_trace_1) follow the release.
 
-Two faults of the comparison itself were found on the way. Its flat session first picked its own reference
+Three faults of the comparison itself were found on the way. Its flat session first picked its own reference
 register for the top's input budgets, which read hold on the scan inputs 50.07 ps better on the views at SS (run
 port_timing_trace, mended in run port_timing_fix). With CRPR on, OpenSTA drops a path's arrival at a gate where
 another path from another launch register arrives much later, and gives the dropped path the survivor's required
@@ -254,8 +254,11 @@ low, a false miss of the views by 6.80 and 6.49 ps on the layout of run release_
 By their worst paths the views read those outputs about 12 ps worse than flat timing, mostly because the late
 arcs assume 30 ps of clock slew at the partition pin where the top gives about 10 ps. The views' own hold error at
 data inputs, up to 0.42 ps where the top's wire reaches the view's lumped pin capacitance later than flat timing's
-first load inside, is covered by the 1 ps on every hold point. The shift mode and the typical view were not
-compared.
+first load inside, is covered by the 1 ps on every hold point. On release 1.1's recorded build the views session
+still picked its own reference register, which at FF launched the scan inputs 2.24 ps later than sign-off's and
+read their hold up to 1.15 ps better than flat timing, while the view itself read 1.22 ps worse (run
+port_trace_1). The views session now reads sign-off's registers as well. The shift mode and the typical view were
+not compared.
 
 The hop with the least hold margin on the release layout runs from the top into ``u_part2``, where flat timing
 reads +37.8 ps at FF. Between two partitions the least is +61.1 ps at FF (``u_part1`` to ``u_part0``). Flat timing
