@@ -11,7 +11,7 @@ set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
 set pad_master [$db findMaster $::env(ZLS_CTS_PAD)]
 set trunk_master [$db findMaster $::env(ZLS_CTS_TRUNK_BUFFER)]
-source [file join [file dirname [info script]] cts_clusters.tcl]
+source [file join [file dirname [info script]] cts_util.tcl]
 
 proc is_buffer {inst} {
     return [string match BUF* [[$inst getMaster] getName]]

@@ -8,6 +8,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] cts_util.tcl]
 # The spine's buffers, the central driver among them, are SLVT BUFx16f. A stage's own buffer delay is most
 # of its delay on the spine: a stage driving 100 um of M6 at SS takes 39 ps with this cell and 54 ps with
 # the RVT one. The SLVT BUFx12f is 2 ps faster there but drives less, so the slew limit would cut its spans.
@@ -29,9 +30,9 @@ set part_latency [expr {($insertion(min) + $insertion(max)) / 2.0}]
 puts [format "Partition insertion delay %.1f to %.1f ps, matched at %.1f ps" $insertion(min) $insertion(max) $part_latency]
 
 # a buffer that takes over a net's loads: the net then drives only the buffer
-proc branch_buffer {block master name net x y} {
+proc branch_buffer {block master name net x y {output_name ""}} {
     set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block "${name}_out"]
+    set output [odb::dbNet_create $block [expr {$output_name eq "" ? "${name}_out" : $output_name}]]
     $output setSigType CLOCK
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -71,14 +72,7 @@ proc chain_build {block master prefix start_net start_x end_x y count} {
     set tail $start_net
     for {set index 0} {$index < $count} {incr index} {
         set x [expr {$start_x + ($index + 1) * ($end_x - $start_x) / ($count + 1)}]
-        set buffer [odb::dbInst_create $block $master "${prefix}_$index"]
-        set next [odb::dbNet_create $block "${prefix}_${index}_net"]
-        $next setSigType CLOCK
-        [$buffer findITerm A] connect $tail
-        [$buffer findITerm Y] connect $next
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set tail $next
+        set tail [trunk_buffer $block $master "${prefix}_$index" $tail $x $y]
     }
     return $tail
 }
@@ -129,28 +123,10 @@ foreach net $trunk_nets {
 $port_net setSigType CLOCK
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [expr {[$port_box xMax] + round(1.0 * $micron)}]
-set port_buffer [odb::dbInst_create $block $spine_master clk_trunk_port]
-set port_out [odb::dbNet_create $block clk_trunk_port_net]
-$port_out setSigType CLOCK
-[$port_buffer findITerm A] connect $port_net
-[$port_buffer findITerm Y] connect $port_out
-$port_buffer setLocation $port_x $spine_y
-$port_buffer setPlacementStatus PLACED
+set port_out [trunk_buffer $block $spine_master clk_trunk_port $port_net $port_x $spine_y]
 
 # The center's trees hang on a feed buffer of their own, so that the driver's net stays on the spine.
-set feed [odb::dbInst_create $block $spine_master clk_center_feed]
-set feed_net [odb::dbNet_create $block clk_center_feed_net]
-$feed_net setSigType CLOCK
-foreach iterm [$center_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $feed_net
-    }
-}
-[$feed findITerm A] connect $center_net
-[$feed findITerm Y] connect $feed_net
-$feed setLocation $center_x $spine_y
-$feed setPlacementStatus PLACED
+set feed_net [branch_buffer $block $spine_master clk_center_feed $center_net $center_x $spine_y clk_center_feed_net]
 
 # Each branch: a root beside the central driver, a chain along the spine, and a repeater under the
 # partition's clock pin, so that the chain's last span carries no partition pin load.
@@ -379,16 +355,9 @@ proc center_delay {block master feed_net count} {
     lassign [$root getLocation] end_x end_y
     set tail $feed_net
     for {set index 0} {$index < $count} {incr index} {
-        set buffer [odb::dbInst_create $block $master clk_center_delay_$index]
-        set next [odb::dbNet_create $block clk_center_delay_${index}_net]
-        $next setSigType CLOCK
-        [$buffer findITerm A] connect $tail
-        [$buffer findITerm Y] connect $next
         set x [expr {$start_x + ($index + 1) * ($end_x - $start_x) / ($count + 1)}]
         set y [expr {$start_y + ($index + 1) * ($end_y - $start_y) / ($count + 1)}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set tail $next
+        set tail [trunk_buffer $block $master clk_center_delay_$index $tail $x $y]
     }
     $root_input connect $tail
 }

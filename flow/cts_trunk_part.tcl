@@ -12,18 +12,7 @@ set trunk_master [$db findMaster $::env(ZLS_CTS_TRUNK_BUFFER)]
 set clock_net [[$block findBTerm clk] getNet]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 
-proc trunk_buffer {block master name input x y} {
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $output
-}
-
-source [file join [file dirname [info script]] cts_clusters.tcl]
+source [file join [file dirname [info script]] cts_util.tcl]
 
 # A gate of more than four leaves drives branch buffers across the partition, so it takes the strongest gate.
 set strong_gate [$db findMaster $::env(ZLS_CTS_STRONG_GATE)]

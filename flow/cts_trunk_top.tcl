@@ -8,34 +8,13 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
-
-proc trunk_centroid {insts} {
-    set x_sum 0
-    set y_sum 0
-    foreach inst $insts {
-        set box [$inst getBBox]
-        incr x_sum [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y_sum [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list [expr {$x_sum / [llength $insts]}] [expr {$y_sum / [llength $insts]}]]
-}
-
-proc trunk_buffer {block master name input x y} {
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    return $output
-}
+source [file join [file dirname [info script]] cts_util.tcl]
 
 # Members split in four around their common centroid, as a dict from quarter to members. A quarter with
 # fewer than smallest members joins the quarter whose centroid is nearest, so that no trunk buffer serves
 # one stray register.
 proc trunk_quarters {insts smallest} {
-    lassign [trunk_centroid $insts] middle_x middle_y
+    lassign [centroid $insts] middle_x middle_y
     set quarters [dict create]
     foreach inst $insts {
         set box [$inst getBBox]
@@ -45,10 +24,10 @@ proc trunk_quarters {insts smallest} {
     }
     dict for {quarter members} $quarters {
         if {[llength $members] >= $smallest || [dict size $quarters] == 1} continue
-        lassign [trunk_centroid $members] x y
+        lassign [centroid $members] x y
         set nearest ""
         dict for {other others} [dict remove $quarters $quarter] {
-            lassign [trunk_centroid $others] other_x other_y
+            lassign [centroid $others] other_x other_y
             set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
             if {$nearest eq "" || $distance < [lindex $nearest 1]} {
                 set nearest [list $other $distance]
@@ -69,7 +48,7 @@ foreach port {clk pclk} {
         if {![$iterm isInputSignal] || ![string match ICG* [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm GCLK] getNet]
         set registers [lmap sink [$output getITerms] {expr {[$sink isInputSignal] ? [$sink getInst] : [continue]}}]
-        lassign [trunk_centroid $registers] x y
+        lassign [centroid $registers] x y
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         dict lappend gate_nets $port [$output getName]
@@ -98,7 +77,7 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-lassign [trunk_centroid [concat $large $small $free]] root_x root_y
+lassign [centroid [concat $large $small $free]] root_x root_y
 set root_net [trunk_buffer $block $trunk_master clk_center_root $clock_net $root_x $root_y]
 foreach iterm [$clock_net getITerms] {
     if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_center_root"} {
@@ -110,7 +89,7 @@ foreach iterm [$clock_net getITerms] {
 # large gates and the small gates' and free registers' buffers are matched one by one after the tree.
 foreach {prefix members smallest} [list clk_center_gates $large 2 clk_center_small $small 16 clk_center_free $free 16] {
     dict for {quarter group} [trunk_quarters $members $smallest] {
-        lassign [trunk_centroid $group] x y
+        lassign [centroid $group] x y
         set quarter_net [trunk_buffer $block $trunk_master "${prefix}_$quarter" $root_net $x $y]
         foreach inst $group {
             [$inst findITerm CLK] connect $quarter_net

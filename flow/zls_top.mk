@@ -97,5 +97,6 @@ $(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/resize_pre_top.tcl $(ZLS_FLOW)
 $(ZLS_RESULTS)/3_5_place_dp.odb: $(ZLS_FLOW)/off_blocks_top.tcl
 $(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_pre_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl \
 	$(ZLS_FLOW)/cts_trunk_top.tcl $(ZLS_FLOW)/cts_post_top.tcl $(ZLS_FLOW)/zls_top.repair.sdc $(ZLS_FLOW)/cts_branches_top.tcl \
-	$(ZLS_FLOW)/clock_pin_drivers.tcl $(ZLS_FLOW)/clock_leaf_halves.tcl $(ZLS_FLOW)/cts_lone_sinks.tcl $(ZLS_FLOW)/top_layout.tcl
+	$(ZLS_FLOW)/clock_pin_drivers.tcl $(ZLS_FLOW)/clock_leaf_halves.tcl $(ZLS_FLOW)/cts_lone_sinks.tcl $(ZLS_FLOW)/top_layout.tcl \
+	$(ZLS_FLOW)/cts_util.tcl
 $(ZLS_RESULTS)/5_1_grt.odb: $(ZLS_FLOW)/grt_pre_top.tcl $(ZLS_FLOW)/grt_post_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl

@@ -1,4 +1,4 @@
-# Placement groups for the partition's clock trunk and branches
+# Procedures shared by the clock-tree scripts of both levels
 
 proc by_name {insts} {
     return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
@@ -69,3 +69,16 @@ proc split_groups {groups size} {
     }
     return $result
 }
+
+# a clock buffer on input, driving a new net named after it
+proc trunk_buffer {block master name input x y} {
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
