@@ -177,50 +177,16 @@ puts "Clock branches: $branches branch buffers of up to $per_branch leaves"
 # macro's wire, the pins see a short wire each, and the macros are matched like any other branch.
 set repeater_master [$db findMaster $::env(ZLS_CTS_MEMORY_BUFFER)]
 set root_net [[[$block findInst clk_trunk] findITerm Y] getNet]
-set pin_points {}
+lassign [macro_pin_centroid $block] x y
+set memory_net [trunk_buffer $block $trunk_master clk_trunk_memory $root_net $x $y]
 foreach memory $::zls_macro_clocks {
     lassign $memory name pin
-    set box [[[$block findInst $name] findITerm $pin] getBBox]
-    lappend pin_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-set memory_trunk [odb::dbInst_create $block $trunk_master clk_trunk_memory]
-set memory_net [odb::dbNet_create $block clk_trunk_memory_net]
-$memory_net setSigType CLOCK
-[$memory_trunk findITerm A] connect $root_net
-[$memory_trunk findITerm Y] connect $memory_net
-$memory_trunk setLocation [expr {round([tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 0}]] / double([llength $pin_points]))}] \
-    [expr {round([tcl::mathop::+ {*}[lmap point $pin_points {lindex $point 1}]] / double([llength $pin_points]))}]
-$memory_trunk setPlacementStatus PLACED
-foreach memory $::zls_macro_clocks point $pin_points {
-    lassign $memory name pin
-    lassign $point pin_x pin_y
-    set macro [$block findInst $name]
-    set macro_box [$macro getBBox]
-    set clearance [expr {round(1.0 * $micron)}]
-    set edges [list \
-        west [expr {$pin_x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $pin_x}] \
-        south [expr {$pin_y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $pin_y}]]
-    set x $pin_x
-    set y $pin_y
-    switch [lindex [lsort -stride 2 -index 1 -integer $edges] 0] {
-        west { set x [expr {[$macro_box xMin] - $clearance - [$repeater_master getWidth]}] }
-        east { set x [expr {[$macro_box xMax] + $clearance}] }
-        south { set y [expr {[$macro_box yMin] - $clearance - [$repeater_master getHeight]}] }
-        north { set y [expr {[$macro_box yMax] + $clearance}] }
-    }
-    set buffer_name "clkbuf_memory_[string map {/ _ . _} $name]_$pin"
-    set repeater [odb::dbInst_create $block $repeater_master $buffer_name]
-    set pin_net [odb::dbNet_create $block "clknet_memory_[string map {/ _ . _} $name]_$pin"]
-    $pin_net setSigType CLOCK
-    [$repeater findITerm A] connect $memory_net
-    [$repeater findITerm Y] connect $pin_net
-    [$macro findITerm $pin] connect $pin_net
-    $repeater setLocation $x $y
-    $repeater setPlacementStatus PLACED
-    puts [format "Memory pin %s/%s clocked by %s at (%.1f, %.1f) um from clk_trunk_memory" $name $pin $buffer_name \
+    set repeater [memory_repeater $block $repeater_master [$block findInst $name] $pin $memory_net]
+    lassign [$repeater getLocation] x y
+    puts [format "Memory pin %s/%s clocked by %s at (%.1f, %.1f) um from clk_trunk_memory" $name $pin [$repeater getName] \
         [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
 }
-lappend roots $memory_trunk
+lappend roots [$block findInst clk_trunk_memory]
 
 # match the branches
 # The target is the latest branch without a pad, read again after each round. A pad's input is lighter than a

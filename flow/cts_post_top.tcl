@@ -4,6 +4,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] cts_util.tcl]
 
 # Registers that the builder left on a net beside leaf buffers get a leaf of their own.
 source [file join [file dirname [info script]] cts_lone_sinks.tcl]
@@ -64,52 +65,14 @@ utl::info FLW 1004 "Center clock gates made SLVT: $gate_sizes"
 # clock lies 32 um up the macro's west edge), all fed from clk_center_memory at the pins' centroid, which
 # hangs on clk_center_root and is matched like a gate.
 set pin_master [$db findMaster BUFx8_ASAP7_75t_SL]
-set points {}
+lassign [macro_pin_centroid $block] x y
+set root_net [[[$block findInst clk_center_root] findITerm Y] getNet]
+set memory_net [trunk_buffer $block [$db findMaster BUFx16f_ASAP7_75t_SL] clk_center_memory $root_net $x $y]
 foreach memory $::zls_macro_clocks {
     lassign $memory name pin
-    set pin_box [[[$block findInst $name] findITerm $pin] getBBox]
-    lappend points [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-}
-set memory_x [expr {round([tcl::mathop::+ {*}[lmap {x y} $points {set x}]] / double([llength $::zls_macro_clocks]))}]
-set memory_y [expr {round([tcl::mathop::+ {*}[lmap {x y} $points {set y}]] / double([llength $::zls_macro_clocks]))}]
-set memory_trunk [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] clk_center_memory]
-set memory_net [odb::dbNet_create $block clk_center_memory_net]
-$memory_net setSigType CLOCK
-[$memory_trunk findITerm A] connect [[[$block findInst clk_center_root] findITerm Y] getNet]
-[$memory_trunk findITerm Y] connect $memory_net
-$memory_trunk setLocation $memory_x $memory_y
-$memory_trunk setPlacementStatus PLACED
-foreach memory $::zls_macro_clocks {
-    lassign $memory name pin
-    set macro [$block findInst $name]
-    set clock_pin [$macro findITerm $pin]
-    set label "[string map {/ _ . _} $name]_$pin"
-    set buffer [odb::dbInst_create $block $pin_master "clkbuf_memory_$label"]
-    set pin_net [odb::dbNet_create $block "clknet_memory_$label"]
-    $pin_net setSigType CLOCK
-    [$buffer findITerm A] connect $memory_net
-    [$buffer findITerm Y] connect $pin_net
-    $clock_pin connect $pin_net
-
-    set pin_box [$clock_pin getBBox]
-    set macro_box [$macro getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set clearance [expr {round(1.0 * $micron)}]
-    set edges [list \
-        west [expr {$pin_x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $pin_x}] \
-        south [expr {$pin_y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $pin_y}]]
-    set x $pin_x
-    set y $pin_y
-    switch [lindex [lsort -stride 2 -index 1 -integer $edges] 0] {
-        west { set x [expr {[$macro_box xMin] - $clearance - [$pin_master getWidth]}] }
-        east { set x [expr {[$macro_box xMax] + $clearance}] }
-        south { set y [expr {[$macro_box yMin] - $clearance - [$pin_master getHeight]}] }
-        north { set y [expr {[$macro_box yMax] + $clearance}] }
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 1005 [format "Memory pin %s/%s clocked by clkbuf_memory_%s at (%.1f, %.1f) um" $name $pin $label \
+    set buffer [memory_repeater $block $pin_master [$block findInst $name] $pin $memory_net]
+    lassign [$buffer getLocation] x y
+    utl::info FLW 1005 [format "Memory pin %s/%s clocked by %s at (%.1f, %.1f) um" $name $pin [$buffer getName] \
         [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
 }
 

@@ -15,6 +15,20 @@ proc centroid {insts} {
     return [list [expr {$x_sum / [llength $insts]}] [expr {$y_sum / [llength $insts]}]]
 }
 
+# centre of the macro clock pins that cts_pre.tcl took off the net before the tree
+proc macro_pin_centroid {block} {
+    set xs {}
+    set ys {}
+    foreach memory $::zls_macro_clocks {
+        lassign $memory name pin
+        set box [[[$block findInst $name] findITerm $pin] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
 proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
@@ -82,3 +96,35 @@ proc trunk_buffer {block master name input x y} {
     return $output
 }
 
+# A macro clock pin gets a repeater of its own, fed from feed and placed just outside the macro edge nearest
+# the pin, so that the pin sees a short wire and no register leaf carries it.
+proc memory_repeater {block master macro pin feed} {
+    set clock_pin [$macro findITerm $pin]
+    set label "[string map {/ _ . _} [$macro getName]]_$pin"
+    set repeater [odb::dbInst_create $block $master "clkbuf_memory_$label"]
+    set pin_net [odb::dbNet_create $block "clknet_memory_$label"]
+    $pin_net setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $pin_net
+    $clock_pin connect $pin_net
+
+    set pin_box [$clock_pin getBBox]
+    set macro_box [$macro getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+    set edges [list \
+        west [expr {$pin_x - [$macro_box xMin]}] east [expr {[$macro_box xMax] - $pin_x}] \
+        south [expr {$pin_y - [$macro_box yMin]}] north [expr {[$macro_box yMax] - $pin_y}]]
+    set x $pin_x
+    set y $pin_y
+    switch [lindex [lsort -stride 2 -index 1 -integer $edges] 0] {
+        west { set x [expr {[$macro_box xMin] - $clearance - [$master getWidth]}] }
+        east { set x [expr {[$macro_box xMax] + $clearance}] }
+        south { set y [expr {[$macro_box yMin] - $clearance - [$master getHeight]}] }
+        north { set y [expr {[$macro_box yMax] + $clearance}] }
+    }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    return $repeater
+}
