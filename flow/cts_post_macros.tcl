@@ -86,16 +86,4 @@ if {[info exists ::env(ZLS_CTS_SCAN_TCL)]} {
     source $::env(ZLS_CTS_SCAN_TCL)
 }
 
-# Scan enable is a constant in the functional constraints, so placement left its thousands of loads on
-# the port. It is buffered here, with placement parasitics, because repair at global route would
-# reroute every new branch and took many minutes.
-set_wire_rc -clock -layer M5
-set ::env(ZLS_SDC_FILE) $::env(ZLS_REPAIR_SDC_FILE)
-read_sdc $::env(ZLS_SDC_FILE)
-estimate_parasitics -placement
-repair_design_helper
 source [file join [file dirname [info script]] cts_post.tcl]
-
-# insertion delay and skew of the built tree
-report_clock_latency -include_internal_latency
-report_clock_skew
