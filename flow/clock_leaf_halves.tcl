@@ -9,12 +9,7 @@
 # its own centre, fed from the driver's input net, so that both halves are clocked at the same level of the
 # tree. The top's clock-tree stage calls it on its global routes (flow/cts_branches_top.tcl).
 
-# a register's clock pin: a core cell with a CLK pin that is not a clock gate
-proc zls_is_register_clock {iterm} {
-    set master [[$iterm getInst] getMaster]
-    return [expr {[$master getType] eq "CORE" && [[$iterm getMTerm] getName] eq "CLK" \
-        && ![string match ICG* [$master getName]]}]
-}
+source [file join [file dirname [info script]] cts_util.tcl]
 
 # Cuts the registers of the net in two halves; returns the new buffer's name, or "" where the net is not a
 # buffer's leaf with at least two registers.

@@ -10,6 +10,7 @@
 # the branch net, so that it is clocked at the leaf level like its neighbours. A branch buffer is one whose
 # own output net has a load; the builder's dummy loads (clkload*) have none.
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] cts_util.tcl]
 set lone_sinks {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -24,7 +25,7 @@ foreach net [$block getNets] {
             if {$output ne "NULL" && [llength [$output getITerms]] > 1 && $leaf_master eq ""} {
                 set leaf_master $master
             }
-        } elseif {[$master getType] eq "CORE" && [$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} {
+        } elseif {[zls_is_register_clock $iterm]} {
             lappend registers $iterm
         }
     }

@@ -128,3 +128,10 @@ proc memory_repeater {block master macro pin feed} {
     $repeater setPlacementStatus PLACED
     return $repeater
 }
+
+# a register's clock pin: a core cell with a CLK pin that is not a clock gate
+proc zls_is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master getType] eq "CORE" && [[$iterm getMTerm] getName] eq "CLK" \
+        && ![string match ICG* [$master getName]]}]
+}
