@@ -11,6 +11,7 @@ set chain_count 4
 set column_width [expr {round(6.0 * $micron)}]
 set lockup_skew $::env(ZLS_SCAN_LOCKUP_SKEW)
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+source [file join [file dirname [info script]] scan_util.tcl]
 
 # leaf clock arrivals
 set_propagated_clock [all_clocks]
@@ -121,15 +122,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
                 set shift_net $latch_net
             }
         }
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $shift_net
-        set output [$inst findITerm QN]
-        set shift_net [$output getNet]
-        if {$shift_net eq "NULL"} {
-            set shift_net [odb::dbNet_create $block "scan_shift_$name"]
-            $output connect $shift_net
-        }
+        set shift_net [scan_hook $block $inst $shift_net]
         puts $chain_file "$chain\t$position\t$name"
         incr position
         set previous $flop

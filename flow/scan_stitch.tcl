@@ -9,6 +9,7 @@ set micron [$block getDbUnitsPerMicron]
 set chain_count 4
 set column_width [expr {round(3.0 * $micron)}]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+source [file join [file dirname [info script]] scan_util.tcl]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -64,24 +65,8 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     $in_buffer setLocation [$in_box xMin] [expr {[$in_box yMax] + $micron}]
     $in_buffer setPlacementStatus PLACED
 
-    set position 0
-    foreach flop $order {
-        set inst [$block findInst [lindex $flop 0]]
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $shift_net
-
-        # A flop whose output nothing reads still shifts.
-        set output [$inst findITerm QN]
-        set shift_net [$output getNet]
-        if {$shift_net eq "NULL"} {
-            set shift_net [odb::dbNet_create $block "scan_shift_[$inst getName]"]
-            $output connect $shift_net
-        }
-        puts $chain_file "$chain\t$position\t[$inst getName]"
-        incr position
-    }
-    lappend lengths $position
+    set shift_net [scan_link $block $shift_net [lmap flop $order {lindex $flop 0}] $chain $chain_file]
+    lappend lengths [llength $order]
 
     # scan output: the tie cell gives way to a buffer beside the last flop
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
@@ -100,7 +85,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$out_buffer findITerm A] connect $shift_net
     [$out_buffer findITerm Y] connect $out_net
-    set last_box [$inst getBBox]
+    set last_box [[$block findInst [lindex $order end 0]] getBBox]
     $out_buffer setLocation [$last_box xMin] [$last_box yMin]
     $out_buffer setPlacementStatus PLACED
 }

@@ -10,6 +10,7 @@ set micron [$block getDbUnitsPerMicron]
 set column_width [expr {round(3.0 * $micron)}]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+source [file join [file dirname [info script]] scan_util.tcl]
 set clk_net [[$block findBTerm clk] getNet]
 
 # clock of a flop, traced back through clock gates to a clock port
@@ -127,27 +128,6 @@ puts $chain_file "chain\tposition\tinstance"
 set segment_file [open $::env(RESULTS_DIR)/scan_segments.tsv w]
 puts $segment_file "chain\tsegment\tname\tflops"
 set lengths {}
-
-proc scan_link {block shift_net order chain chain_file} {
-    set position 0
-    foreach name $order {
-        set inst [$block findInst $name]
-        set scan_input [$inst findITerm SI]
-        $scan_input disconnect
-        $scan_input connect $shift_net
-
-        # A flop whose output nothing reads still shifts.
-        set output [$inst findITerm QN]
-        set shift_net [$output getNet]
-        if {$shift_net eq "NULL"} {
-            set shift_net [odb::dbNet_create $block "scan_shift_$name"]
-            $output connect $shift_net
-        }
-        puts $chain_file "$chain\t$position\t$name"
-        incr position
-    }
-    return $shift_net
-}
 
 proc scan_place {inst box micron} {
     $inst setLocation [$box xMin] [$box yMin]

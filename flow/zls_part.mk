@@ -67,7 +67,7 @@ export ZLS_SCAN_LOCKUP_SKEW = 15
 $(ZLS_RESULTS)/1_1_yosys_canonicalize.rtlil: $(ZLS_FLOW)/synth.tcl
 $(ZLS_RESULTS)/2_1_floorplan.odb: $(ZLS_FLOW)/floorplan_part.tcl $(ZLS_FLOW)/scan_swap.tcl $(ZLS_FLOW)/pins_part.tcl $(ZLS_FLOW)/pin_util.tcl
 $(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl
-$(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch.tcl
+$(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/scan_stitch.tcl $(ZLS_FLOW)/scan_util.tcl
 $(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_post_macros.tcl \
 	$(ZLS_FLOW)/zls_part.repair.sdc $(ZLS_FLOW)/scan_order.tcl $(ZLS_FLOW)/cts_trunk_part.tcl $(ZLS_FLOW)/cts_balance_part.tcl \
-	$(ZLS_FLOW)/cts_util.tcl
+	$(ZLS_FLOW)/cts_util.tcl $(ZLS_FLOW)/scan_util.tcl

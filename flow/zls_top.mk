@@ -93,7 +93,8 @@ $(ZLS_RESULTS)/2_2_floorplan_macro.odb: $(ZLS_FLOW)/top_layout.tcl
 $(ZLS_RESULTS)/2_4_floorplan_pdn.odb: $(ZLS_FLOW)/pdn_top.tcl
 $(ZLS_RESULTS)/3_1_place_gp_skip_io.odb: $(ZLS_FLOW)/place_blockages_top.tcl
 $(ZLS_RESULTS)/3_3_place_gp.odb: $(ZLS_FLOW)/place_checks.tcl $(ZLS_FLOW)/place_post_top.tcl
-$(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/resize_pre_top.tcl $(ZLS_FLOW)/scan_stitch_top.tcl $(ZLS_FLOW)/port_buffers_top.tcl
+$(ZLS_RESULTS)/3_4_place_resized.odb: $(ZLS_FLOW)/resize_pre_top.tcl $(ZLS_FLOW)/scan_stitch_top.tcl $(ZLS_FLOW)/port_buffers_top.tcl \
+	$(ZLS_FLOW)/scan_util.tcl
 $(ZLS_RESULTS)/3_5_place_dp.odb: $(ZLS_FLOW)/off_blocks_top.tcl
 $(ZLS_RESULTS)/4_1_cts.odb: $(ZLS_FLOW)/cts_post.tcl $(ZLS_FLOW)/cts_pre.tcl $(ZLS_FLOW)/cts_pre_top.tcl $(ZLS_FLOW)/off_blocks_top.tcl \
 	$(ZLS_FLOW)/cts_trunk_top.tcl $(ZLS_FLOW)/cts_post_top.tcl $(ZLS_FLOW)/zls_top.repair.sdc $(ZLS_FLOW)/cts_branches_top.tcl \
