@@ -31,12 +31,7 @@ dict for {leaf_name pins} $arrival {
 }
 
 # chains from west to east, taken by the scan pins in the same order
-set ports {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-    lappend ports [list $chain [$pin_box xMin]]
-}
-set ports [lsort -integer -index 1 $ports]
+set chains [scan_chains_west_to_east $block $chain_count]
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 
@@ -50,7 +45,7 @@ set lengths {}
 set latches 0
 set hops {}
 for {set strip 0} {$strip < $chain_count} {incr strip} {
-    set chain [lindex $ports $strip 0]
+    set chain [lindex $chains $strip]
     set first [expr {$strip * $total / $chain_count}]
     set last [expr {($strip + 1) * $total / $chain_count - 1}]
     set members [lrange $flops $first $last]

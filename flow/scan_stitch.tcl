@@ -22,12 +22,7 @@ if {[llength $flops] < $chain_count} {
 }
 
 # chains from west to east, taken by the scan pins in the same order
-set ports {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-    lappend ports [list $chain [$pin_box xMin]]
-}
-set ports [lsort -integer -index 1 $ports]
+set chains [scan_chains_west_to_east $block $chain_count]
 
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
@@ -36,24 +31,12 @@ puts $chain_file "chain\tposition\tinstance"
 set lengths {}
 
 for {set strip 0} {$strip < $chain_count} {incr strip} {
-    set chain [lindex $ports $strip 0]
+    set chain [lindex $chains $strip]
     set first [expr {$strip * $total / $chain_count}]
     set last [expr {($strip + 1) * $total / $chain_count - 1}]
     set members [lrange $flops $first $last]
 
-    # serpentine through the strip
-    set x_min [lindex $members 0 1]
-    set x_max [lindex $members end 1]
-    set columns [expr {max(2, 2 * round(($x_max - $x_min) / (2.0 * $column_width)))}]
-    set step [expr {max(1.0, double($x_max - $x_min + 1) / $columns)}]
-    set keyed {}
-    foreach flop $members {
-        lassign $flop name x y
-        set column [expr {min($columns - 1, int(($x - $x_min) / $step))}]
-        set height [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $name $column $height]
-    }
-    set order [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]
+    set order [scan_serpentine $members $column_width]
 
     # scan input through a buffer at the pin
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -65,7 +48,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     $in_buffer setLocation [$in_box xMin] [expr {[$in_box yMax] + $micron}]
     $in_buffer setPlacementStatus PLACED
 
-    set shift_net [scan_link $block $shift_net [lmap flop $order {lindex $flop 0}] $chain $chain_file]
+    set shift_net [scan_link $block $shift_net $order $chain $chain_file]
     lappend lengths [llength $order]
 
     # scan output: the tie cell gives way to a buffer beside the last flop
@@ -85,7 +68,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
     [$out_buffer findITerm A] connect $shift_net
     [$out_buffer findITerm Y] connect $out_net
-    set last_box [[$block findInst [lindex $order end 0]] getBBox]
+    set last_box [[$block findInst [lindex $order end]] getBBox]
     $out_buffer setLocation [$last_box xMin] [$last_box yMin]
     $out_buffer setPlacementStatus PLACED
 }

@@ -38,23 +38,6 @@ proc scan_center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# serpentine order of flops {name x y} over an even number of columns, starting at the south
-proc scan_serpentine {members column_width} {
-    set xs [lsort -integer [lmap flop $members {lindex $flop 1}]]
-    set x_min [lindex $xs 0]
-    set x_max [lindex $xs end]
-    set columns [expr {max(2, 2 * round(($x_max - $x_min) / (2.0 * $column_width)))}]
-    set step [expr {max(1.0, double($x_max - $x_min + 1) / $columns)}]
-    set keyed {}
-    foreach flop $members {
-        lassign $flop name x y
-        set column [expr {min($columns - 1, int(($x - $x_min) / $step))}]
-        set height [expr {$column % 2 ? -$y : $y}]
-        lappend keyed [list $name $column $height]
-    }
-    return [lmap flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $flop 0}]
-}
-
 # The last flop must not be a synchronizer's first stage, whose output may be metastable.
 proc scan_last_not_first_stage {order} {
     for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
