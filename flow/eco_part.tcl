@@ -88,9 +88,6 @@ foreach inst [$block getInsts] {
     }
     lappend changes $name $old $new
 }
-if {[llength $changes] == 0} {
-    utl::error FLW 961 "The ECO found no threshold-voltage swap"
-}
 
 # hold margin of every path through a swapped cell
 # Each search frees the paths of the one before, so each is read at once.
@@ -99,19 +96,24 @@ set through_pins {}
 foreach {name old new} $changes {
     lappend through_pins {*}[get_pins -of_objects [get_cells $name] -filter "direction == output"]
 }
-foreach corner {slow fast} {
-    foreach path [find_timing_paths -through $through_pins -path_delay min -scenes $corner -sort_by_slack] {
-        set slack [get_property $path slack]
-        set route "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
-        puts [format "ECO: hold at %s on paths that the swaps made faster %.1f ps, %s" $corner $slack $route]
-        if {$slack < $hold_margin} {
-            utl::error FLW 962 [format "The ECO's swaps leave %.1f ps of hold at %s, under the %.1f ps margin, from %s" \
-                $slack $corner $hold_margin $route]
+if {[llength $through_pins] > 0} {
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -through $through_pins -path_delay min -scenes $corner -sort_by_slack] {
+            set slack [get_property $path slack]
+            set route "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+            puts [format "ECO: hold at %s on paths that the swaps made faster %.1f ps, %s" $corner $slack $route]
+            if {$slack < $hold_margin} {
+                utl::error FLW 962 [format "The ECO's swaps leave %.1f ps of hold at %s, under the %.1f ps margin, from %s" \
+                    $slack $corner $hold_margin $route]
+            }
         }
     }
 }
 
+# A partition that meets setup gets no swap, and its file holds the count line alone. The count tells the
+# readers a complete file from an empty or cut one.
 set swaps [open $::env(ZLS_ECO_OUT)/swaps.tsv w]
+puts $swaps "# swaps [expr {[llength $changes] / 3}]"
 foreach {name old new} $changes {
     puts "ECO: $name from $old to $new"
     puts $swaps "$name\t$old\t$new"

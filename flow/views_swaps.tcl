@@ -11,13 +11,34 @@ foreach name {ZLS_IN ZLS_SWAPS ZLS_OUT} {
         exit 1
     }
 }
+if {![file isfile $::env(ZLS_SWAPS)]} {
+    puts "FAIL views_swaps: no file $::env(ZLS_SWAPS)"
+    exit 1
+}
+set file [open $::env(ZLS_SWAPS)]
+set lines [split [string trimright [read $file] "\n"] "\n"]
+close $file
+
+# count line, then one swap a line
+if {![regexp {^# swaps ([0-9]+)$} [lindex $lines 0] -> expected]} {
+    puts "FAIL views_swaps: $::env(ZLS_SWAPS) does not begin with its count line"
+    exit 1
+}
+set swaps [lrange $lines 1 end]
+if {[llength $swaps] != $expected} {
+    puts "FAIL views_swaps: $::env(ZLS_SWAPS) counts $expected swaps and holds [llength $swaps] lines"
+    exit 1
+}
+
 read_db $::env(ZLS_IN)
 set block [ord::get_db_block]
-set count 0
-set file [open $::env(ZLS_SWAPS)]
-foreach line [split [read $file] "\n"] {
-    if {[string trim $line] eq ""} continue
-    lassign [split $line "\t"] name from to
+foreach line $swaps {
+    set fields [split $line "\t"]
+    if {[llength $fields] != 3} {
+        puts "FAIL views_swaps: unparsed line \"$line\" in $::env(ZLS_SWAPS)"
+        exit 1
+    }
+    lassign $fields name from to
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         puts "FAIL views_swaps: no instance $name"
@@ -33,12 +54,8 @@ foreach line [split [read $file] "\n"] {
         exit 1
     }
     $inst swapMaster $master
-    incr count
 }
-close $file
-if {$count == 0} {
-    puts "FAIL views_swaps: no swap in $::env(ZLS_SWAPS)"
-    exit 1
-}
+
+# With no swap the routed database is written as it was read.
 write_db $::env(ZLS_OUT)
-puts "views_swaps: $count swaps made"
+puts "views_swaps: [llength $swaps] swaps made"

@@ -155,11 +155,13 @@ top-place: part-abstract
 	$(ZLS_TOP_FLOW) place
 
 # Setup ECO on the routed partition, a stage of its own after the flow's final one. Its results keep the final
-# stage's names in the folder of the variant eco (ZLS_ECO_RESULTS, defined with the partition's views).
+# stage's names in the folder of the variant eco (ZLS_ECO_RESULTS, defined with the partition's views). When the
+# routed partition meets setup, swaps.tsv holds its count line alone, and the DEF, the database and the views pass
+# through as routed.
 .PHONY: part-eco
 part-eco: $(ZLS_ECO_RESULTS)/6_final.gds
 
-$(ZLS_ECO_RESULTS)/6_final.gds: $(ZLS_PART_RESULTS)/6_final.odb flow/eco_part.tcl flow/eco_apply.tcl
+$(ZLS_ECO_RESULTS)/6_final.gds: $(ZLS_PART_RESULTS)/6_final.odb flow/eco_part.tcl flow/eco_apply.tcl scripts/apply_swaps.py
 	rm -rf $(ZLS_ECO_RESULTS) && mkdir -p $(ZLS_ECO_RESULTS)
 	ZLS_ECO_IN=$(ZLS_PART_RESULTS)/6_final.odb ZLS_ECO_SPEF=$(ZLS_PART_RESULTS)/6_final.spef ZLS_ECO_OUT=$(ZLS_ECO_RESULTS) \
 	ZLS_LIBERTY='$(call ZLS_CELL_LIBERTY,WC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' \
@@ -167,10 +169,8 @@ $(ZLS_ECO_RESULTS)/6_final.gds: $(ZLS_PART_RESULTS)/6_final.odb flow/eco_part.tc
 	ZLS_LIBERTY_TYPICAL='$(call ZLS_CELL_LIBERTY,TC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' \
 	ZLS_SDC=constraints/zls_part.func.sdc ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl \
 	openroad -exit -no_init -threads $(ZLS_CORES) flow/eco_part.tcl > $(ZLS_ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ZLS_ECO_RESULTS)/eco.log; exit 1; }
-	awk -F'\t' '{ name = $$1; gsub(/[][\\.*$$^]/, "\\\\&", name); \
-		printf "s|^\\(    - %s \\)%s |\\1%s |\n", name, $$2, $$3 }' $(ZLS_ECO_RESULTS)/swaps.tsv > $(ZLS_ECO_RESULTS)/swaps.sed
-	sed -f $(ZLS_ECO_RESULTS)/swaps.sed $(ZLS_PART_RESULTS)/6_final.def > $(ZLS_ECO_RESULTS)/6_final.def
-	test $$(diff $(ZLS_PART_RESULTS)/6_final.def $(ZLS_ECO_RESULTS)/6_final.def | grep -c '^>') -eq $$(wc -l < $(ZLS_ECO_RESULTS)/swaps.tsv)
+	python3 scripts/apply_swaps.py $(ZLS_PART_RESULTS)/6_final.def $(ZLS_ECO_RESULTS)/swaps.tsv $(ZLS_ECO_RESULTS)/6_final.def
+	test $$(diff $(ZLS_PART_RESULTS)/6_final.def $(ZLS_ECO_RESULTS)/6_final.def | grep -c '^>') -eq $$(sed 1d $(ZLS_ECO_RESULTS)/swaps.tsv | wc -l)
 	ZLS_ECO_OUT=$(ZLS_ECO_RESULTS) ZLS_LIBERTY='$(call ZLS_CELL_LIBERTY,WC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' \
 	ZLS_LEFS='$(addprefix $(CURDIR)/$(ZLS_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)' \
 	ZLS_SDC=constraints/zls_part.func.sdc ZLS_RCX_RULES=$(ZLS_PLATFORM)/rcx_patterns.rules ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl \
@@ -339,7 +339,8 @@ check-tests:
 		> build/checks/part_bumps.log 2>&1 || ! grep -q '^FAIL bump_sources' build/checks/part_bumps.log; then \
 		echo "FAIL bump_sources accepted a grid without M9 straps"; exit 1; fi
 	@mkdir -p build/checks
-	@if python3 scripts/apply_swaps.py tests/cases/withdrawn_netlist.v tests/cases/swaps_unknown.tsv \
+	@{ echo '# swaps 1'; cat tests/cases/swaps_unknown.tsv; } > build/checks/swaps_unknown.tsv
+	@if python3 scripts/apply_swaps.py tests/cases/withdrawn_netlist.v build/checks/swaps_unknown.tsv \
 		build/checks/swapped.v; then echo "FAIL apply_swaps passed a swap of an instance that the netlist lacks"; exit 1; fi
 	@echo "PASS each check rejected its bad input"
 
