@@ -338,10 +338,53 @@ check-tests:
 	@if ZLS_ODB=$(ZLS_PART_PLACED) ZLS_OUT=build/checks/part_bumps.toml $(ZLS_OPENROAD) scripts/bump_sources.tcl \
 		> build/checks/part_bumps.log 2>&1 || ! grep -q '^FAIL bump_sources' build/checks/part_bumps.log; then \
 		echo "FAIL bump_sources accepted a grid without M9 straps"; exit 1; fi
-	@mkdir -p build/checks
-	@{ echo '# swaps 1'; cat tests/cases/swaps_unknown.tsv; } > build/checks/swaps_unknown.tsv
-	@if python3 scripts/apply_swaps.py tests/cases/withdrawn_netlist.v build/checks/swaps_unknown.tsv \
-		build/checks/swapped.v; then echo "FAIL apply_swaps passed a swap of an instance that the netlist lacks"; exit 1; fi
+
+# ECO swaps: every reader of swaps.tsv must reject each bad file for its own reason and pass a file with no swap.
+# The old format without a count line is tests/cases/swaps_unknown.tsv as it stands.
+	@rm -rf build/checks/swaps && mkdir -p build/checks/swaps
+	@cd build/checks/swaps && printf '' > empty.tsv && \
+		printf '# swaps 2\nu_store\tfakeram_256x128\tfakeram_256x64\n' > truncated.tsv && \
+		printf '# swaps 1\nu_store fakeram_256x128 fakeram_256x64\n' > unparsed.tsv && \
+		printf '# swaps 1\nu_store\tfakeram_256x64\tfakeram_256x128\n' > master.tsv && \
+		printf '# swaps 1\nu_pipeline/u_store/u_row0\tfakeram_256x128\tfakeram_256x64\n' > placed_master.tsv && \
+		printf '# swaps 0\n' > none.tsv && \
+		printf '# swaps 1\nu_store\tfakeram_256x128\tfakeram_256x64\n' > one.tsv && \
+		printf 'COMPONENTS 1 ;\n    - u_store fakeram_256x128 + FIXED ( 1080 43296 ) N ;\nEND COMPONENTS\n' > store.def
+	@cp tests/cases/swaps_unknown.tsv build/checks/swaps/bare.tsv
+	@{ echo '# swaps 1'; cat tests/cases/swaps_unknown.tsv; } > build/checks/swaps/unknown.tsv
+	@for design in tests/cases/withdrawn_netlist.v build/checks/swaps/store.def; do \
+		for case in "missing:No such file" "empty:does not begin with its count line" "bare:does not begin with its count line" \
+			"truncated:counts 2 swaps and holds 1 lines" "unparsed:unparsed line" "unknown:u_missing of fakeram_256x128 matches 0" \
+			"master:u_store of fakeram_256x64 matches 0"; do \
+			name=$${case%%:*}; reason=$${case#*:}; \
+			if python3 scripts/apply_swaps.py $$design build/checks/swaps/$$name.tsv build/checks/swaps/out \
+				> build/checks/swaps/apply.log; then echo "FAIL apply_swaps passed $$name.tsv on $$design"; exit 1; fi; \
+			grep -q "$$reason" build/checks/swaps/apply.log || { cat build/checks/swaps/apply.log; \
+				echo "FAIL apply_swaps rejected $$name.tsv on $$design, but not for: $$reason"; exit 1; }; \
+		done; \
+	done
+	@for case in "missing:no file" "empty:does not begin with its count line" "bare:does not begin with its count line" \
+		"truncated:counts 2 swaps and holds 1 lines" "unparsed:unparsed line" "unknown:no instance u_missing" \
+		"placed_master:is fakeram_256x64, not fakeram_256x128"; do \
+		name=$${case%%:*}; reason=$${case#*:}; \
+		if ZLS_IN=$(ZLS_PART_PLACED) ZLS_SWAPS=build/checks/swaps/$$name.tsv ZLS_OUT=build/checks/swaps/views.odb \
+			$(ZLS_OPENROAD) flow/views_swaps.tcl > build/checks/swaps/views.log 2>&1; then \
+			echo "FAIL views_swaps passed $$name.tsv"; exit 1; fi; \
+		grep -q "^FAIL views_swaps: .*$$reason" build/checks/swaps/views.log || { tail -3 build/checks/swaps/views.log; \
+			echo "FAIL views_swaps rejected $$name.tsv, but not for: $$reason"; exit 1; }; \
+	done
+	@python3 scripts/apply_swaps.py tests/cases/withdrawn_netlist.v build/checks/swaps/none.tsv build/checks/swaps/none.v
+	@tail -n +2 build/checks/swaps/none.v | cmp -s - tests/cases/withdrawn_netlist.v || \
+		{ echo "FAIL apply_swaps changed a netlist with no swap"; exit 1; }
+	@python3 scripts/apply_swaps.py build/checks/swaps/store.def build/checks/swaps/none.tsv build/checks/swaps/none.def
+	@cmp -s build/checks/swaps/store.def build/checks/swaps/none.def || { echo "FAIL apply_swaps changed a DEF with no swap"; exit 1; }
+	@python3 scripts/apply_swaps.py build/checks/swaps/store.def build/checks/swaps/one.tsv build/checks/swaps/one.def
+	@test "$$(diff build/checks/swaps/store.def build/checks/swaps/one.def | grep '^>')" = \
+		'>     - u_store fakeram_256x64 + FIXED ( 1080 43296 ) N ;' || { echo "FAIL apply_swaps made another DEF swap"; exit 1; }
+	@ZLS_IN=$(ZLS_PART_PLACED) ZLS_SWAPS=build/checks/swaps/none.tsv ZLS_OUT=build/checks/swaps/views.odb \
+		$(ZLS_OPENROAD) flow/views_swaps.tcl > build/checks/swaps/views.log 2>&1 || \
+		{ tail -3 build/checks/swaps/views.log; echo "FAIL views_swaps rejected a file with no swap"; exit 1; }
+	@grep '^views_swaps' build/checks/swaps/views.log
 	@echo "PASS each check rejected its bad input"
 
 # signoff's early run: the partition on its placed database, the top on its synthesized netlist
