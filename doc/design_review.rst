@@ -519,3 +519,27 @@ findings of the work itself.
        in both builds. The lists of access points that pin access keeps per pin are not exposed to OpenROAD's
        Python interface and were not read.
      - run release_1_1 (``runs/build_digest.py``, ``runs/odb_contents.py``)
+   * - DR56
+     - The views session of ``make port-timing`` picked its own reference register for the top's input delays,
+       while the flat session read sign-off's. At FF on release 1.1's layout it launched the 16 partition scan
+       inputs 2.24 ps later and read their hold up to 1.15 ps better than flat timing, a false miss of the views.
+     - low
+     - Both sessions read sign-off's registers (``ZLS_REFERENCES``), and ``port-timing-test`` stops the views
+       session without them or on a register that the top lacks; ``make signoff`` now runs that test.
+     - run port_trace_1; ``make port-timing``, ``make port-timing-test``
+   * - DR57
+     - A routed partition that meets setup by more than the ECO's 6 ps margin stopped the flow: the ECO ended with
+       FLW-0961, and the readers of ``swaps.tsv`` stopped on an empty file. The ECO rule's sed and line count
+       would have passed an empty or cut file without a word.
+     - medium
+     - ``swaps.tsv`` begins with ``# swaps N``, which every reader checks, and with no swap the database, DEF and
+       netlist pass through unchanged.
+     - run eco_empty; ``make check-tests``
+   * - DR58
+     - Clock-tree and scan code was written twice or more across the levels' scripts (trunk buffers, centroids,
+       macro-pin repeaters, the scan-enable repair tail, the register test, scan links), so a fix to one copy
+       could miss another.
+     - low
+     - One procedure each in ``flow/cts_util.tcl`` and ``flow/scan_util.tcl``. Placement and the clock-tree stage
+       of both levels give the same files before and after.
+     - run shared_procs

@@ -239,10 +239,9 @@ read every pin at least as pessimistically as flat timing, on that layout and on
 release_1_0). On release 1.1's layout (run release_1_1) setup reads every pin at least 8.24 ps worse on the views
 at SS and 3.78 ps worse at FF, and hold at least 0.59 ps worse at SS. At FF the views read hold up to 1.15 ps
 better than flat timing on the 16 partition scan inputs, each with at least 35 ps of hold, and ``make
-port-timing`` fails there. That is a third fault of the comparison and not of the views. The views session
-picked its own reference register for the top's input delays, 2.24 ps later than sign-off's, and with sign-off's
-register the view reads ``u_part2/scan_in[0]`` 1.09 ps worse than flat timing. The comparison's fix and its record
-(run port_trace_1) follow the release.
+port-timing`` failed there in the release build. That is a third fault of the comparison and not of the views
+(below). With the views session on sign-off's registers, on the same files, hold reads every pin at least 0.62 ps
+worse on the views at FF and ``make port-timing`` passes (run port_trace_1).
 
 Three faults of the comparison itself were found on the way. Its flat session first picked its own reference
 register for the top's input budgets, which read hold on the scan inputs 50.07 ps better on the views at SS (run

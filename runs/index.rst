@@ -979,6 +979,43 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,859.4 (part), 3,997.7 (top)
      - 23,877 (part), 27,283 (top)
      - release_1_1.rst
+   * - port_trace_1
+     - both
+     - timing sessions on copies of run record_1_1's files: the FF hold miss of ``make port-timing`` on the scan
+       inputs traced to the views session's own reference register; with sign-off's registers the comparison
+       passes at SS and FF
+     - +20.4 (flat)
+     - 0
+     - +7.5 (flat, FF)
+     - not rerouted
+     - not run
+     - unchanged
+     - unchanged
+     - port_trace_1.rst
+   * - shared_procs
+     - both
+     - placement from scan stitching and the clock-tree stage with the shared clock-tree and scan procedures, at
+       4 threads: every file the same as before and as run record_1_1's
+     - +3.9 (part), +34.3 (top)
+     - 0
+     - +10.0 (both, repair's last row)
+     - not routed
+     - not routed
+     - 3,850.3 (part), 3,832.5 (top)
+     - 23,752 (part), 25,354 (top)
+     - shared_procs.rst
+   * - eco_empty
+     - zls_part
+     - setup ECO and views on run record_1_1's routed partition, once forced to find no swap; the ECO and view
+       files the same as run record_1_1's
+     - +7.4 (ECO session, SS)
+     - 0
+     - +7.5 (FF, ECO session)
+     - not rerouted
+     - not run
+     - 3,859.4
+     - 23,877
+     - eco_empty.rst
 
 Function checks
 ---------------

@@ -31,9 +31,13 @@ no port. Its release build (run release_1_1, `runs/release_1_1.rst`), one `make 
 clean checkout, gave SIGNOFF PASS at both levels with `record` passing against the figures of 1.1's recorded build
 (run record_1_1), and `signoff run --release` passed at both levels. Every database and hand-off file is the same
 file as in the recorded build but the top's global-route database. `make clock-skew` passes against every clock
-target of the plan. The one failing step of `scripts/signoff.sh` is `make port-timing` (row `port_timing`), whose
-cause was traced to the comparison itself, on copies of run record_1_1's files. The fix changes scripts that
-`make signoff` runs, so it follows the tag with its record (run port_trace_1).
+target of the plan. The one failing step of `scripts/signoff.sh` in the release build was `make port-timing`,
+whose cause lay in the comparison itself. The comparison is mended on main after the tag, and on copies of the
+release's files it now passes (run port_trace_1); a clean `make signoff` of main has not been run since.
+
+Since the tag, main also holds the flow's shared clock-tree and scan procedures (run shared_procs, the same
+databases through the clock-tree stage) and a partition ECO that accepts a result with no swap (run eco_empty, the
+same ECO and view files). Neither changes a layout of release 1.1.
 
 Release 1.0 (tag `v1.0`, run release_1_0, `doc/release.rst`) stays as it was signed off.
 
@@ -89,6 +93,15 @@ Closed:
   IR split, the cell count and each own check's bad input pass (`scripts/signoff.sh`).
 - The trial measure: `make clock-skew` reads the database and parasitics named on make's command line, so a tree
   is judged at the clock-tree stage or at global route (run tree_measure).
+- Views against flat timing (`make port-timing`), after the tag: in the release build the partition's fast view
+  read hold up to 1.15 ps better than flat timing on the 16 partition scan inputs, because the comparison's views
+  session picked its own reference register, 2.24 ps later than sign-off's. Both sessions now read sign-off's
+  registers, the views read every pin at least 0.62 ps worse than flat timing at FF on the same files, and the row
+  `port_timing` is gone (run port_trace_1). The step's bad inputs now run in `make signoff` too.
+- Flow code after the tag: the clock-tree and scan procedures that were written twice stand once
+  (`flow/cts_util.tcl`, `flow/scan_util.tcl`), with every database through the clock-tree stage the same file
+  (run shared_procs), and a partition ECO that finds no swap writes `# swaps 0` and the flow goes on (run
+  eco_empty).
 - Flow items of release 1.0: the synthesized netlist no longer names the build folder, the top is built once in
   a clean build, the equivalence check's one unproved point is explained in the integration notes, and the
   hold-buffer metric is explained (run flow_items_1_1).
@@ -96,13 +109,8 @@ Closed:
   models, as in release 1.0.
 
 Open:
-- Views against flat timing (`make port-timing`, row `port_timing` of `tb/pending`): in the release build, as in
-  the recorded one, the partition's fast view reads hold up to 1.15 ps more optimistically than flat timing on the
-  16 partition scan inputs (`u_part2/scan_in[0]`, 196.43 against 195.28 ps), each with at least 35 ps of hold.
-  Every other pin passes the comparison. The cause was traced to the comparison: its views session picked its
-  own reference register for the top's input delays, 2.24 ps later than sign-off's, and with sign-off's register
-  the view reads that pin 1.09 ps worse than flat timing. The fix and its record (run port_trace_1) follow the
-  tag.
+- A clean `make signoff` of main since the tag. Main's changes were each checked on copies of the release's files
+  (runs port_trace_1, shared_procs and eco_empty), not in one clean build.
 - Slacks lower than release 1.0's, each passing: the partition's setup at SS +3.1 ps, on the resolve lane's output
   `return_out_res_data[32]`, and its hold at FF +2.07 ps, from the input `rst_n` to `passed`, whose input buffer
   the ECO made SLVT. The ECO reads port paths against another reference register than sign-off (design review
