@@ -760,6 +760,18 @@ notes, the reason of the row ``port_timing`` in ``tb/pending`` (its key unchange
 build nor sign-off reads any of them but ``tb/pending``, and ``runs/signoff.csv`` stays as run record_1_1 wrote
 it.
 
+After the tag
+-------------
+
+``make ci`` (``.ci/run``) passed 7 of 7 on ``v1.1`` from a fresh clone with an empty build folder and an empty
+HOME, on 7 cores (09:46 to 09:56 UTC), and 7 of 7 on main's head after the tag, 3d4f684, in the same way beside
+it (to 09:58). The tag ``v1.0`` was not in this checkout's clone and was set again, annotated, on 9ede73c, the
+commit whose ``git diff --stat cea6bce`` is the one that ``runs/release_1_0.rst`` gives for ``v1.0`` (13 files
+changed, 1150 insertions, 167 deletions).
+
+``make ci`` also passed 7 of 7 on ``v1.0`` in the same way (10:00 to 10:10 UTC), so the tag still names a
+release whose checks pass with today's tools and lock. Release 1.0 was not built again.
+
 Not done
 --------
 

@@ -39,7 +39,9 @@ Since the tag, main also holds the flow's shared clock-tree and scan procedures 
 databases through the clock-tree stage) and a partition ECO that accepts a result with no swap (run eco_empty, the
 same ECO and view files). Neither changes a layout of release 1.1.
 
-Release 1.0 (tag `v1.0`, run release_1_0, `doc/release.rst`) stays as it was signed off.
+Release 1.0 (tag `v1.0`, run release_1_0, `doc/release.rst`) stays as it was signed off. `make ci` passed 7 of 7
+on `v1.1`, on `v1.0` and on main after the tag, each from a fresh clone with an empty HOME
+(`runs/release_1_1.rst`, After the tag).
 
 ## Targets and measured results
 
