@@ -121,6 +121,8 @@ Open:
   clock pins spread to 15.6 ps at FF routed against 7.8 ps at global route.
 - Clock power: each partition's tree takes 1.36 mW at TT against 0.76 mW in release 1.0, since its leaves and
   branches are SLVT `BUFx16f`.
+- The top's global-route database is not the same file in two builds of the same inputs (48 bytes of pin access
+  data, design review DR55); the detailed route after it was the same file in both releases.
 - Estimates: every memory has a typical-only model, so timing through the memories, power and IR drop are
   estimates, and the memory cells in the GDS are empty.
 
