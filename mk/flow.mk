@@ -308,13 +308,24 @@ check-withdrawn: part-synth top-netlist
 		echo "FAIL a stage read the full platform"; exit 1; fi
 	@echo "PASS every stage read the restricted platform copy"
 
+# check-floorplan and count-cells read each level named in ZLS_CHECK_LEVELS; a level's database that does not
+# exist fails its check. A level left out of the list is named in a printed line.
+ZLS_CHECK_LEVELS ?= zls_part zls_top
+ZLS_zls_part_PLACED = $(ZLS_PART_PLACED)
+ZLS_zls_top_PLACED = $(ZLS_TOP_PLACED)
+define ZLS_LEVEL_CHECKS
+	@if [ -z "$(strip $(ZLS_CHECK_LEVELS))" ] || [ -n "$(filter-out zls_part zls_top,$(ZLS_CHECK_LEVELS))" ]; then \
+		echo "FAIL $@: ZLS_CHECK_LEVELS is '$(ZLS_CHECK_LEVELS)', not one or both of zls_part and zls_top"; exit 1; fi
+	$(foreach level,$(filter-out $(ZLS_CHECK_LEVELS),zls_part zls_top),@echo "$@: $(level) left out (ZLS_CHECK_LEVELS=$(ZLS_CHECK_LEVELS))"
+	)$(foreach level,$(filter zls_part zls_top,$(ZLS_CHECK_LEVELS)),ZLS_LEVEL=$(level) ZLS_ODB=$(ZLS_$(level)_PLACED) $(ZLS_OPENROAD) $(1)
+	)
+endef
+
 check-floorplan:
-	ZLS_LEVEL=zls_part ZLS_ODB=$(ZLS_PART_PLACED) $(ZLS_OPENROAD) scripts/check_floorplan.tcl
-	@if [ -f $(ZLS_TOP_PLACED) ]; then ZLS_LEVEL=zls_top ZLS_ODB=$(ZLS_TOP_PLACED) $(ZLS_OPENROAD) scripts/check_floorplan.tcl; fi
+	$(call ZLS_LEVEL_CHECKS,scripts/check_floorplan.tcl)
 
 count-cells:
-	ZLS_ODB=$(ZLS_PART_PLACED) $(ZLS_OPENROAD) scripts/count_cells.tcl
-	@if [ -f $(ZLS_TOP_PLACED) ]; then ZLS_ODB=$(ZLS_TOP_PLACED) $(ZLS_OPENROAD) scripts/count_cells.tcl; fi
+	$(call ZLS_LEVEL_CHECKS,scripts/count_cells.tcl)
 
 # Each check must reject its bad input.
 check-tests:
@@ -331,6 +342,20 @@ check-tests:
 	for fault in "is R0, planned MY" "dispatch_in_valid" "pin clk is on the north edge" "from the core's east end" \
 		"dispatch_in_valid at 0.5[0-9]* um lies outside the band" "return_out_credit\[0\] is on M5"; do \
 		grep -q "$$fault" build/checks/bad_floorplan.log || { echo "FAIL check_floorplan missed: $$fault"; exit 1; }; done
+	@for target in check-floorplan count-cells; do \
+		for case in "zls_part:ZLS_PART_PLACED:zls_top" "zls_top:ZLS_TOP_PLACED:zls_part"; do \
+			level=$${case%%:*}; rest=$${case#*:}; variable=$${rest%%:*}; other=$${rest#*:}; \
+			if $(MAKE) --no-print-directory $$target ZLS_CHECK_LEVELS=$$level $$variable=build/checks/no_such.odb \
+				> build/checks/missing_$$target.log 2>&1; then \
+				echo "FAIL $$target passed the missing database of $$level"; exit 1; fi; \
+			grep -q "^FAIL .*no database build/checks/no_such.odb" build/checks/missing_$$target.log || \
+				{ cat build/checks/missing_$$target.log; echo "FAIL $$target did not name the missing database of $$level"; exit 1; }; \
+			grep -q "^$$target: $$other left out" build/checks/missing_$$target.log || \
+				{ echo "FAIL $$target did not name the level $$other that it left out"; exit 1; }; \
+		done; \
+		if $(MAKE) --no-print-directory $$target ZLS_CHECK_LEVELS=zls_tpo > build/checks/missing_$$target.log 2>&1; then \
+			echo "FAIL $$target passed an unknown level"; exit 1; fi; \
+	done
 	@if python3 scripts/ir_split.py tests/cases/ir_split_part_over.json tests/cases/ir_split_top.json; then \
 		echo "FAIL ir_split passed a partition over its share"; exit 1; fi
 	@if python3 scripts/ir_split.py tests/cases/ir_split_no_figure.json tests/cases/ir_split_top.json; then \
@@ -414,12 +439,13 @@ pin-order-test: $(ZLS_FLOW_INPUTS)
 		echo "FAIL pin-order-test: $$(grep -c '^<' build/pin_order/diff.txt) of 48 pins differ with the port order ($(ZLS_PIN_UTIL))"; \
 		head -6 build/pin_order/diff.txt; exit 1; fi
 
-# CI: the partition through global placement, with the checks above
+# CI: the partition through global placement, with the checks above; CI builds no top layout, so the top's
+# floorplan and cell count are left out by name
 .PHONY: ci-flow
 ci-flow: ZLS_PART_PLACED = $(ZLS_PART_RESULTS)/3_3_place_gp.odb
 ci-flow: part-gp top-netlist
 	$(MAKE) --no-print-directory check-withdrawn check-floorplan count-cells check-tests part-early top-early \
-		ZLS_PART_PLACED=$(ZLS_PART_PLACED) ZLS_TOP_PLACED=none
+		ZLS_PART_PLACED=$(ZLS_PART_PLACED) ZLS_CHECK_LEVELS=zls_part
 
 # A change of a level's settings (flow/*.mk) restarts nothing by itself: clear the stage, e.g. make top-clean-floorplan.
 part-clean-%:

@@ -2,7 +2,7 @@
 # usage: ZLS_ODB=path [ZLS_SLVT_MAX=25] openroad -exit -no_init scripts/count_cells.tcl
 
 if {![info exists ::env(ZLS_ODB)] || ![file isfile $::env(ZLS_ODB)]} {
-    puts "FAIL count_cells: no database (ZLS_ODB)"
+    puts "FAIL count_cells: no database [expr {[info exists ::env(ZLS_ODB)] ? $::env(ZLS_ODB) : "(ZLS_ODB is not set)"}]"
     exit 1
 }
 set slvt_max [expr {[info exists ::env(ZLS_SLVT_MAX)] ? $::env(ZLS_SLVT_MAX) : 25}]

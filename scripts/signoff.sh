@@ -39,7 +39,9 @@ step scan_shift make --no-print-directory scan-shift-part scan-shift-top
 step flat_timing make --no-print-directory flat-timing
 step clock_skew make --no-print-directory clock-skew
 step port_timing make --no-print-directory port-timing
-step own_checks_fail_on_bad_input make --no-print-directory scan-shift-test timing-scripts-test port-timing-test
+step own_checks_fail_on_bad_input make --no-print-directory check-tests scan-shift-test timing-scripts-test port-timing-test
+step check_floorplan make --no-print-directory check-floorplan ZLS_PART_PLACED=build/flow/results/asap7/zls_part/eco/6_final.odb \
+  ZLS_TOP_PLACED=build/flow/results/asap7/zls_top/eco/6_final.odb
 step count_cells make --no-print-directory count-cells ZLS_PART_PLACED=build/flow/results/asap7/zls_part/eco/6_final.odb \
   ZLS_TOP_PLACED=build/flow/results/asap7/zls_top/eco/6_final.odb
 
