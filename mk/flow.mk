@@ -171,7 +171,8 @@ $(ZLS_ECO_RESULTS)/6_final.gds: $(ZLS_PART_RESULTS)/6_final.odb flow/eco_part.tc
 	openroad -exit -no_init -threads $(ZLS_CORES) flow/eco_part.tcl > $(ZLS_ECO_RESULTS)/eco.log 2>&1 || { tail -20 $(ZLS_ECO_RESULTS)/eco.log; exit 1; }
 	python3 scripts/apply_swaps.py $(ZLS_PART_RESULTS)/6_final.def $(ZLS_ECO_RESULTS)/swaps.tsv $(ZLS_ECO_RESULTS)/6_final.def
 	test $$(diff $(ZLS_PART_RESULTS)/6_final.def $(ZLS_ECO_RESULTS)/6_final.def | grep -c '^>') -eq $$(sed 1d $(ZLS_ECO_RESULTS)/swaps.tsv | wc -l)
-	ZLS_ECO_OUT=$(ZLS_ECO_RESULTS) ZLS_LIBERTY='$(call ZLS_CELL_LIBERTY,WC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' \
+	ZLS_ECO_IN=$(ZLS_PART_RESULTS)/6_final.odb ZLS_ECO_OUT=$(ZLS_ECO_RESULTS) \
+	ZLS_LIBERTY='$(call ZLS_CELL_LIBERTY,WC) $(ZLS_PLATFORM)/lib/NLDM/fakeram_256x64.lib' \
 	ZLS_LEFS='$(addprefix $(CURDIR)/$(ZLS_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)' \
 	ZLS_SDC=constraints/zls_part.func.sdc ZLS_RCX_RULES=$(ZLS_PLATFORM)/rcx_patterns.rules ZLS_SET_RC=$(ZLS_PLATFORM)/setRC.tcl \
 	openroad -exit -no_init -threads $(ZLS_CORES) flow/eco_apply.tcl > $(ZLS_ECO_RESULTS)/apply.log 2>&1 || { tail -20 $(ZLS_ECO_RESULTS)/apply.log; exit 1; }

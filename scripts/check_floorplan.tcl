@@ -313,8 +313,12 @@ set scan_out [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm
 if {$scan_in != $scan_ports || $scan_out != $scan_ports} {
     fault "$scan_in scan inputs and $scan_out scan outputs, planned $scan_ports chains"
 }
+# Shift-mode hold repair strings long buffer chains on the enable, so the trace follows buffers to any depth and
+# stops only at a net that it has seen before.
 proc driven_by_scan_enable {net} {
-    for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set seen {}
+    while {$net ne "NULL" && ![dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq "scan_en"} { return 1 }
         }
