@@ -127,8 +127,8 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
        acknowledge lands a ``pclk`` cycle first, MARK_PENDING falls while COPY_PENDING still reads 0, and a write
        to the context in that cycle changes it under the copy.
      - medium
-     - The core holds the acknowledge until the copy is made. APB reads COPY_PENDING as the synchronized
-       acknowledge while the request is low, so the lock comes over one path.
+     - The core sets COPY_PENDING one ``clk`` cycle ahead of the acknowledge, and both crossings are bounded to one
+       ``clk`` period, so COPY_PENDING never reaches APB after the acknowledge and the lock has no gap.
      - Murphi tile-slot model; top bench: test=commit (commit_slow_export); clock-domain crossing check
    * - DR17
      - The last quad before a commit's mark retires, and the quad at the mark retires in the next cycle. A copy

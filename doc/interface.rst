@@ -152,8 +152,8 @@ Allocation
 
 The rasterizer allocates quads in primitive order. ``alloc_index`` shows the entry at the tail of the reorder
 buffer, which an allocation taken in this cycle receives, and the shader later returns the export with that index.
-Entries are handed out in ring order 0, 1, ... 127, 0. ``alloc_ready`` is low while all 128 entries are allocated
-and not yet retired, and during reset.
+Entries are handed out in ring order 0, 1, ... 127, 0, and a core reset returns the tail to entry 0.
+``alloc_ready`` is low while all 128 entries are allocated and not yet retired, and during reset.
 
 Any slot may be named, whatever its state. A quad waits at the head of the buffer while its slot does not let it
 pass (see Retire order and Tile port).
@@ -277,7 +277,8 @@ Invalidation
 
 For every retired quad that writes at least one pixel, ``inv_valid`` is high for one cycle with the quad's slot,
 position and mask of written pixels. HSR takes every invalidation, so there is no ready. Quads that write nothing,
-and tile operations, give no invalidation.
+and tile operations, give no invalidation. At an idle block, an export taken at edge c for the entry at the head
+gives its invalidation in cycle c+11 for partitions 1 and 2 and c+15 for partitions 0 and 3.
 
 Invalidations of quads at the same position in the same slot come in retire order. Invalidations of other quads
 come in any order. Invalidations are not ordered against ``tile_out``, so the invalidations of a slot's last quads can follow its completion beat.
@@ -324,7 +325,8 @@ Each tile slot is in one of five states.
      - resolve or discard accepted: draining
    * - draining
      - quads allocated before the mark retire; later quads wait
-     - head reaches the mark and the slot's turn comes: resolving or discarding
+     - every quad of the slot allocated before the mark has retired, and the slot's turn comes: resolving or
+       discarding
    * - resolving, discarding
      - resolve data or the discard completion goes out on ``tile_out``
      - last beat taken: empty
@@ -336,11 +338,14 @@ same cycle as the resolve or discard is before the mark.
 
 The TME may send a clear or restore only to an empty slot. It sees that a slot is empty from the last data beat of
 its resolve or the completion beat of its discard on ``tile_out``. A clear or restore for a slot that is not empty
-is dropped, with any restore data beats, and sets STATUS.TILE_ERROR, so a wrong command never stalls the port.
+is dropped, with any restore data beats, and sets STATUS.TILE_ERROR, so a wrong command never stalls the port. This
+includes a clear or restore taken at the edge that takes the last resolve beat or the discard completion of its
+slot.
 Likewise a resolve or discard for a slot that is not active is dropped and sets STATUS.TILE_ERROR.
 
 Resolves and discards complete on ``tile_out`` in the order in which they were accepted, one at a time. A
-completion starts once its slot has drained and the previous completion has ended.
+completion starts once its slot has drained and the previous completion has ended. With its slot drained and no
+completion open, a resolve or discard taken at edge c has its completion beat on ``tile_out`` in cycle c+4.
 
 .. list-table::
    :header-rows: 1
@@ -360,11 +365,14 @@ stored words of a discarded tile are lost.
 A clear writes its word to all 256 quads of the slot. The quads that wait for a slot in the loading state see the
 whole clear or restore, because tile writes and quads reach a partition in one order.
 
-``tile_in_ready`` is low while the tile port cannot send the next write to its partition for lack of a free
-queue entry (a clear needs one in each of the four partitions), and during reset. Commands take effect in the order in which they arrive. After the
-last write of a clear or restore has been taken, ``tile_in_ready`` stays low until every write of it has been sent
-to the partitions and the slot is active, so a resolve or discard that follows at once finds the slot active.
-Otherwise a resolve or discard is taken at once.
+``tile_in_ready`` is low while the tile port cannot send the next write to its partition for lack of a free queue
+entry (a clear needs one in each of the four partitions), and during reset. A tile write or clear goes to its
+partition ahead of a quad that retires in the same cycle, so a quad delays it only by taking the partition's last
+free queue entry a cycle earlier. Commands take effect in the order in which they arrive. After the last write of a
+clear or restore has been taken, ``tile_in_ready`` stays low until every write of it has been sent to the partitions
+and the slot is active, so a resolve or discard that follows at once finds the slot active. After a dropped clear,
+or the last data beat of a dropped restore, it is low for one cycle. Otherwise a resolve or discard is taken at
+once.
 
 The TME must take ``tile_out`` beats without waiting for progress on ``tile_in``. A partition that sends resolve
 data holds its queue until the data has left, so a TME that held ``tile_out_ready`` low until a restore had gone
@@ -383,7 +391,8 @@ The command processor commits a draw's state as follows:
 1. Wait until STATUS.MARK_PENDING[n] and STATUS.COPY_PENDING[n] are both 0.
 2. Write the five registers of context n.
 3. Write n to COMMIT.
-4. Wait until STATUS.MARK_PENDING[n] is 0, then allocate the draw's quads.
+4. Wait until STATUS.MARK_PENDING[n] is 0, then allocate the draw's quads. While the core is out of reset,
+   MARK_PENDING[n] falls within ten ``pclk`` cycles of the COMMIT.
 
 Every quad of the previous draw must be allocated before COMMIT is written, because an empty reorder buffer lets
 the copy be made as soon as the mark is recorded.
@@ -481,7 +490,8 @@ address not in the table completes with ``pslverr``, and a read of it returns 0.
        ``pslverr`` and no effect
    * - STATUS
      - [7:0]
-     - MARK_PENDING, bit n: a commit of context n is posted and its mark is not yet recorded
+     - MARK_PENDING, bit n: a commit of context n is posted and its mark is not yet recorded. The bit still
+       reads 1 for one ``pclk`` cycle after COPY_PENDING[n] rises.
    * - 
      - [15:8]
      - COPY_PENDING, bit n: the mark is recorded and the copy is not yet made
@@ -498,7 +508,8 @@ address not in the table completes with ``pslverr``, and a read of it returns 0.
 The context registers have no reset, so software must write every register of a context before its first commit.
 The active copies are cleared by the core reset, which disables every test and write. The error bits are sticky
 and are cleared only by the core reset. STATUS fields that come from the core domain reach APB through two-flop
-synchronizers, so they lag the core by up to three ``pclk`` cycles.
+synchronizers. A read whose setup phase ends three ``pclk`` cycles plus four ``clk`` cycles or more after a core
+event (an export or tile command taken, the fall of ``rst_n``, or edge 5 after its release) shows it.
 
 Resets
 ------
@@ -542,8 +553,8 @@ What one reset does to the other domain:
   before the reset has reached the logic, may be lost.
 * During ``presetn`` alone, the core goes on. A commit already marked stays in COPY_PENDING, and writes to its
   context are still refused after the reset. A commit posted but not yet marked when ``presetn`` falls is either
-  marked as usual or lost; software finds out from COPY_PENDING, or by committing again. Either way a quad always
-  uses one whole state, old or new, never a mixture.
+  marked as usual or lost. Software commits again, and a COMMIT refused with ``pslverr`` shows that the first one
+  is still waiting for its copy. Either way a quad always uses one whole state, old or new, never a mixture.
 
 A reset is released through its synchronizer, so the ready outputs rise a fixed number of edges after the pin,
 and both bounds below are exact. Edges are counted in the reset's own clock from edge 1, the first rising edge of
@@ -580,7 +591,8 @@ rising ``pclk`` edge after ``presetn`` falls, so an APB transfer that completes 
 be lost, and a COMMIT among them may leave no MARK_PENDING.
 
 The core reset clears the active contexts and any commit that it catches between its mark and its copy. After a
-core reset, software commits again every context that it will use.
+core reset, software commits again every context that it will use. Software learns of a core reset from the system
+that drives ``rst_n``, since CORE_RESET, a level, can be missed between two reads.
 
 Requests that meet
 ------------------
@@ -608,6 +620,8 @@ Requests that meet
      - dropped, STATUS.EXPORT_ERROR set
    * - clear or restore to a slot that is not empty
      - dropped with its data, STATUS.TILE_ERROR set
+   * - clear or restore taken at the edge that takes the last resolve beat or the discard completion of its slot
+     - dropped with its data and STATUS.TILE_ERROR set, while one taken a cycle later is accepted
    * - APB write to a context with a commit pending
      - ``pslverr``, no effect
    * - invalidations of two partitions in the same cycle

@@ -73,24 +73,27 @@ inputs are tied off at the top.
 Marks and commits
 ~~~~~~~~~~~~~~~~~
 
-A resolve, a discard and a commit each record the tail of the reorder buffer as a mark, and their effect waits
-until the head reaches it. A mark must tell a full buffer from an empty one. With a bare 7-bit index, a mark
-recorded while all 128 entries are allocated equals the head at once, and the older quads would take the new state
-or end the drain early. So head, tail and marks carry a wrap bit (or the mark counts the entries ahead of it), and
-the head reaches a mark only after every entry allocated before it has retired.
+A resolve, a discard and a commit each record the tail of the reorder buffer as a mark. A commit waits for the
+head to reach its mark. A resolve or discard waits only for the quads of its own slot allocated before its mark,
+which the slot counts, so quads of other slots ahead of the mark cannot hold it back and cannot touch its words. A
+mark must tell a full buffer from an empty one. With a bare 7-bit index, a mark recorded while all 128 entries are
+allocated equals the head at once, and the older quads would take the new state or end the drain early. So each
+mark is kept as a count of the entries ahead of it, all of them for a commit and the slot's own for a resolve or
+discard. The count falls with each retire that it covers, and the mark is reached when it is zero.
 
 The active copy of a context is loaded at the same edge that moves the head onto the commit's mark, so the first
 quad after the mark, which can retire in the very next cycle, already sees the new state. If the buffer is empty
-when the mark is recorded, the copy is made in that cycle.
+when the mark is recorded, the copy is made in the next cycle.
 
-Each context has its own commit handshake, so a commit of one context never waits for another's copy. The
-handshake is four-phase, with two-flop synchronizers in both directions. The core raises the
-acknowledge when it records the mark and holds it high until the copy is made. On the APB side, MARK_PENDING is
-the request, which falls when the synchronized acknowledge arrives, and COPY_PENDING is the synchronized
-acknowledge while the request is low. The write lock is then the request or the synchronized acknowledge, which
-come over one path, so it has no gap. A separate synchronizer for COPY_PENDING could land a ``pclk`` cycle after
-the acknowledge and open the lock for that cycle. The acknowledge synchronizer is not reset by ``presetn``, so the
-lock survives an APB reset.
+One four-phase handshake carries every posted commit. The APB side raises the request with the set of contexts
+whose MARK_PENDING is set, and keeps the set until the acknowledge has fallen. The core marks every context of
+the set when the request arrives through its synchronizer, sets their COPY_PENDING bits, and raises the acknowledge
+one ``clk`` cycle later, holding it until the request falls. MARK_PENDING falls when the synchronized acknowledge
+arrives, and a context posted while a handshake is open goes with the next request. The acknowledge follows the
+mark, not the copy, so a commit of one context never waits for another's copy. COPY_PENDING reaches APB through
+the status synchronizer, and both crossings are bounded to one ``clk`` period, so COPY_PENDING, set a cycle ahead,
+never arrives after the acknowledge. The write lock (MARK_PENDING or COPY_PENDING) therefore has no gap. Neither
+synchronizer is reset by ``presetn``, so the lock survives an APB reset.
 
 Partition pipeline
 ------------------

@@ -1073,3 +1073,23 @@ resolve test with own and downstream data at once, and a commit whose count of o
 18 made the APB logic leave reset as ``presetn`` rises, two pclk edges early, which the interface then bounded
 from above only. The interface now gives every reset release exactly and both benches check it on both sides, so
 survivor 18 is caught in runs mut_part3 and mut_top4 (``runs/reset_release.rst``).
+
+Interface measurements
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - cases
+     - figures
+     - record
+   * - interface_figures
+     - zls_top, RTL
+     - the commit handshake, STATUS and resets in Icarus (4,270 cases), slot states and completions in
+       Verilator (68 cases), tile writes against quads and the invalidation latency in Icarus (120 cases)
+     - 4 statements of the interface and the plan found false and 8 figures measured (one overlap cycle of
+       MARK_PENDING and COPY_PENDING, invalidation at c+11 and c+15, completion at c+4, MARK_PENDING within 10
+       ``pclk`` cycles)
+     - interface_figures.rst
