@@ -543,3 +543,13 @@ findings of the work itself.
      - One procedure each in ``flow/cts_util.tcl`` and ``flow/scan_util.tcl``. Placement and the clock-tree stage
        of both levels give the same files before and after.
      - run shared_procs
+   * - DR59
+     - A change to the top's settings or pin scripts that broke a channel, the spine or a pin edge would pass CI and
+       ``make signoff``. The floorplan check and the cell count ran the top only where a file test found its
+       database, CI passed none, and ``make signoff`` had no floorplan step.
+     - medium
+     - Both targets read every level named in ``ZLS_CHECK_LEVELS`` and fail on a missing database. CI leaves the
+       top out by name, and ``make signoff`` checks both signed-off databases. The partition ECO's database keeps
+       the floorplan's starting utilization, and the check follows the scan enable through buffers to any depth.
+     - ``make check-tests`` (missing database, level left out, unknown level); runs floorplan_check_1 and
+       signoff_main_1

@@ -1016,6 +1016,33 @@ Placed cells are standard cells without taps, fill and decaps (the plan, Cell co
      - 3,859.4
      - 23,877
      - eco_empty.rst
+   * - floorplan_check_1
+     - both
+     - ``make signoff`` of d4b00f1, the first with the floorplan step, stopped in the top's global route: the
+       partition ECO's database held no starting utilization, and the top's scan enables reached ``scan_en``
+       through up to 31 buffers after the tree, past the check's limit of 20; both mended in c0ad558 and passing
+       on this build's files
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - unchanged
+     - unchanged
+     - floorplan_check_1.rst
+   * - signoff_main_1
+     - both
+     - ``make signoff`` of c0ad558 in a fresh clone on a replaced machine: SIGNOFF PASS at both levels with
+       ``record`` against run record_1_1, and all 11 steps of ``scripts/signoff.sh``, the floorplan step and
+       ``make port-timing`` among them; every hand-off file the same as run release_1_1's
+     - +3.1 (part), +35.2 (top)
+     - 0
+     - +2.07 (part), +9.0 (top), FF
+     - 0
+     - 0 router markers, DRC deck clean
+     - 3,859.4 (part), 3,997.7 (top)
+     - 23,877 (part), 27,283 (top)
+     - signoff_main_1.rst
 
 Function checks
 ---------------

@@ -32,12 +32,15 @@ clean checkout, gave SIGNOFF PASS at both levels with `record` passing against t
 (run record_1_1), and `signoff run --release` passed at both levels. Every database and hand-off file is the same
 file as in the recorded build but the top's global-route database. `make clock-skew` passes against every clock
 target of the plan. The one failing step of `scripts/signoff.sh` in the release build was `make port-timing`,
-whose cause lay in the comparison itself. The comparison is mended on main after the tag, and on copies of the
-release's files it now passes (run port_trace_1); a clean `make signoff` of main has not been run since.
+whose cause lay in the comparison itself. The comparison is mended on main after the tag (run port_trace_1).
 
-Since the tag, main also holds the flow's shared clock-tree and scan procedures (run shared_procs, the same
-databases through the clock-tree stage) and a partition ECO that accepts a result with no swap (run eco_empty, the
-same ECO and view files). Neither changes a layout of release 1.1.
+Since the tag, main also holds the flow's shared clock-tree and scan procedures (run shared_procs), a partition
+ECO that accepts a result with no swap (run eco_empty), and a floorplan check that `make signoff` runs on both
+signed-off databases (runs floorplan_check_1 and signoff_main_1). **Main at commit c0ad558 is signed off at both
+levels:** its clean build (run signoff_main_1, `runs/signoff_main_1.rst`), one `make signoff` from a fresh
+checkout, gave SIGNOFF PASS at both levels with `record` passing against run record_1_1's figures, and every
+step of `scripts/signoff.sh` passed, 11 of 11, `make port-timing` and the floorplan check among them. Its 25
+hand-off files are those of release 1.1, byte for byte, so no layout of release 1.1 changed.
 
 Release 1.0 (tag `v1.0`, run release_1_0, `doc/release.rst`) stays as it was signed off. `make ci` passed 7 of 7
 on `v1.1`, on `v1.0` and on main after the tag, each from a fresh clone with an empty HOME
@@ -47,7 +50,8 @@ on `v1.1`, on `v1.0` and on main after the tag, each from a fresh clone with an 
 
 Every figure is from release 1.1's release build, run release_1_1, whose files are those of the recorded build
 (run record_1_1), unless the source says otherwise; release 1.0's figure (run release_1_0) follows in brackets
-where it differs. Figures that involve the memories rest on their typical-only models and are estimates.
+where it differs. The clean build of main, run signoff_main_1, has the same hand-off files and the same sign-off
+figures. Figures that involve the memories rest on their typical-only models and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -56,7 +60,7 @@ where it differs. Figures that involve the memories rest on their typical-only m
 | partition cells | about 22,000, `QUEUE_DEPTH` 8 to 16 | 20,997 after synthesis at `QUEUE_DEPTH` 13; 23,877 at sign-off with the clock tree, scan and repair (25,217) | `signoff run`, `make count-cells` |
 | top cells | about 12,000 | 19,625 after synthesis; 27,283 at sign-off (26,673) | `signoff run`, `make count-cells` |
 | whole block | about 100,000 placed cells, 11 macros | 122,791 at sign-off (the top and four partitions; standard cells without taps, fill and decaps, as the plan's Cell count defines), 11 macros (127,541) | `make count-cells` |
-| starting utilization | 54% | partition 53.9%, top center 53.5% | `make check-floorplan` (in CI) |
+| starting utilization | 54% | partition 53.9%, top center 53.5%, as each floorplan recorded it, read on the signed-off databases (run signoff_main_1) | `make check-floorplan`, a step of `make signoff` at both levels; CI checks the partition at global placement |
 | SLVT share | at most 25% of cells | partition 2.6% (627 cells, 604 of them the clock tree), top 5.9% (1,622 cells) | `make count-cells` |
 | store latency | at most 5 cycles | 5 | partition bench, test=latency, in sign-off's bench check |
 | throughput, spread | one quad per cycle (at least 980 per 1000 cycles) | 1000 | top bench, test=workload, in sign-off's bench check |
@@ -76,6 +80,17 @@ where it differs. Figures that involve the memories rest on their typical-only m
 ## Closed and open
 
 Closed:
+- Main's clean build (run signoff_main_1): `make signoff` of c0ad558 from a fresh checkout, SIGNOFF PASS at both
+  levels with `record`, and 11 of 11 steps of `scripts/signoff.sh`. It holds every change since the tag in one
+  build, with the same hand-off files as release 1.1.
+- The floorplan check at both levels: `make check-floorplan` and `make count-cells` fail on a level's missing
+  database, CI leaves the top out by name, and `make signoff` checks both signed-off databases (run
+  floorplan_check_1). That step first failed on both levels. The partition ECO's database, rebuilt from its DEF,
+  had lost the floorplan's starting utilization, and the check followed the scan enable through at most 20 of the
+  top's hold buffers. Both are mended.
+- The interface and the plan match the design in twelve places (run interface_figures): the slot's drain, the
+  commit handshake and STATUS, the tile port after a refused command, what software learns after each reset, and
+  eight latencies and rules that were missing, each measured on the RTL before it went in.
 - Release 1.1 (tag `v1.1`, `doc/release.rst`): the release build (run release_1_1) SIGNOFF PASS at both levels with
   `record` against run record_1_1, `signoff run --release` passing at both levels, and its hand-off, whose files
   and MD5 sums the integration notes list. Every database and hand-off file is the same file as in the recorded
@@ -111,8 +126,6 @@ Closed:
   models, as in release 1.0.
 
 Open:
-- A clean `make signoff` of main since the tag. Main's changes were each checked on copies of the release's files
-  (runs port_trace_1, shared_procs and eco_empty), not in one clean build.
 - Slacks lower than release 1.0's, each passing: the partition's setup at SS +3.1 ps, on the resolve lane's output
   `return_out_res_data[32]`, and its hold at FF +2.07 ps, from the input `rst_n` to `passed`, whose input buffer
   the ECO made SLVT. The ECO reads port paths against another reference register than sign-off (design review
@@ -123,6 +136,8 @@ Open:
   branches are SLVT `BUFx16f`.
 - The top's global-route database is not the same file in two builds of the same inputs (48 bytes of pin access
   data, design review DR55); the detailed route after it was the same file in both releases.
+- Icarus 13 simulates a discard of the RTL tile port as a resolve (run interface_figures, Found on the way). The
+  benches run in Verilator, and the project's Icarus runs judge no completion, so no check is affected.
 - Estimates: every memory has a typical-only model, so timing through the memories, power and IR drop are
   estimates, and the memory cells in the GDS are empty.
 
@@ -133,7 +148,8 @@ order (run folder_dependence). With pins by name, the first clean build was stop
 (run record_1_0_try1), the top's tree was mended (runs record_1_0_preview and top_tree_6), and build A (run
 record_1_0_try2) made the record that build B, the release, reproduced. Release 1.1's trees were judged at global
 route in runs part_tree_6 to part_tree_9 and top_tree_7 to top_tree_9, built stage by stage in run record_1_1, and
-built again from a clean checkout in run release_1_1, the release. `runs/index.rst` lists every run.
+built again from a clean checkout in run release_1_1, the release. Main after the tag was built from a clean
+checkout in run signoff_main_1. `runs/index.rst` lists every run.
 
 ## Using the repository
 
@@ -141,7 +157,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the lock and funct
 levels, the reference model's self-test, the partition's flow through global placement, the top's synthesis, the
 project's own checks (withdrawn memory, floorplan and scan targets, cell count and SLVT share, IR split, bump
 feed points, four-state reset simulation) with a bad input for each, coverage at both levels, and
-`signoff run --early` at both levels.
+`signoff run --early` at both levels. CI builds no top layout, so its floorplan check and cell count read the
+partition's placed database alone and name the top as left out; `make signoff` runs both at both levels.
 
 | command | what it does |
 |---|---|
