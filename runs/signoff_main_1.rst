@@ -98,5 +98,8 @@ Stage times
      - 1:35
      - 2:05
 
+The commits after c0ad558 change the README, documents, run records and the measurement benches of run
+interface_figures (``git diff --stat c0ad558`` lists 12 such files), which neither the build nor sign-off reads.
+
 Not run: ``signoff run --release``, since this build is no release, and the stage-by-stage comparison with run
 release_1_1, whose files are gone with that machine.
