@@ -101,5 +101,9 @@ Stage times
 The commits after c0ad558 change the README, documents, run records and the measurement benches of run
 interface_figures (``git diff --stat c0ad558`` lists 12 such files), which neither the build nor sign-off reads.
 
+``make ci`` passed 7 of 7 from fresh clones with an empty HOME on d4b00f1, on c0ad558 and on 280414f, the
+commit that added this record. Its floorplan step printed ``check-floorplan: zls_top left out
+(ZLS_CHECK_LEVELS=zls_part)`` and the same for the cell count.
+
 Not run: ``signoff run --release``, since this build is no release, and the stage-by-stage comparison with run
 release_1_1, whose files are gone with that machine.
