@@ -40,7 +40,8 @@ signed-off databases (runs floorplan_check_1 and signoff_main_1). **Main at comm
 levels:** its clean build (run signoff_main_1, `runs/signoff_main_1.rst`), one `make signoff` from a fresh
 checkout, gave SIGNOFF PASS at both levels with `record` passing against run record_1_1's figures, and every
 step of `scripts/signoff.sh` passed, 11 of 11, `make port-timing` and the floorplan check among them. Its 25
-hand-off files are those of release 1.1, byte for byte, so no layout of release 1.1 changed.
+hand-off files have the MD5 sums of release 1.1's listing (GDS and SPEF summed without their time stamps), so no
+layout of release 1.1 changed.
 
 Release 1.0 (tag `v1.0`, run release_1_0, `doc/release.rst`) stays as it was signed off. `make ci` passed 7 of 7
 on `v1.1`, on `v1.0` and on main after the tag, each from a fresh clone with an empty HOME
