@@ -400,7 +400,7 @@ the copy be made as soon as the mark is recorded.
 A commit records the tail of the reorder buffer as its mark when it reaches the core clock domain. Quads allocated
 before the mark, or in the same cycle, keep the old state. Once the head reaches the mark, the active copy is
 loaded from the APB copy, and every later quad uses the new state. If the reorder buffer is empty when the mark is
-recorded, the copy is made at once.
+recorded, the copy is made in the next cycle.
 
 Between the commit and the copy, the APB copy must stay stable, so a write to context n completes with ``pslverr``
 and no effect while MARK_PENDING[n] or COPY_PENDING[n] is set. COPY_PENDING lives in the core domain and is read
