@@ -309,8 +309,8 @@ check-withdrawn: part-synth top-netlist
 		echo "FAIL a stage read the full platform"; exit 1; fi
 	@echo "PASS every stage read the restricted platform copy"
 
-# check-floorplan and count-cells read each level named in ZLS_CHECK_LEVELS; a level's database that does not
-# exist fails its check. A level left out of the list is named in a printed line.
+# check-floorplan and count-cells read each level named in ZLS_CHECK_LEVELS, and a level's database that does
+# not exist fails its check. A level left out of the list is named in a printed line.
 ZLS_CHECK_LEVELS ?= zls_part zls_top
 ZLS_zls_part_PLACED = $(ZLS_PART_PLACED)
 ZLS_zls_top_PLACED = $(ZLS_TOP_PLACED)
@@ -356,6 +356,8 @@ check-tests:
 		done; \
 		if $(MAKE) --no-print-directory $$target ZLS_CHECK_LEVELS=zls_tpo > build/checks/missing_$$target.log 2>&1; then \
 			echo "FAIL $$target passed an unknown level"; exit 1; fi; \
+		grep -q "^FAIL $$target: ZLS_CHECK_LEVELS is 'zls_tpo'" build/checks/missing_$$target.log || \
+			{ cat build/checks/missing_$$target.log; echo "FAIL $$target rejected an unknown level, but not for its name"; exit 1; }; \
 	done
 	@if python3 scripts/ir_split.py tests/cases/ir_split_part_over.json tests/cases/ir_split_top.json; then \
 		echo "FAIL ir_split passed a partition over its share"; exit 1; fi
