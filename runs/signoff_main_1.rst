@@ -105,5 +105,11 @@ interface_figures (``git diff --stat c0ad558`` lists 12 such files), which neith
 commit that added this record. Its floorplan step printed ``check-floorplan: zls_top left out
 (ZLS_CHECK_LEVELS=zls_part)`` and the same for the cell count.
 
+After this build, commit 0760543 made the unknown-level case of ``make check-tests`` also require the guard's own
+message. ``make check-tests`` at 0760543 on this build's files passed, and failed with ``FAIL check-floorplan
+rejected an unknown level, but not for its name`` once the guard's message was altered in a scratch copy.
+``make ci`` passed 7 of 7 on 0760543 from a fresh clone with an empty HOME. The rest of ``scripts/signoff.sh``
+was not run again.
+
 Not run: ``signoff run --release``, since this build is no release, and the stage-by-stage comparison with run
 release_1_1, whose files are gone with that machine.
