@@ -99,7 +99,8 @@ Stage times
      - 2:05
 
 The commits after c0ad558 change the README, documents, run records and the measurement benches of run
-interface_figures (``git diff --stat c0ad558`` lists 12 such files), which neither the build nor sign-off reads.
+interface_figures, which neither the build nor sign-off reads, and one bad-input case of ``make check-tests`` in
+``mk/flow.mk`` (below). ``git diff --stat c0ad558`` lists these 13 files.
 
 ``make ci`` passed 7 of 7 from fresh clones with an empty HOME on d4b00f1, on c0ad558 and on 280414f, the
 commit that added this record. Its floorplan step printed ``check-floorplan: zls_top left out
