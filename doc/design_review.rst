@@ -135,7 +135,8 @@ is in the Lautaret-ZLS plan or the Lautaret-ZLS interface, except where the tabl
        triggered from a registered compare of head and mark lands one edge late, and that quad takes the old
        state.
      - medium
-     - The active copy is loaded at the edge that moves the head onto the mark.
+     - The head is held for one cycle at the mark while the active copy is loaded, so the quad at the mark retires a
+       cycle later and sees the new state.
      - top bench: test=commit (commit_back_to_back)
    * - DR18
      - The TME has a resolve of slot 1 accepted, starts a 256-beat restore of slot 2, and holds ``tile_out_ready``

@@ -81,9 +81,9 @@ allocated equals the head at once, and the older quads would take the new state 
 mark is kept as a count of the entries ahead of it, all of them for a commit and the slot's own for a resolve or
 discard. The count falls with each retire that it covers, and the mark is reached when it is zero.
 
-The active copy of a context is loaded at the same edge that moves the head onto the commit's mark, so the first
-quad after the mark, which can retire in the very next cycle, already sees the new state. If the buffer is empty
-when the mark is recorded, the copy is made in the next cycle.
+The active copy of a context is loaded in the cycle after the head reaches the commit's mark, and the head is held
+for that cycle, so the first quad after the mark retires two cycles after the last quad before it and already sees
+the new state. If the buffer is empty when the mark is recorded, the copy is made in the next cycle.
 
 One four-phase handshake carries every posted commit. The APB side raises the request with the set of contexts
 whose MARK_PENDING is set, and keeps the set until the acknowledge has fallen. The core marks every context of
