@@ -93,6 +93,9 @@ Closed:
 - The interface and the plan match the design in twelve places (run interface_figures): the slot's drain, the
   commit handshake and STATUS, the tile port after a refused command, what software learns after each reset, and
   eight latencies and rules that were missing, each measured on the RTL before it went in.
+- The plan's Marks and commits and design review DR17 say that the head is held for the cycle in which a commit's
+  active copy is loaded, so the quad at the mark retires two cycles after the last quad before it (3cf53ba, measured
+  on the RTL as its commit message gives).
 - Release 1.1 (tag `v1.1`, `doc/release.rst`): the release build (run release_1_1) SIGNOFF PASS at both levels with
   `record` against run record_1_1, `signoff run --release` passing at both levels, and its hand-off, whose files
   and MD5 sums the integration notes list. Every database and hand-off file is the same file as in the recorded
