@@ -45,8 +45,8 @@ layout of release 1.1 changed.
 
 Release 1.0 (tag `v1.0`, run release_1_0, `doc/release.rst`) stays as it was signed off. `make ci` passed 7 of 7
 on `v1.1`, on `v1.0` and on main after the tag, each from a fresh clone with an empty HOME
-(`runs/release_1_1.rst`, After the tag), and again on c0ad558, 280414f and 0760543 (`runs/signoff_main_1.rst`) and on 3cf53ba, which changed only the
-plan and the design review.
+(`runs/release_1_1.rst`, After the tag), again on c0ad558, 280414f and 0760543 (`runs/signoff_main_1.rst`), and
+on 3cf53ba, which changed only the plan and the design review.
 
 ## Targets and measured results
 
